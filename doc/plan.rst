@@ -1,0 +1,435 @@
+..
+   ----------------------------------------------------------------------------
+   plan.rst
+   Mayapple-CAC specification and implementation plan
+   ----------------------------------------------------------------------------
+
+=========================================
+Mayapple-CAC lateral chromatic aberration
+=========================================
+
+1. The design
+=============
+
+Mayapple-CAC corrects lateral chromatic aberration in the image processor of an
+industrial microscope camera. Demosaiced RGB pixels enter at one pixel per pixel
+clock and leave in the same format, with red and blue resampled so that their
+edges land on green. The block measures the aberration itself. At edge sites a
+correlator compares red and blue with green, a least-squares unit fits a
+two-term radial model per color over the frame, and the model solved in one
+frame's vertical blanking corrects the next frame.
+
+The block is one flat level, ``mayapple_cac``, on IHP SG13G2 with eight
+RM_IHPSG13_1P_512x64_c2_bm_bist SRAMs. The pixel clock runs at 115.5 MHz
+(8.658 ns). The ports, the register map and the host protocol are given in the
+Mayapple-CAC interface document. This document defines the function bit for
+bit, so that the reference model and the RTL can be compared exactly.
+
+2. Video format and timing
+==========================
+
+2.1 Frame format
+----------------
+
+A pixel is 30 bits: red in bits 29:20, green in 19:10 and blue in 9:0. A frame
+is ``H`` lines of ``W`` pixels, with ``W`` and ``H`` from 1 to 2048 as set in
+the ``FRAME_SIZE`` register. A line is an unbroken run of ``W`` cycles with
+``vin_valid`` high. ``vin_eol`` marks the last pixel of a line and ``vin_sof``
+the first pixel of a frame. Lines start at a constant period ``P`` from the
+start of frame, and the host writes ``P`` to ``LINE_PERIOD``. Pixel ``(x, y)``
+of a frame whose first pixel arrives in cycle ``t0`` therefore arrives in cycle
+``t0 + y·P + x``. There is no back-pressure.
+
+2.2 Blanking
+------------
+
+The block needs the following minimum blanking. Horizontal blanking covers the
+line buffers' read-ahead and write-behind around a line start. Vertical
+blanking covers the two rows that are output after the input ends and the
+solve of section 6.5, which starts at the end of the second of them.
+
+.. table:: Minimum blanking
+
+   ============  ==========================================  ======================
+   Blanking      Rule                                        At W = 2048, P = 2200
+   ============  ==========================================  ======================
+   Horizontal    ``P ≥ W + 16`` cycles, ``P ≤ 8191``         152 cycles available
+   Vertical      ``V ≥ 2 + ceil(4096 / P)`` lines            4 lines, 52 available
+   ============  ==========================================  ======================
+
+A frame with ``V`` lines of vertical blanking is followed by the next start
+of frame ``(H + V)·P`` cycles after its own. With less blanking than this the
+video timing still holds, but the model solved from that frame is not defined.
+
+2.3 Latency
+-----------
+
+Output pixel ``(x, y)`` needs red and blue from rows ``y - 2`` to ``y + 2`` and
+columns ``x - 2`` to ``x + 2``, so the newest input that it depends on is pixel
+``(x + 2, y + 2)``. The output leaves ``D = 14`` cycles after that input pixel
+is on ``vin_data``. The latency from input to output of the same pixel is
+therefore ``2·P + 2 + D = 2·P + 16`` cycles, for every pixel of every frame,
+in every mode. The requirement allows ``2·P + 24``.
+
+The outputs of the last two rows, and of the last two columns of each row,
+are produced after the input that they would need has ended, from replicated
+border pixels (section 4.2). The output timing is therefore regenerated from
+the input start of frame and ``LINE_PERIOD``, and ``vout_valid``, ``vout_sof``
+and ``vout_eol`` repeat the input pattern of a well-formed frame exactly
+``2·P + 16`` cycles later. ``vout_data``, ``vout_sof`` and ``vout_eol`` are zero
+whenever ``vout_valid`` is low.
+
+2.4 Framing
+-----------
+
+A frame begins at a cycle with ``vin_valid`` and ``vin_sof`` both high. The
+block then takes pixel ``(x, y)`` from ``vin_data`` at cycle ``t0 + y·P + x``
+for ``x < W`` and ``y < H``, whatever ``vin_valid`` shows, and runs its output
+timing for ``H`` rows. It checks the input against that timing and sets sticky
+status bits (interface document, ``STATUS``).
+
+.. table:: Input checks
+
+   ======================  ===================================================
+   Bit                     Set when
+   ======================  ===================================================
+   ``LINE_LENGTH_ERROR``   a run of ``vin_valid`` in a frame is not ``W``
+                           cycles long, or ``vin_eol`` is not on its last pixel
+   ``LINE_PERIOD_ERROR``   a run of ``vin_valid`` in a frame starts at any
+                           cycle other than ``t0 + y·P`` with ``y < H``, or a
+                           ``vin_sof`` arrives before the ``H + 2`` row slots
+                           of the running frame have ended (that ``vin_sof``
+                           is ignored)
+   ======================  ===================================================
+
+Outside a frame ``vin_valid`` without ``vin_sof`` is ignored and sets no bit.
+The frame size, ``LINE_PERIOD`` and every other setting are taken at the start
+of frame and hold for the whole frame.
+
+3. Units and pipeline
+=====================
+
+The block contains the units in the following table. Cell counts are those of
+the first full-size synthesis at ``CORR_WIN = 8`` (section 11).
+
+.. table:: Units
+
+   ==================  ========================================================
+   Unit                Function
+   ==================  ========================================================
+   ``cac_timing``      frame and line timing from ``vin_*`` and
+                       ``LINE_PERIOD``, input checks, row and column slots,
+                       regenerated ``vout_valid``, ``vout_sof``, ``vout_eol``
+   ``cac_linebuf``     four line buffers in a ring on eight SRAM wrappers,
+                       two-pixel packing, half-line bank select
+   ``cac_window``      5x5 red and blue, 3x3 green and the centre pixel, with
+                       border replication
+   ``cac_edge``        3x3 Sobel on green and the edge-site test
+   ``cac_corr``        zero-mean SAD of red and blue against green at shifts
+                       -2 to +2, best site of each group, sub-pixel fit
+   ``cac_lsq``         normal-equation sums per color, 2x2 solve in vertical
+                       blanking
+   ``cac_coord``       ``dx``, ``dy``, ``r²`` and the red and blue displacement
+                       of each output pixel
+   ``cac_resample``    tap selection and bilinear interpolation of red and
+                       blue, green delay, bypass
+   ``cac_regs``        register file in the pixel-clock domain
+   ``cac_regif``       register-clock front end and handshake crossing
+   wrappers            ``cac_sram_512x64``, ``cac_clock_gate``
+                       (sg13g2_slgcp_1), ``cac_sync``, ``cac_reset_sync``
+   ==================  ========================================================
+
+The frame is processed in row slots ``s = 0`` to ``H + 1``, each ``P`` cycles
+long from the start of frame, and column slots ``c = 0`` to ``W + 1`` within
+a row slot. In slot ``(c, s)`` the window takes in column ``c`` of rows
+``s - 4`` to ``s``, and output pixel ``(c - 2, s - 2)`` is formed. Slots with
+``c ≥ W`` or ``s ≥ H`` carry replicated pixels and no input. The correlator
+lags the window by a fixed number of cycles because only the least-squares
+unit uses its result, and the coordinate generator runs the same pixel order
+ahead of the resampler, so neither adds to ``D``.
+
+4. Line buffers and window
+==========================
+
+4.1 Line buffers
+----------------
+
+Each line buffer holds one line of up to 2048 pixels as 1024 words of two
+pixels. Word ``j`` holds pixel ``2j`` in bits 29:0 and pixel ``2j + 1`` in bits
+59:30, and bits 63:60 are written as zero and never read. Pixels 0 to 1023
+(words 0 to 511) are in bank A and pixels 1024 to 2047 in bank B, one macro
+each, so the block has eight macros. The four buffers form a ring. While row
+``s`` enters, the buffers hold rows ``s - 1`` to ``s - 4``, all four are read
+at the same word, and the buffer that holds row ``s - 4`` is written with row
+``s`` after that word has been read from it. A macro is read only on even
+cycles and written only on odd cycles, counted from the line start, which
+sustains one pixel per cycle on one port. The address bus and the write data
+are shared by all eight macros, and each macro has its own memory enable. The
+wrapper ties ``A_DLY`` high and the BIST inputs low, and holds the memory
+enable low while ``scan_en`` is high.
+
+The read path binds timing. Clock to ``A_DOUT`` is 6.42 to 6.56 ns at the slow
+corner, which leaves about 1.3 ns of the 8.658 ns period after derate,
+uncertainty and setup. ``A_DOUT`` is therefore captured by a register placed
+at the macro pins, with at most the bank multiplexer before it.
+
+4.2 Window and border replication
+---------------------------------
+
+Outside the frame a pixel takes the value of the nearest pixel inside it, row
+and column clamped separately: the value used for ``(x, y)`` is that of
+``(min(max(x, 0), W - 1), min(max(y, 0), H - 1))``. The resampler's window
+holds red and blue at rows ``y - 2`` to ``y + 2`` and columns ``x - 2`` to
+``x + 2`` around the output pixel ``(x, y)``, with this replication.
+
+5. Measurement
+==============
+
+5.1 Edge sites
+--------------
+
+``N = CORR_WIN`` (default 8, from 6 to 12) and ``h = floor(N / 2)``. For a
+centre pixel ``(x, y)`` with green ``G`` the Sobel gradients are
+
+* ``Gx = (G(x+1, y-1) + 2·G(x+1, y) + G(x+1, y+1)) - (G(x-1, y-1) + 2·G(x-1, y) + G(x-1, y+1))``
+* ``Gy = (G(x-1, y+1) + 2·G(x, y+1) + G(x+1, y+1)) - (G(x-1, y-1) + 2·G(x, y-1) + G(x+1, y-1))``
+
+A pixel is a candidate when all of the following hold.
+
+* ``1 ≤ y ≤ H - 2`` and ``h + 2 ≤ x ≤ W - N + h - 3``, so that the Sobel and
+  correlation windows lie inside the frame.
+* ``|Gx| ≥ T``, with ``T`` from ``EDGE_THRESHOLD``.
+* ``8·|Gy| ≤ |Gx|``. This bounds the error of a horizontal match on an oblique
+  edge to one eighth of the vertical displacement (design review, DR-1).
+
+5.2 Groups
+----------
+
+Each line is divided into groups of eight pixels, group ``k`` covering
+``x = 8k`` to ``8k + 7``. A trailing group of fewer than eight pixels joins the
+group before it, and a line shorter than eight pixels is one group. In each
+group the candidate with the largest ``|Gx|`` is the site, the lowest ``x``
+winning a tie. A group without a candidate has no site. A group's sample, if
+any, is emitted once the group's last pixel has been examined, so samples are
+at least eight cycles apart.
+
+5.3 Correlation
+---------------
+
+At a site ``(x, y)`` the green window is ``g[i] = G(x - h + i, y)`` for
+``i = 0`` to ``N - 1``, and for each shift ``s`` from -2 to +2 the red window
+is ``r_s[i] = R(x - h + i + s, y)``. The zero-mean SAD of red is
+
+* ``d_s[i] = r_s[i] - g[i]``
+* ``C_s = Σ_i |N·d_s[i] - Σ_j d_s[j]|``
+
+and the same with blue. ``C_s`` is an exact integer. The integer minimum
+``m`` is the shift with the lowest ``C_s``. Ties go to the shift met first in
+the order 0, -1, +1, -2, +2.
+
+5.4 Sub-pixel fit
+-----------------
+
+A color whose minimum is at ``m = ±2`` is dropped for that site and counted
+(``DROPPED_RED``, ``DROPPED_BLUE``), because its refinement would need a cost
+outside the window. Otherwise, with ``C_L = C_{m-1}``, ``C_0 = C_m`` and
+``C_R = C_{m+1}``, the sub-pixel offset is the symmetric V fit, which suits
+SAD better than a parabola:
+
+* ``num = C_L - C_R`` and ``den = max(C_L, C_R) - C_0``
+* ``q = 0`` when ``den = 0``, otherwise
+  ``q = sign(num)·floor((16·|num| + den) / (2·den))``
+
+``|num| ≤ den``, so ``|q| ≤ 8``. The measured displacement is
+``u = 16·m + q`` in units of 1/16 pixel, from -24 to +24 (±1.5 pixels). A site
+whose two colors are both dropped emits no sample.
+
+6. Least squares
+================
+
+6.1 Model
+---------
+
+Lateral chromatic aberration displaces red (and blue) radially by
+``s(r) = k1·r + k2·r³`` pixels, where ``r`` is the distance from the optical
+centre ``(cx, cy)`` in units of 1024 pixels. With ``dx = x - cx`` and
+``dy = y - cy`` the displacement vector is ``(k1 + k2·r²)·(dx, dy) / 1024``,
+so no root or division is needed per pixel. The correlator measures only the
+horizontal component.
+
+6.2 Regressors
+--------------
+
+For each sample the unit forms, in exact integer arithmetic,
+
+* ``a1 = dx`` (13-bit signed)
+* ``R2 = dx² + dy²`` (23-bit unsigned)
+* ``a2 = clamp(floor(R2·dx / 2^20), -32768, 32767)``
+
+so that ``a1 / 1024 = dx / 1024`` and ``a2 / 1024 ≈ r²·dx / 1024``. The
+horizontal model is then ``u / 16 = (k1·a1 + k2·a2) / 1024``.
+
+6.3 Sums
+--------
+
+Each color has its own five sums, accumulated over the samples in which that
+color is valid:
+
+``S11 = Σ a1²``, ``S12 = Σ a1·a2``, ``S22 = Σ a2²``, ``B1 = Σ u·a1``,
+``B2 = Σ u·a2``.
+
+The products ``a1²``, ``a1·a2`` and ``a2²`` are shared by the colors, so a
+sample needs eight products (``dx²``, ``R2·dx``, ``a1·a2``, ``a2²``, and
+``u·a1`` and ``u·a2`` for each color), with ``dy²`` formed once per line.
+Samples are at least eight cycles apart, so two pipelined multipliers (one for
+the geometry, one for the data) serve them at half load (DR-9). Each color
+counts its samples up to 524,287. A sample beyond that is not accumulated for
+that color and sets its ``SATURATED`` bit. A full frame has at most 523,776
+sites, so this needs a frame of more than 2048 x 2048 sites and cannot happen
+at the block's frame sizes.
+
+6.4 Solve
+---------
+
+For a color with ``n`` samples,
+
+* ``det = S11·S22 - S12²``
+* ``N1 = S22·B1 - S12·B2`` and ``N2 = S11·B2 - S12·B1``
+* ``k1 = round(2^20·N1 / det)`` and ``k2 = round(2^20·N2 / det)``
+
+where ``round(a / b)`` for ``b > 0`` is ``sign(a)·floor((2·|a| + b) / (2·b))``.
+The factor is ``2^14`` for the coefficient format times ``1024 / 16`` from
+section 6.2. The fit fails, keeps the previous solved model of that color, and
+sets its ``FIT_FAIL`` bit, when ``n < 16``, when ``det = 0``, or when either
+coefficient lies outside the format of section 6.6.
+
+6.5 Solve timing
+----------------
+
+The solve of a frame starts at the end of row slot ``H + 1`` and finishes
+within 4,096 cycles. It then updates ``SOLVED_*``, ``SAMPLES_*``,
+``DROPPED_*`` and the ``FIT_FAIL`` and ``SATURATED`` bits together. The sums
+are cleared at the next start of frame.
+
+6.6 Coefficient format
+----------------------
+
+Coefficients are signed 18-bit numbers with 14 fractional bits (s3.14), from
+-8 to 8 - 2^-14. The correction range is ±2 pixels, but a lens can need
+coefficients above 2 while its shift stays within range (for example
+``k1 = 2.2``, ``k2 = -0.75`` peaks at 1.45 pixels near ``r = 0.99``), so the
+format keeps three integer bits. A solution outside it is a failed fit.
+
+7. Correction
+=============
+
+7.1 Model selection
+-------------------
+
+The active model of a frame is loaded at the coordinate generator's start of
+frame, which precedes the first output pixel by a fixed number of cycles, and
+is used for every pixel of that frame (DR-2). It is the last solved model in
+automatic mode and the manual coefficients in manual mode, as set at the
+frame's input start of frame. In bypass mode red and blue pass unchanged.
+After ``pix_rst_n`` the solved and manual models are zero, which leaves the
+image unchanged.
+
+7.2 Displacement
+----------------
+
+For output pixel ``(x, y)`` and one color with coefficients ``k1`` and ``k2``:
+
+* ``dx = x - cx``, ``dy = y - cy``, ``R2 = dx² + dy²``
+* ``m = k1 + floor(k2·R2 / 2^20)`` (s.14)
+* ``ex = floor((m·dx + 2^19) / 2^20)`` and ``ey = floor((m·dy + 2^19) / 2^20)``
+  in units of 1/16 pixel
+* ``ex`` and ``ey`` are clamped to -32 to +31
+
+The clamp keeps both taps of the interpolation inside the 5x5 window, which
+puts the bound on the side of the second tap at 2 - 1/16 pixel (DR-6). A
+manual ``k1`` of 1.0 (``2^14``) with ``k2 = 0`` shifts red by exactly one
+pixel at ``dx = 1024`` and ``dy = 0`` (DR-3).
+
+7.3 Bilinear resampling
+-----------------------
+
+With ``ix = floor(ex / 16)``, ``fx = ex - 16·ix``, and ``iy``, ``fy`` from
+``ey`` alike, the taps are ``P00 = V(x + ix, y + iy)``,
+``P01 = V(x + ix + 1, y + iy)``, ``P10 = V(x + ix, y + iy + 1)`` and
+``P11 = V(x + ix + 1, y + iy + 1)`` with ``V`` the window of section 4.2, and
+
+``out = floor(((16 - fx)·(16 - fy)·P00 + fx·(16 - fy)·P01 + (16 - fx)·fy·P10 + fx·fy·P11 + 128) / 256)``.
+
+The weights sum to 256, so the result stays within 10 bits. Green passes
+unchanged. A zero displacement returns the centre pixel exactly.
+
+8. Clocks, resets and modes
+===========================
+
+8.1 Clocks
+----------
+
+The clocks are in the following table.
+
+.. table:: Clocks
+
+   ===========  ===============  =====================  =====  =====
+   Clock        Port             Period                 Setup  Hold
+   ===========  ===============  =====================  =====  =====
+   ``pix_clk``  ``pix_clk``      8.658 ns (115.5 MHz)   0.26   0.05
+   ``reg_clk``  ``reg_clk``      20 ns, asynchronous    0.60   0.05
+   shift        both clock ports 40 ns                  1.20   0.05
+   ===========  ===============  =====================  =====  =====
+
+The uncertainties are in ns. In mode ``func`` the scan inputs are held low.
+In mode ``shift`` both clock ports carry the 25 MHz tester clock,
+``scan_mode`` and ``scan_en`` are high and the resets are inactive.
+
+8.2 Resets
+----------
+
+Each domain has its own reset, asserted asynchronously and released through a
+reset synchronizer (``cac_reset_sync``) that ``scan_mode`` bypasses.
+
+``pix_rst_n`` alone resets the video path, the register file, the model and
+the line-buffer control. While it is asserted the video input is ignored, the
+video outputs are low, and the register port raises no ``reg_ack``, so a
+request waits until the pixel domain is out of reset. Registers return to
+their reset values. Video output resumes with the first frame whose
+``vin_sof`` comes after the reset.
+
+``reg_rst_n`` alone resets the register-clock front end and abandons the
+request in flight, while video and the register file continue. ``reg_ack``
+stays low while ``reg_rst_n`` is asserted. A write interrupted by ``reg_rst_n``
+either completes with its own address and data or has no effect, because the
+front end holds the address, direction and write data in registers without
+reset that load only when a request starts.
+
+The crossings, the front end's request state machine and the outcome of each
+reset during an access are given in the interface document, section 4.
+
+9. Scan and clock gating
+========================
+
+Every flip-flop is scanned. sg13g2_sdfrbp cells are swapped in after the
+floorplan, and eight chains are stitched by location after global placement:
+seven in the pixel-clock domain and one in the register-clock domain, so no
+chain crosses a clock and no lockup latch is needed. In the RTL ``scan_out`` is
+tied low and ``scan_in`` is unread, and the layout stitches the chains; in
+functional mode ``scan_out`` stays low.
+
+Clock gates are instantiated through ``cac_clock_gate`` with the test enable
+on ``scan_en``, on the window and line-buffer registers, the least-squares sums
+and solver, the coordinate generator and the register file. The macros are
+not scanned, and memory test is outside this block.
+
+10. Floorplan, power and clock
+==============================
+
+The floorplan, grid and clock structure are derived in section 10 of this
+plan once the first scan-inserted netlist gives the cell area.
+
+11. Size
+========
+
+The size figures of the first full-size synthesis are recorded here.
