@@ -1,0 +1,73 @@
+# ==============================================================================
+# Makefile
+# Build and check targets of mayapple_cac
+# ==============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+
+include tools/tools.mk
+
+TOP      := mayapple_cac
+BUILD    := build
+CORR_WIN ?= 8
+
+RTL_FILES   := $(sort $(wildcard rtl/*.sv))
+RTL_SOURCES := $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
+
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+FUNC_SDC       := constraints/$(TOP)_func.sdc
+SHIFT_SDC      := constraints/$(TOP)_shift.sdc
+
+.PHONY: all synth eqcheck early-synth
+all: synth
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+
+synth: $(SYNTH_NETLIST)
+
+# Rewritten only when CORR_WIN changes, so that a new value resynthesizes
+$(SYNTH_DIR)/corr_win: FORCE
+	@mkdir -p $(@D)
+	@echo $(CORR_WIN) | cmp -s - $@ || echo $(CORR_WIN) >$@
+
+$(SYNTH_NETLIST): $(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_DIR)/corr_win
+	mkdir -p $(SYNTH_DIR)
+	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(FUNC_SDC) CORR_WIN=$(CORR_WIN) \
+	    $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+# ------------------------------------------------------------------------------
+# Equivalence with the RTL
+# ------------------------------------------------------------------------------
+
+# Any netlist of the design can be given, for example a placed one
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_HINTS   ?= $(SYNTH_DIR)/hints
+EQUIV_DIR     ?= $(BUILD)/eqcheck/$(notdir $(basename $(EQUIV_NETLIST)))
+
+eqcheck: $(EQUIV_NETLIST)
+	EQUIV_SOURCES="$(RTL_SOURCES)" CORR_WIN=$(CORR_WIN) EQUIV_WALL_S=$(EQUIV_WALL_S) \
+	    $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_HINTS) $(EQUIV_DIR)
+
+# ------------------------------------------------------------------------------
+# Early sign-off of the constraints
+# ------------------------------------------------------------------------------
+
+EARLY_SYNTH_DIR := $(BUILD)/signoff/$(TOP).early-synth
+
+early-synth: $(SYNTH_NETLIST)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(EARLY_SYNTH_DIR)
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Physical design
+# ------------------------------------------------------------------------------
+
+include flow/flow.mk

@@ -1,0 +1,70 @@
+# ------------------------------------------------------------------------------
+# mayapple_cac.toml
+# Sign-off configuration of mayapple_cac
+# ------------------------------------------------------------------------------
+
+include = "signoff/mayapple_cac.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/synth/mayapple_cac.v"
+def   = "build/flow/final.def"
+gds   = "build/flow/final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mayapple_cac_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mayapple_cac_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no writable register has a bit above 26, so these write-data bits are ignored"
+
+# ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regif.state[0]", "u_regif.ack_pix"]
+reason = "register request and acknowledge, each through a two-flop cac_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regif.acc_wr", "u_regif.acc_addr", "u_regif.acc_wdata", "u_regif.read_data"]
+reason = "address, direction, write data and read data, held by the handshake"
+
+[[crossing]]
+scheme = "reset"
+from   = ["pix_rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets released through cac_reset_sync"
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are inserted in the layout, and the RTL ties scan_out low"
