@@ -1,0 +1,172 @@
+# ==============================================================================
+# floorplan.tcl
+# Outline, tracks, macros and keep-outs
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Areas
+# ------------------------------------------------------------------------------
+
+proc flow_cell_area {} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master getType] eq "CORE"} {
+            set area [expr {$area + [flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
+        }
+    }
+    return $area
+}
+
+proc flow_insts_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# ------------------------------------------------------------------------------
+# Rows
+# ------------------------------------------------------------------------------
+
+# Rows laid from an exact core origin. initialize_floorplan snaps the core to
+# whole rows from the die origin, which puts every rail on a Metal5 track,
+# where no single jog length serves all four phases, so its rows are replaced.
+proc flow_make_rows {site_name x y rows sites} {
+    set block [ord::get_db_block]
+    foreach lib [[ord::get_db] getLibs] {
+        set site [$lib findSite $site_name]
+        if {$site ne "NULL"} {
+            break
+        }
+    }
+    foreach row [$block getRows] {
+        odb::dbRow_destroy $row
+    }
+    set height [$site getHeight]
+    set x0 [flow_dbu $x]
+    set y0 [flow_dbu $y]
+    for {set row 0} {$row < $rows} {incr row} {
+        set orient [expr {$row % 2 ? "MX" : "R0"}]
+        odb::dbRow_create $block ROW_$row $site $x0 [expr {$y0 + $row * $height}] \
+            $orient HORIZONTAL $sites [$site getWidth]
+    }
+    $block setCoreArea [odb::new_Rect $x0 $y0 [expr {$x0 + $sites * [$site getWidth]}] \
+        [expr {$y0 + $rows * $height}]]
+}
+
+# ------------------------------------------------------------------------------
+# Tracks
+# ------------------------------------------------------------------------------
+
+# Tracks from the LEF pitch of each routing layer. Horizontal layers start at
+# the rail phase of the rows, vertical ones on the site grid from the die
+# origin. The reserved layer keeps its LEF offset from the die origin and
+# loses every reserved track. The other direction of each layer takes the
+# pitch of the layers that run that way.
+proc flow_make_tracks {layers row_offset} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set die   [$block getDieArea]
+    set width  [expr {[$die xMax] - [$die xMin]}]
+    set height [expr {[$die yMax] - [$die yMin]}]
+    foreach name $layers {
+        set layer [$tech findLayer $name]
+        dict set step [$layer getDirection] [$layer getPitch]
+    }
+    set x_step [dict get $step VERTICAL]
+    set y_step [dict get $step HORIZONTAL]
+    set y_offset [expr {[flow_dbu $row_offset] % $y_step}]
+
+    foreach name $layers {
+        set layer [$tech findLayer $name]
+        set grid  [odb::dbTrackGrid_create $block $layer]
+        $grid addGridPatternX 0 [expr {$width / $x_step + 1}] $x_step
+        if {$name eq $::rule_reserved_layer} {
+            set period [flow_dbu $::rule_reserved_pitch]
+            set first  [flow_dbu $::rule_reserved_first]
+            set track  [flow_dbu $::rule_reserved_track_pitch]
+            for {set k 1} {$k < $period / $track} {incr k} {
+                set origin [expr {$first + $k * $track}]
+                $grid addGridPatternY $origin [expr {($height - $origin) / $period + 1}] $period
+            }
+        } else {
+            $grid addGridPatternY $y_offset [expr {($height - $y_offset) / $y_step + 1}] $y_step
+        }
+    }
+}
+
+# Routing obstructions over every reserved track, one wire wide, so that the
+# router keeps its spacing to a chip wire there
+proc flow_block_reserved_tracks {} {
+    set block  [ord::get_db_block]
+    set layer  [[ord::get_db_tech] findLayer $::rule_reserved_layer]
+    set die    [$block getDieArea]
+    set half   [expr {[flow_dbu $::rule_reserved_wire_width] / 2}]
+    set period [flow_dbu $::rule_reserved_pitch]
+    set count  0
+    for {set y [flow_dbu $::rule_reserved_first]} {$y <= [$die yMax]} {incr y $period} {
+        set low  [expr {max($y - $half, [$die yMin])}]
+        set high [expr {min($y + $half, [$die yMax])}]
+        odb::dbObstruction_create $block $layer [$die xMin] $low [$die xMax] $high
+        incr count
+    }
+    puts "floorplan: $count reserved $::rule_reserved_layer tracks blocked"
+}
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# Line buffer and bank of a macro instance, from its hierarchical name
+proc flow_macro_slot {inst} {
+    set name [$inst getName]
+    if {![regexp {gen_buffer\\?\[(\d+)\\?\][./\\]*u_bank_([ab])} $name -> buffer bank]} {
+        if {![regexp {buffer[_\[]*(\d+).*bank_?([ab])} $name -> buffer bank]} {
+            error "floorplan: cannot tell the line buffer and bank of $name"
+        }
+    }
+    return [list $buffer $bank]
+}
+
+proc flow_place_macro {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation [flow_dbu $x] [flow_dbu $y]
+    $inst setPlacementStatus LOCKED
+    set box [$inst getBBox]
+    puts [format "floorplan: %-52s %-3s %9.3f %9.3f" [$inst getName] $orient \
+        [flow_um [$box xMin]] [flow_um [$box yMin]]]
+}
+
+# Placement blockage around a macro, clipped to the core
+proc flow_macro_halo {inst halo} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set box   [$inst getBBox]
+    set margin [flow_dbu $halo]
+    odb::dbBlockage_create $block \
+        [expr {max([$box xMin] - $margin, [$core xMin])}] \
+        [expr {max([$box yMin] - $margin, [$core yMin])}] \
+        [expr {min([$box xMax] + $margin, [$core xMax])}] \
+        [expr {min([$box yMax] + $margin, [$core yMax])}]
+}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+# Keeps a group of ports to a stretch of one edge, given in microns from the
+# south or west end of that edge
+proc flow_pins_on_edge {names edge from to} {
+    set ports {}
+    foreach pattern $names {
+        foreach port [get_ports $pattern] {
+            lappend ports $port
+        }
+    }
+    set_io_pin_constraint -pin_names $ports -region $edge:[format %.2f $from]-[format %.2f $to]
+    return [llength $ports]
+}

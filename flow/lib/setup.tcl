@@ -1,0 +1,64 @@
+# ==============================================================================
+# setup.tcl
+# Design loading and stage databases
+# ==============================================================================
+
+proc flow_read_libraries {} {
+    foreach lef $::flow_lefs {
+        read_lef $lef
+    }
+    foreach lib $::flow_libs {
+        read_liberty $lib
+    }
+}
+
+proc flow_read_netlist {} {
+    read_verilog $::flow_netlist
+    link_design $::flow_top
+}
+
+proc flow_read_constraints {} {
+    read_sdc $::flow_sdc
+    source $::flow_rc
+    set_routing_layers -signal [join $::flow_signal_layers -] -clock [join $::rule_clock_trunk_layers -]
+}
+
+proc flow_save {stage} {
+    file mkdir $::flow_out
+    write_db  $::flow_out/$stage.odb
+    write_def $::flow_out/$stage.def
+    puts "flow: saved $::flow_out/$stage.odb and $stage.def"
+}
+
+# Liberty is not held in the database, so it is read again
+proc flow_restore {stage} {
+    foreach lib $::flow_libs {
+        read_liberty $lib
+    }
+    read_db $::flow_out/$stage.odb
+}
+
+proc flow_um {value} {
+    return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc flow_dbu {value} {
+    return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Instances whose name lies under one of the given hierarchical prefixes.
+# Synthesis flattens the design and keeps the path in the name, with either
+# a dot or a slash between levels.
+proc flow_insts_under {prefixes} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        foreach prefix $prefixes {
+            if {[string match "$prefix.*" $name] || [string match "$prefix/*" $name]} {
+                lappend found $inst
+                break
+            }
+        }
+    }
+    return $found
+}

@@ -1,0 +1,182 @@
+# ==============================================================================
+# clock.tcl
+# Mayapple-CAC pixel-clock trunk and clock trees
+# ==============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+flow_restore place
+flow_read_constraints
+
+# ------------------------------------------------------------------------------
+# Trunk geometry
+# ------------------------------------------------------------------------------
+
+# Columns, middle gap, spine and channels follow from the macros
+set block  [ord::get_db_block]
+set core   [$block getCoreArea]
+set halo   [flow_dbu $fp_macro_halo]
+set south  {}
+set north  {}
+set keepouts {}
+foreach inst [flow_insts_of $fp_macro_master] {
+    lassign [flow_macro_slot $inst] buffer bank
+    set box [$inst getBBox]
+    dict set banks $buffer $bank $box
+    lappend keepouts [list [flow_um [expr {[$box xMin] - $halo}]] [flow_um [expr {[$box yMin] - $halo}]] \
+        [flow_um [expr {[$box xMax] + $halo}]] [flow_um [expr {[$box yMax] + $halo}]] [$inst getName]]
+}
+proc band_box {banks buffers} {
+    set x1 {}
+    set x2 {}
+    foreach buffer $buffers {
+        lappend x1 [[dict get $banks $buffer b] xMin]
+        lappend x2 [[dict get $banks $buffer a] xMax]
+    }
+    return [list [tcl::mathfunc::min {*}$x1] [tcl::mathfunc::max {*}$x2]]
+}
+lassign $fp_south_buffers south_west south_east
+lassign $fp_north_buffers north_west north_east
+lassign [band_box $banks $fp_south_buffers] band_x1 band_x2
+
+set x_west   [flow_um [expr {([$core xMin] + $band_x1 - $halo) / 2}]]
+set x_east   [flow_um [expr {($band_x2 + $halo + [$core xMax]) / 2}]]
+set x_middle [flow_um [expr {([[dict get $banks $south_west a] xMax] + [[dict get $banks $south_east a] xMin]) / 2}]]
+set y_spine  [flow_um [expr {([[dict get $banks $south_west a] yMax] + [[dict get $banks $north_west b] yMin]) / 2}]]
+set y_south  [flow_um [expr {([[dict get $banks $south_west b] yMax] + [[dict get $banks $south_west a] yMin]) / 2}]]
+set y_north  [flow_um [expr {([[dict get $banks $north_west b] yMax] + [[dict get $banks $north_west a] yMin]) / 2}]]
+puts [format "clock: west column %.1f, middle gap %.1f, east column %.1f, spine %.1f, channels %.1f and %.1f um" \
+    $x_west $x_middle $x_east $y_spine $y_south $y_north]
+
+# ------------------------------------------------------------------------------
+# Trunk
+# ------------------------------------------------------------------------------
+
+# The trunk runs from the pin north in the west column to the spine, east
+# along the spine, and north and south in the columns and the middle gap to
+# both ends of every channel. Each run gets buffers at about the trunk
+# spacing, and the shorter branches get more, so that every tap lies the same
+# number of trunk buffers from the pin and the taps are balanced by stages.
+set port   [$block findBTerm $clock_port]
+set root   [$port getNet]
+set sinks  {}
+foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+    }
+}
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+set pin_x  [flow_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set bottom [expr {[flow_um [$core yMin]] + $clock_entry_inset}]
+
+proc stages {length} {
+    return [expr {max(1, int(ceil($length / $::clock_trunk_spacing)))}]
+}
+set root_length   [expr {abs($x_west - $pin_x) + ($y_spine - $bottom)}]
+set spine_west    [expr {$x_middle - $x_west}]
+set spine_east    [expr {$x_east - $x_middle}]
+set branch_length [expr {max($y_north - $y_spine, $y_spine - $y_south)}]
+set root_stages   [expr {max(3, [stages $root_length])}]
+set west_stages   [stages $spine_west]
+set east_stages   [stages $spine_east]
+set branch_stages [stages $branch_length]
+set tap_stages    [expr {$root_stages + $west_stages + $east_stages + $branch_stages}]
+puts "clock: $tap_stages trunk buffers from the pin to every tap"
+
+set master [[ord::get_db] findMaster $clock_trunk_buffer]
+set entry [flow_trunk_chain entry $root [list [list $pin_x $bottom]] $master $keepouts]
+set west  [flow_trunk_chain root $entry \
+    [concat [flow_trunk_points [list $pin_x $bottom] [list $x_west $bottom] 1] \
+        [flow_trunk_points [list $x_west $bottom] [list $x_west $y_spine] [expr {max(1, $root_stages - 2)}]]] \
+    $master $keepouts]
+set middle [flow_trunk_chain spine_west $west \
+    [flow_trunk_points [list $x_west $y_spine] [list $x_middle $y_spine] $west_stages] $master $keepouts]
+set east [flow_trunk_chain spine_east $middle \
+    [flow_trunk_points [list $x_middle $y_spine] [list $x_east $y_spine] $east_stages] $master $keepouts]
+
+# Branches from each junction, with the stages still owed to that junction.
+# Each spine tap gathers its stages along the spine towards the middle.
+set taps [dict create]
+foreach {junction x net owed toward} [list west $x_west $west [expr {$west_stages + $east_stages}] 1 \
+                                           middle $x_middle $middle $east_stages 1 \
+                                           east $x_east $east 0 -1] {
+    set count [expr {$branch_stages + $owed}]
+    foreach {side y} [list north $y_north south $y_south] {
+        dict set taps ${junction}_$side [flow_trunk_chain ${junction}_$side $net \
+            [flow_trunk_points [list $x $y_spine] [list $x $y] $count] $master $keepouts]
+    }
+    set end [expr {$x + $toward * $clock_tap_pitch}]
+    dict set taps ${junction}_spine [flow_trunk_chain ${junction}_spine $net \
+        [flow_trunk_points [list $x $y_spine] [list $end $y_spine] $count] $master $keepouts]
+}
+
+# ------------------------------------------------------------------------------
+# Sinks to taps
+# ------------------------------------------------------------------------------
+
+# A channel sink goes to the nearer end of its channel, every other sink to
+# the nearest spine tap
+set channel_ends [dict create \
+    $south_west [list west_south middle_south] $south_east [list middle_south east_south] \
+    $north_west [list west_north middle_north] $north_east [list middle_north east_north]]
+set moved [dict create]
+foreach iterm $sinks {
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set tap ""
+    dict for {buffer ends} $channel_ends {
+        set a [dict get $banks $buffer a]
+        set b [dict get $banks $buffer b]
+        if {$x >= [$b xMin] && $x <= [$b xMax] && $y >= [$b yMin] && $y <= [$a yMax]} {
+            set tap [lindex $ends [expr {$x > ([$b xMin] + [$b xMax]) / 2}]]
+        }
+    }
+    if {$tap eq ""} {
+        set best ""
+        foreach junction {west middle east} column [list $x_west $x_middle $x_east] {
+            set distance [expr {abs([flow_um $x] - $column)}]
+            if {$best eq "" || $distance < $best} {
+                set best $distance
+                set tap ${junction}_spine
+            }
+        }
+    }
+    dict lappend moved $tap $iterm
+}
+dict for {tap iterms} $moved {
+    flow_move_sinks $iterms [dict get $taps $tap]
+    puts [format "clock: tap %-14s %5d sinks" $tap [llength $iterms]]
+}
+
+flow_global_connect $pdn_supply_pins
+flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
+
+# ------------------------------------------------------------------------------
+# Trees
+# ------------------------------------------------------------------------------
+
+# Trees are built from the taps, the clock gates' outputs and the register
+# clock, so that the trunk stays as placed
+set tree_nets [dict values $taps]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_gate_master} {
+        lappend tree_nets [[$inst findITerm GCLK] getNet]
+    }
+}
+lappend tree_nets [[$block findBTerm reg_clk] getNet]
+set tree_names [lmap net $tree_nets {$net getName}]
+
+clock_tree_synthesis -clk_nets $tree_names -sink_clustering_size $clock_cluster_size
+
+set ::clock_tree_built 1
+read_sdc $flow_sdc
+estimate_parasitics -placement
+report_clock_latency
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
+flow_save clock

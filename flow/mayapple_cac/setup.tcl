@@ -1,0 +1,145 @@
+# ==============================================================================
+# setup.tcl
+# Mayapple-CAC settings by stage
+# ==============================================================================
+
+set flow_root [file normalize [file join [file dirname [info script]] .. ..]]
+
+proc flow_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ------------------------------------------------------------------------------
+# Design and kit
+# ------------------------------------------------------------------------------
+
+set flow_top      mayapple_cac
+set flow_out      [flow_env FLOW_OUT     $flow_root/build/flow]
+set flow_netlist  [flow_env FLOW_NETLIST $flow_root/build/synth/mayapple_cac.v]
+set flow_sdc      [flow_env FLOW_SDC     $flow_root/constraints/mayapple_cac_func.sdc]
+set flow_rules    [flow_env FLOW_RULES   $flow_root/build/rules/rules.tcl]
+set flow_threads  [flow_env FLOW_THREADS 8]
+
+# Sign-off reads the flow platform's copies of the kit's LEF, whose top via
+# rules have other names, so the layout reads the same copies and its DEF
+# stays readable there. The rules are still derived from the kit's own LEF.
+set kit           $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform      $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set flow_lefs [list \
+    $platform/lef/sg13g2_tech.lef \
+    $platform/lef/sg13g2_stdcell.lef \
+    $platform/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef]
+set flow_libs [list \
+    $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
+set flow_rc       $platform/setRC.tcl
+
+source $flow_rules
+foreach part {setup floorplan pdn place scan clock} {
+    source $flow_root/flow/lib/$part.tcl
+}
+set_thread_count $flow_threads
+
+# Metal1 carries the rails and cell pins, so signal routing starts on Metal2
+set flow_signal_layers [list Metal2 [lindex $rule_signal_layers 1]]
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+set fp_utilization    0.52
+set fp_aspect         1.3
+set fp_site           CoreSite
+set fp_core_margin    10.0
+
+# Outline frozen at RTL freeze as {width height} of the core; empty derives it
+set fp_core_size      {}
+
+set fp_macro_master   RM_IHPSG13_1P_512x64_c2_bm_bist
+set fp_buffers        4
+set fp_channel        60.0
+set fp_pair_gap       100.0
+set fp_macro_halo     4.0
+
+# Line buffers by band, west to east
+set fp_south_buffers  {2 3}
+set fp_north_buffers  {0 1}
+
+# ------------------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------------------
+
+set pin_hor_layer     Metal3
+set pin_ver_layer     Metal2
+set pin_clock_inset   6.0
+set pin_reg_span      {12.0 200.0}
+set pin_scan_width    80.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+
+# The macros' array supply joins VDD
+set pdn_supply_pins {
+    {VDD {^VDD$}      power}
+    {VDD {^VDD!$}     {}}
+    {VDD {^VDDARRAY!$} {}}
+    {VSS {^VSS$}      ground}
+    {VSS {^VSS!$}     {}}
+}
+set pdn_top_width     8.0
+set pdn_top_pitch     40.0
+set pdn_top_offset    10.0
+set pdn_stack_columns 2
+set pdn_stack_pitch   1.44
+set pdn_macro_width   $rule_grid_stripe_max_width
+set pdn_macro_periods 16
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+set place_top_rtl         $flow_root/rtl/mayapple_cac.sv
+set place_sparse_modules  {cac_window cac_resample}
+set place_sparse_sites    1
+set place_capture_depth   2
+set place_density_factor  2.0
+set place_density_cap     0.70
+set place_setup_margin    0.0
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+set scan_data         SCD
+set scan_enable       SCE
+set scan_enable_port  scan_en
+set scan_mode_port    scan_mode
+set scan_out_gate     sg13g2_and2_1
+set scan_bin          60.0
+
+# First stages of cac_sync and cac_reset_sync, on which no chain may end
+set scan_avoid_last   {*.meta*}
+
+# Chains by clock: chain indices, port name formats, mode port, output gate
+set scan_chains [dict create \
+    pix_clk [list {0 1 2 3 4 5 6} {scan_in[%d]} {scan_out[%d]} $scan_mode_port $scan_out_gate] \
+    reg_clk [list {7}             {scan_in[%d]} {scan_out[%d]} $scan_mode_port $scan_out_gate]]
+
+# ------------------------------------------------------------------------------
+# Clock
+# ------------------------------------------------------------------------------
+
+# A trunk run of one spacing on Metal5 adds some 20 ps to a buffer's 100 ps
+set clock_port          pix_clk
+set clock_trunk_buffer  sg13g2_buf_16
+set clock_trunk_spacing 500.0
+set clock_entry_inset   5.0
+set clock_tap_pitch     60.0
+set clock_gate_master   sg13g2_slgcp_1
+
+# Liberty's fanout limit of 8 binds the leaves
+set clock_cluster_size  8

@@ -1,0 +1,48 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# run_layout_cases.sh
+# Each layout check must fail on its bad input
+# ==============================================================================
+
+# Needs CHECK_LEFS, CHECK_RULES, FLOW_OUT (holding place.def) and OPENROAD.
+set -u
+cases=$(dirname "$0")
+scratch=$FLOW_OUT/cases
+mkdir -p "$scratch"
+failures=0
+
+# expect_fail NAME SCRIPT DEF PATTERN: the script must exit 1 and print PATTERN
+expect_fail() {
+    local name=$1 script=$2 def=$3 pattern=$4
+    local log=$scratch/$name.log
+    CHECK_DEF=$def "$OPENROAD" -no_splash -exit "$script" >"$log" 2>&1
+    local status=$?
+    if [[ $status -eq 1 ]] && grep -q "$pattern" "$log"; then
+        echo "case $name: failed as expected ($(grep -c "$pattern" "$log") lines match '$pattern')"
+    else
+        echo "case $name: NOT caught (exit $status), see $log"
+        failures=$((failures + 1))
+    fi
+}
+
+expect_fail reserved_track_shapes scripts/check_reserved_tracks.tcl \
+    "$cases/reserved_track_shapes.def" "reserved: FAIL"
+
+expect_fail padding_abutted scripts/check_padding.tcl \
+    "$cases/padding_abutted.def" "padding: FAIL"
+
+MUTATE_DEF=$FLOW_OUT/place.def MUTATE_OUT=$scratch/floorplan_mutated.def \
+    "$OPENROAD" -no_splash -exit "$cases/check_floorplan_mutations.tcl" >"$scratch/mutate_floorplan.log" 2>&1
+expect_fail floorplan_mutated scripts/check_floorplan.tcl \
+    "$scratch/floorplan_mutated.def" "FAIL  macros\|FAIL  pins"
+
+# Straight rail stacks: on a reserved track, or cut off from the grid once
+# those are left out
+for mode in straight legal; do
+    MUTATE_DEF=$FLOW_OUT/pdn.def MUTATE_OUT=$scratch/pdn_$mode.def MUTATE_MODE=$mode \
+        "$OPENROAD" -no_splash -exit "$cases/pdn_straight_stacks.tcl" >"$scratch/mutate_pdn_$mode.log" 2>&1
+done
+expect_fail pdn_straight scripts/check_reserved_tracks.tcl "$scratch/pdn_straight.def" "reserved: FAIL"
+expect_fail pdn_legal_only "$cases/grid_connected.tcl" "$scratch/pdn_legal.def" "grid: FAIL"
+
+exit $failures
