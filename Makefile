@@ -22,6 +22,14 @@ SHIFT_SDC      := constraints/$(TOP)_shift.sdc
 .PHONY: all synth eqcheck early-synth
 all: synth
 
+# A failed recipe leaves no half-written target behind
+.DELETE_ON_ERROR:
+
+# A stamp holds the hashes of its prerequisites and is rewritten only when one
+# of them changes, so that a step follows the content of its inputs and not
+# their dates
+STAMP = @mkdir -p $(@D); sha256sum $(filter-out FORCE,$^) | cmp -s - $@ || sha256sum $(filter-out FORCE,$^) >$@
+
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
@@ -36,8 +44,10 @@ $(SYNTH_DIR)/corr_win: FORCE
 	@mkdir -p $(@D)
 	@echo $(CORR_WIN) | cmp -s - $@ || echo $(CORR_WIN) >$@
 
-$(SYNTH_NETLIST): $(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_DIR)/corr_win
-	mkdir -p $(SYNTH_DIR)
+$(SYNTH_DIR)/inputs.sha256: $(RTL_SOURCES) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk $(SYNTH_DIR)/corr_win FORCE
+	$(STAMP)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	SYNTH_DIR=$(SYNTH_DIR) SYNTH_SOURCES="$(RTL_SOURCES)" SYNTH_SDC=$(FUNC_SDC) CORR_WIN=$(CORR_WIN) \
 	    $(SYNTH_RUN) 2>&1 | tee $(SYNTH_DIR)/synth.log
 

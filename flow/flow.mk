@@ -22,7 +22,7 @@ FLOW_ENV = FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SD
 CHECK_ENV = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_RULES=$(RULES_TCL)
 
 .PHONY: rules floorplan pdn place clock place-picture check-layout check-reserved check-padding \
-        check-floorplan check-cases early-place
+        check-floorplan check-cases early-place ci-flow
 
 # ------------------------------------------------------------------------------
 # Rules
@@ -30,7 +30,10 @@ CHECK_ENV = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_RULES=$(RULES_TCL)
 
 rules: $(RULES_TCL)
 
-$(RULES_TCL): scripts/derive_rules.tcl
+$(RULES_DIR)/inputs.sha256: scripts/derive_rules.tcl FORCE
+	$(STAMP)
+
+$(RULES_TCL): $(RULES_DIR)/inputs.sha256
 	tclsh scripts/derive_rules.tcl $(RULES_DIR)
 
 # ------------------------------------------------------------------------------
@@ -42,18 +45,20 @@ pdn:       $(FLOW_OUT)/pdn.odb
 place:     $(FLOW_OUT)/place.odb
 clock:     $(FLOW_OUT)/clock.odb
 
-$(FLOW_OUT)/floorplan.odb: $(SYNTH_NETLIST) $(BLOCK_DIR)/floorplan.tcl $(BLOCK_SETUP)
-	mkdir -p $(FLOW_OUT)
-	$(FLOW_ENV) $(PNR_RUN) $(BLOCK_DIR)/floorplan.tcl 2>&1 | tee $(FLOW_OUT)/floorplan.log
+# Inputs of each stage, hashed into its stamp
+$(FLOW_OUT)/floorplan.sha256: $(SYNTH_NETLIST) $(BLOCK_DIR)/floorplan.tcl $(BLOCK_SETUP)
+$(FLOW_OUT)/pdn.sha256:       $(FLOW_OUT)/floorplan.odb $(BLOCK_DIR)/pdn.tcl $(BLOCK_SETUP)
+$(FLOW_OUT)/place.sha256:     $(FLOW_OUT)/pdn.odb $(BLOCK_DIR)/place.tcl $(BLOCK_SETUP) $(FUNC_SDC)
+$(FLOW_OUT)/clock.sha256:     $(FLOW_OUT)/place.odb $(BLOCK_DIR)/clock.tcl $(BLOCK_SETUP) $(FUNC_SDC)
 
-$(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/floorplan.odb $(BLOCK_DIR)/pdn.tcl $(BLOCK_SETUP)
-	$(FLOW_ENV) $(PNR_RUN) $(BLOCK_DIR)/pdn.tcl 2>&1 | tee $(FLOW_OUT)/pdn.log
+$(FLOW_OUT)/%.sha256: FORCE
+	$(STAMP)
 
-$(FLOW_OUT)/place.odb: $(FLOW_OUT)/pdn.odb $(BLOCK_DIR)/place.tcl $(BLOCK_SETUP) $(FUNC_SDC)
-	$(FLOW_ENV) $(PNR_RUN) $(BLOCK_DIR)/place.tcl 2>&1 | tee $(FLOW_OUT)/place.log
+$(FLOW_OUT)/%.odb: $(FLOW_OUT)/%.sha256
+	$(FLOW_ENV) $(PNR_RUN) $(BLOCK_DIR)/$*.tcl 2>&1 | tee $(FLOW_OUT)/$*.log
 
-$(FLOW_OUT)/clock.odb: $(FLOW_OUT)/place.odb $(BLOCK_DIR)/clock.tcl $(BLOCK_SETUP)
-	$(FLOW_ENV) $(PNR_RUN) $(BLOCK_DIR)/clock.tcl 2>&1 | tee $(FLOW_OUT)/clock.log
+# The placement stage also writes its DEF and netlist
+$(FLOW_OUT)/place.def $(FLOW_OUT)/place.v: $(FLOW_OUT)/place.odb ;
 
 place-picture: $(FLOW_OUT)/place.png
 
@@ -85,6 +90,16 @@ EARLY_PLACE_DIR := $(BUILD)/signoff/$(TOP).early-place
 early-place: $(FLOW_OUT)/place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)/place.def --out $(EARLY_PLACE_DIR)
 
-# Each check must fail on its bad input
+# Each check must fail on its bad input, the placement stage's own included
 check-cases: $(RULES_TCL) $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/place.odb
 	$(FLOW_ENV) $(CHECK_ENV) OPENROAD=$(OPENROAD) tests/cases/run_layout_cases.sh
+	$(FLOW_ENV) PNR_RUN="$(PNR_RUN)" tests/cases/run_place_cases.sh
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# Synthesis, placement, the layout checks, the early sign-off and equivalence
+# of the placed netlist, which must hold its stitched scan chains
+ci-flow: check-layout early-place
+	$(MAKE) eqcheck EQUIV_NETLIST=$(FLOW_OUT)/place.v

@@ -259,7 +259,8 @@ verdict pins [expr {[llength $pin_faults] == 0}] \
 
 # No Liberty is read here, so flops are known by their pins
 
-proc is_buffer {inst} {
+# Buffers and inverters, which repair puts into a chain in pairs
+proc is_repeater {inst} {
     set master [$inst getMaster]
     if {[$master isSequential] || [$master getType] ne "CORE"} {
         return 0
@@ -271,7 +272,7 @@ proc is_buffer {inst} {
         if {[$mterm getIoType] eq "INPUT"} { incr inputs }
         if {[$mterm getIoType] eq "OUTPUT"} { incr outputs }
     }
-    return [expr {$inputs == 1 && $outputs == 1 && [string match *buf* [$master getName]]}]
+    return [expr {$inputs == 1 && $outputs == 1 && [regexp {_(buf|inv)_} [$master getName]]}]
 }
 
 proc output_of {inst} {
@@ -283,8 +284,8 @@ proc output_of {inst} {
     return ""
 }
 
-# Sinks of a net, looking through buffers
-proc sinks_of {net} {
+# Sinks of a net as {iterm inversions}, looking through buffers and inverters
+proc sinks_of {net {inversions 0}} {
     set found {}
     if {$net eq "NULL"} {
         return $found
@@ -292,13 +293,14 @@ proc sinks_of {net} {
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[is_buffer $inst]} {
+        if {[is_repeater $inst]} {
             set out [output_of $inst]
             if {$out ne ""} {
-                set found [concat $found [sinks_of [$out getNet]]]
+                set step [string match *_inv_* [[$inst getMaster] getName]]
+                set found [concat $found [sinks_of [$out getNet] [expr {$inversions + $step}]]]
             }
         } else {
-            lappend found $iterm
+            lappend found [list $iterm $inversions]
         }
     }
     return $found
@@ -364,18 +366,31 @@ dict for {clock spec} $scan_chains {
         set net [$bterm getNet]
         set length 0
         set last ""
+        set first ""
         set ended 0
         while {1} {
             set data {}
             set gate ""
-            foreach sink [sinks_of $net] {
+            set sinks [sinks_of $net]
+            foreach entry $sinks {
+                lassign $entry sink inversions
                 if {[[$sink getMTerm] getName] eq $scan_data} {
-                    lappend data $sink
+                    lappend data $entry
                 }
                 set out [output_of [$sink getInst]]
                 if {$out ne "" && [$out getNet] ne "NULL"} {
                     foreach port [[$out getNet] getBTerms] {
                         if {[$port getName] eq $out_port} { set gate [$sink getInst] }
+                    }
+                }
+            }
+            # A first stage feeds its second stage and nothing else of scan
+            if {$first ne ""} {
+                set next [expr {[llength $data] == 1 ? [[lindex $data 0 0] getInst] : ""}]
+                foreach entry $sinks {
+                    set other [[lindex $entry 0] getInst]
+                    if {$other ne $next && ([dict exists $scan_flops [$other getName]] || $other eq $gate)} {
+                        lappend chain_faults "chain $index: first stage $first feeds [$other getName]"
                     }
                 }
             }
@@ -398,7 +413,11 @@ dict for {clock spec} $scan_chains {
                 lappend chain_faults "chain $index branches or breaks after $length flops ([llength $data] scan inputs)"
                 break
             }
-            set flop [[lindex $data 0] getInst]
+            lassign [lindex $data 0] sink inversions
+            if {$inversions % 2} {
+                lappend chain_faults "chain $index inverts ahead of [[$sink getInst] getName]"
+            }
+            set flop [$sink getInst]
             set name [$flop getName]
             if {![dict exists $scan_flops $name] || [dict get $scan_flops $name] ne ""} {
                 lappend chain_faults "chain $index reaches $name twice or a flop without scan"
@@ -411,14 +430,16 @@ dict for {clock spec} $scan_chains {
             }
             incr length
             set last $name
-            set net [[$flop findITerm Q] getNet]
-        }
-        if {$ended && $last ne ""} {
-            foreach pattern $scan_avoid_last {
-                if {[string match $pattern $last]} {
-                    lappend chain_faults "chain $index ends on $last"
+            set first ""
+            foreach pattern $scan_first_stages {
+                if {[string match $pattern [string map {\\ {}} $name]]} {
+                    set first $name
                 }
             }
+            set net [[$flop findITerm Q] getNet]
+        }
+        if {$ended && $first ne ""} {
+            lappend chain_faults "chain $index ends on $first"
         }
         lappend lengths $length
     }

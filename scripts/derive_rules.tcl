@@ -151,11 +151,24 @@ proc read_cells {text} {
     return $cells
 }
 
+# Core site size, read line by line because a pattern over the whole file
+# takes a minute in Tcl's engine
 proc read_site_height {text} {
-    if {![regexp {SITE\s+\S+\s+CLASS\s+CORE\s*;.*?SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $text -> width height]} {
-        fail "no core site in the cell LEF"
+    set site ""
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {[regexp {^SITE\s+(\S+)} $line -> site]} {
+            set class ""
+            continue
+        }
+        if {$site eq ""} { continue }
+        regexp {^CLASS\s+(\S+)} $line -> class
+        if {$class eq "CORE" && [regexp {^SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)} $line -> width height]} {
+            return [list $width $height]
+        }
+        if {[regexp "^END\\s+$site\\s*\$" $line]} { set site "" }
     }
-    return [list $width $height]
+    fail "no core site in the cell LEF"
 }
 
 # Round to the manufacturing grid

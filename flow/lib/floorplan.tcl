@@ -170,3 +170,50 @@ proc flow_pins_on_edge {names edge from to} {
     set_io_pin_constraint -pin_names $ports -region $edge:[format %.2f $from]-[format %.2f $to]
     return [llength $ports]
 }
+
+# ------------------------------------------------------------------------------
+# Macro check
+# ------------------------------------------------------------------------------
+
+# Every macro is fixed, inside the core, on the manufacturing grid and clear
+# of every other macro and its halo
+proc flow_check_macros {halo} {
+    set block  [ord::get_db_block]
+    set core   [$block getCoreArea]
+    set grid   [[ord::get_db_tech] getManufacturingGrid]
+    set margin [flow_dbu $halo]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set faults {}
+    for {set i 0} {$i < [llength $macros]} {incr i} {
+        set inst [lindex $macros $i]
+        set name [$inst getName]
+        set box  [$inst getBBox]
+        lassign [$inst getLocation] x y
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            lappend faults "$name is [$inst getPlacementStatus]"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+            [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            lappend faults "$name leaves the core"
+        }
+        if {$grid > 0 && ($x % $grid || $y % $grid)} {
+            lappend faults "$name is off the manufacturing grid at ([flow_um $x], [flow_um $y])"
+        }
+        foreach other [lrange $macros [expr {$i + 1}] end] {
+            set near [$other getBBox]
+            if {[$box xMin] < [$near xMax] + $margin && [$box xMax] > [$near xMin] - $margin &&
+                [$box yMin] < [$near yMax] + $margin && [$box yMax] > [$near yMin] - $margin} {
+                lappend faults "$name overlaps [$other getName] or its halo"
+            }
+        }
+    }
+    if {[llength $faults]} {
+        error "floorplan: [llength $faults] macro faults: [join [lrange $faults 0 3] {; }]"
+    }
+    puts "floorplan: [llength $macros] macros fixed, inside the core and apart"
+}

@@ -201,3 +201,26 @@ proc flow_rail_stacks {net_name rail_layer jog_layer top_layer columns column_pi
     puts "pdn: [llength $straight] straight via shapes removed, $count stacks on $net_name"
     return $count
 }
+
+# Every supply pin of every instance is on a supply net of its own kind
+proc flow_check_supplies {} {
+    set loose {}
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        foreach iterm [$inst getITerms] {
+            set kind [[$iterm getMTerm] getSigType]
+            if {$kind ni {POWER GROUND}} {
+                continue
+            }
+            incr count
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne $kind} {
+                lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
+        }
+    }
+    if {[llength $loose]} {
+        error "pdn: [llength $loose] of $count supply pins on no supply net of their kind, such as [lindex $loose 0]"
+    }
+    puts "pdn: $count supply pins on their supply nets"
+}

@@ -230,12 +230,38 @@ proc flow_scan_chain {flops in_port out_port mode_port and_master scan_data inde
     return [llength $flops]
 }
 
+# The flop whose data pin a first stage's output drives, looking through
+# buffers
+proc flow_scan_second_stage {first} {
+    set net [[$first findITerm Q] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set through "NULL"
+        foreach sink [$net getITerms] {
+            if {![$sink isInputSignal]} {
+                continue
+            }
+            set inst [$sink getInst]
+            if {[[$inst getMaster] isSequential] && [[$sink getMTerm] getName] eq "D"} {
+                return $inst
+            }
+            if {[string match *_buf_* [[$inst getMaster] getName]]} {
+                set through [[$inst findITerm [flow_pin_of [$inst getMaster] OUTPUT]] getNet]
+            }
+        }
+        set net $through
+    }
+    return ""
+}
+
 # Groups the scan flops by the clock port that reaches them, and cuts each
-# domain's serpentine order into its share of the chains. A flop matching
-# one of the avoid patterns (a synchronizer's first stage) is never last.
-proc flow_scan_stitch {chains scan_data scan_enable bin avoid_last} {
+# domain's serpentine order into its share of the chains. Each synchronizer
+# first stage is stitched right ahead of its own second stage, so that its
+# output reaches no other flop and never a scan output. Every pattern of
+# first stages must match exactly one flop.
+proc flow_scan_stitch {chains scan_data scan_enable bin first_stages} {
     set block [ord::get_db_block]
     set domains [dict create]
+    set firsts [dict create]
     foreach inst [$block getInsts] {
         if {[$inst findITerm $scan_enable] eq "NULL" || [$inst findITerm $scan_data] eq "NULL"} {
             continue
@@ -245,9 +271,33 @@ proc flow_scan_stitch {chains scan_data scan_enable bin avoid_last} {
         }
         set port [flow_clock_port [$inst findITerm CLK]]
         dict lappend domains $port $inst
+        set name [string map {\\ {}} [$inst getName]]
+        foreach pattern $first_stages {
+            if {[string match $pattern $name]} {
+                dict lappend firsts $pattern $inst
+            }
+        }
     }
     dict for {port insts} $domains {
         puts "scan: [llength $insts] flops on clock port '$port'"
+    }
+
+    # Each first stage with the second stage that it feeds
+    set pair_of [dict create]
+    set second_of [dict create]
+    foreach pattern $first_stages {
+        set found [expr {[dict exists $firsts $pattern] ? [dict get $firsts $pattern] : {}}]
+        if {[llength $found] != 1} {
+            error "scan: first-stage pattern $pattern matches [llength $found] flops, not one"
+        }
+        set first [lindex $found 0]
+        set second [flow_scan_second_stage $first]
+        if {$second eq ""} {
+            error "scan: no second stage behind [$first getName]"
+        }
+        dict set pair_of $second $first
+        dict set second_of $first $second
+        puts "scan: [$first getName] stitched ahead of [$second getName]"
     }
 
     set report {}
@@ -256,29 +306,55 @@ proc flow_scan_stitch {chains scan_data scan_enable bin avoid_last} {
         if {![dict exists $domains $clock]} {
             error "scan: no scan flops on clock $clock"
         }
-        set ordered [flow_scan_order [dict get $domains $clock] $bin]
-        set count   [llength $indices]
-        set total   [llength $ordered]
-        set and_master [[ord::get_db] findMaster $and_name]
-        for {set part 0} {$part < $count} {incr part} {
-            set first [expr {$part * $total / $count}]
-            set last  [expr {($part + 1) * $total / $count - 1}]
-            set flops [lrange $ordered $first $last]
-            for {set back [expr {[llength $flops] - 1}]} {$back > 0} {incr back -1} {
-                set name [[lindex $flops $back] getName]
-                set bad 0
-                foreach pattern $avoid_last {
-                    if {[string match $pattern $name]} { set bad 1 }
-                }
-                if {!$bad} { break }
+
+        # Units of the serpentine order: single flops, and first stages
+        # together with their second stages
+        set units {}
+        foreach inst [flow_scan_order [dict get $domains $clock] $bin] {
+            if {[dict exists $second_of $inst]} {
+                continue
             }
-            if {$back != [llength $flops] - 1} {
-                set flops [concat [lreplace $flops $back $back] [list [lindex $flops $back]]]
+            if {[dict exists $pair_of $inst]} {
+                set first [dict get $pair_of $inst]
+                if {[flow_clock_port [$first findITerm CLK]] ne $clock} {
+                    error "scan: [$first getName] and [$inst getName] are on different clocks"
+                }
+                lappend units [list $first $inst]
+            } else {
+                lappend units [list $inst]
+            }
+        }
+
+        # A pair that would straddle two chains waits for the next one, so
+        # every chain keeps its share
+        set count [llength $indices]
+        set total [llength [dict get $domains $clock]]
+        set and_master [[ord::get_db] findMaster $and_name]
+        set next 0
+        set held {}
+        for {set part 0} {$part < $count} {incr part} {
+            set length [expr {($part + 1) * $total / $count - $part * $total / $count}]
+            set flops {}
+            foreach unit $held {
+                lappend flops {*}$unit
+            }
+            set held {}
+            while {[llength $flops] < $length && $next < [llength $units]} {
+                set unit [lindex $units $next]
+                incr next
+                if {[llength $flops] + [llength $unit] > $length} {
+                    lappend held $unit
+                } else {
+                    lappend flops {*}$unit
+                }
             }
             set index [lindex $indices $part]
             flow_scan_chain $flops [format $in_format $index] [format $out_format $index] \
                 $mode_port $and_master $scan_data $index
             lappend report [list $index $clock [llength $flops]]
+        }
+        if {[llength $held] || $next < [llength $units]} {
+            error "scan: flops of $clock left over after the last chain"
         }
     }
     foreach entry $report {

@@ -17,8 +17,16 @@ proc flow_read_netlist {} {
     link_design $::flow_top
 }
 
+# Every warning while the constraints are read is an error, because an SDC
+# line whose objects match nothing only warns and then constrains nothing
 proc flow_read_constraints {} {
+    utl::teeStringBegin
     read_sdc $::flow_sdc
+    set messages [utl::teeStringEnd]
+    set warnings [regexp -all -line -inline {^\[WARNING STA-\d+\].*$} $messages]
+    if {[llength $warnings]} {
+        error "flow: [llength $warnings] warnings in $::flow_sdc, such as [lindex $warnings 0]"
+    }
     source $::flow_rc
     set_routing_layers -signal [join $::flow_signal_layers -] -clock [join $::rule_clock_trunk_layers -]
 }

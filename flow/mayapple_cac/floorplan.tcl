@@ -17,6 +17,22 @@ flow_read_netlist
 flow_scan_swap $scan_data $scan_enable $scan_enable_port
 
 # ------------------------------------------------------------------------------
+# Instantiated kit cells
+# ------------------------------------------------------------------------------
+
+# The reset bypass multiplexers keep their cell, so that no repair rebuilds
+# one from gates that could glitch a reset. The clock gates stay free, since
+# the clock stage moves their clock pins, which odb refuses on a kept cell.
+foreach name $fp_kept_cells {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        error "floorplan: no instance $name"
+    }
+    $inst setDoNotTouch 1
+}
+puts "floorplan: [llength $fp_kept_cells] instantiated cells kept as they are"
+
+# ------------------------------------------------------------------------------
 # Outline
 # ------------------------------------------------------------------------------
 

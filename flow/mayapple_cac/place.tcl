@@ -7,6 +7,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 flow_restore pdn
 flow_read_constraints
+flow_check_macros $fp_macro_halo
 
 # ------------------------------------------------------------------------------
 # Sparse logic
@@ -20,11 +21,18 @@ puts "place: [llength $sparse] cells of $place_sparse_modules ($sparse_prefixes)
 flow_apply_padding $sparse $place_sparse_sites
 
 # ------------------------------------------------------------------------------
-# Capture flops
+# Capture channels
 # ------------------------------------------------------------------------------
 
-# Each line buffer's capture flops and bank multiplexer stay in the channel
-# between its banks, because the macro read leaves little of the period
+# Each line buffer's capture gate, bank select, capture flops and bank
+# multiplexer stay in the channel between its banks, because the macro read
+# leaves little of the period
+set captures [dict create]
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $place_capture_cells [string map {\\ {}} [$inst getName]] -> buffer]} {
+        dict lappend captures $buffer $inst
+    }
+}
 set banks [dict create]
 foreach inst [flow_insts_of $fp_macro_master] {
     lassign [flow_macro_slot $inst] buffer bank
@@ -32,6 +40,9 @@ foreach inst [flow_insts_of $fp_macro_master] {
 }
 set halo [flow_dbu $fp_macro_halo]
 dict for {buffer insts} $banks {
+    if {![dict exists $captures $buffer]} {
+        error "place: no cell of line buffer $buffer matches $place_capture_cells"
+    }
     set outputs {}
     set x1 {}
     set x2 {}
@@ -50,12 +61,14 @@ dict for {buffer insts} $banks {
             set channel_bottom [expr {[$box yMax] + $halo}]
         }
     }
+    set named [dict get $captures $buffer]
     lassign [flow_cone_behind $outputs $place_capture_depth] flops logic
+    set members [lsort -unique [concat $named $flops $logic]]
     set box [list [flow_um [tcl::mathfunc::min {*}$x1]] [flow_um $channel_bottom] \
         [flow_um [tcl::mathfunc::max {*}$x2]] [flow_um $channel_top]]
-    flow_region channel_$buffer $box [concat $flops $logic]
-    puts [format "place: line buffer %d, %d capture flops and %d multiplexer cells in channel %s" \
-        $buffer [llength $flops] [llength $logic] \
+    flow_region channel_$buffer $box $members
+    puts [format "place: line buffer %d, %d capture cells and %d multiplexer cells in channel %s" \
+        $buffer [llength $named] [expr {[llength $members] - [llength $named]}] \
         [lmap value $box {format %.1f $value}]]
 }
 
@@ -80,7 +93,7 @@ global_placement -timing_driven -density $density
 # Scan chains
 # ------------------------------------------------------------------------------
 
-flow_scan_stitch $scan_chains $scan_data $scan_enable [flow_dbu $scan_bin] $scan_avoid_last
+flow_scan_stitch $scan_chains $scan_data $scan_enable [flow_dbu $scan_bin] $scan_first_stages
 
 # ------------------------------------------------------------------------------
 # Electrical repair
@@ -99,9 +112,9 @@ repair_design
 # collected again before their padding is applied
 flow_legalize [flow_insts_under $sparse_prefixes] $place_sparse_sites
 
-# The bank select and the reset release fan out to all four channels, which
-# lie up to two millimetres apart with macros between them. Their buffers
-# are sized again once legal places are known, and legalized once more.
+# The capture enable and the reset release fan out to all four channels,
+# which lie up to two millimetres apart with macros between them. Their
+# buffers are sized again once legal places are known, and legalized once more.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $place_setup_margin
 flow_legalize [flow_insts_under $sparse_prefixes] $place_sparse_sites
@@ -114,6 +127,21 @@ report_worst_slack -max
 report_tns
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
 report_design_area
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+# Nothing is saved unless every check passes, so that a failed stage leaves
+# no database for the next one. reg_wdata[31:27] drive nothing, so they are
+# no endpoint and need no exception here.
+if {![check_setup -verbose]} {
+    error "place: check_setup found untimed or unclocked parts of the design"
+}
+flow_check_supplies
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
 
 flow_save place
 write_verilog $flow_out/place.v

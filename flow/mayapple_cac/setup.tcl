@@ -55,6 +55,9 @@ set fp_aspect         1.3
 set fp_site           CoreSite
 set fp_core_margin    10.0
 
+# Reset bypass multiplexers of both reset synchronizers
+set fp_kept_cells     {u_pix_reset.u_bypass u_reg_reset.u_bypass}
+
 # Outline frozen at RTL freeze as {width height} of the core; empty derives it
 set fp_core_size      {}
 
@@ -106,6 +109,7 @@ set place_top_rtl         $flow_root/rtl/mayapple_cac.sv
 set place_sparse_modules  {cac_window cac_resample}
 set place_sparse_sites    1
 set place_capture_depth   2
+set place_capture_cells   {^u_linebuf\.gen_capture\[(\d+)\]\.}
 set place_density_factor  2.0
 set place_density_cap     0.70
 set place_setup_margin    0.0
@@ -121,8 +125,15 @@ set scan_mode_port    scan_mode
 set scan_out_gate     sg13g2_and2_1
 set scan_bin          60.0
 
-# First stages of cac_sync and cac_reset_sync, on which no chain may end
-set scan_avoid_last   {*.meta*}
+# First stage of every cac_sync and cac_reset_sync, each stitched right ahead
+# of its second stage
+set scan_first_stages {
+    u_regif.u_request_sync.meta*
+    u_regif.u_ack_sync.meta*
+    u_regif.u_pix_reset_sync.meta*
+    u_pix_reset.meta*
+    u_reg_reset.meta*
+}
 
 # Chains by clock: chain indices, port name formats, mode port, output gate
 set scan_chains [dict create \

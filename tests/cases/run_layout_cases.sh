@@ -36,6 +36,11 @@ MUTATE_DEF=$FLOW_OUT/place.def MUTATE_OUT=$scratch/floorplan_mutated.def \
 expect_fail floorplan_mutated scripts/check_floorplan.tcl \
     "$scratch/floorplan_mutated.def" "FAIL  macros\|FAIL  pins"
 
+MUTATE_DEF=$FLOW_OUT/place.def MUTATE_OUT=$scratch/scan_mutated.def \
+    "$OPENROAD" -no_splash -exit "$cases/scan_chain_mutations.tcl" >"$scratch/mutate_scan.log" 2>&1
+expect_fail scan_first_stage_last scripts/check_floorplan.tcl \
+    "$scratch/scan_mutated.def" "ends on u_reg_reset.meta"
+
 # Straight rail stacks: on a reserved track, or cut off from the grid once
 # those are left out
 for mode in straight legal; do
