@@ -193,7 +193,11 @@ read executed just before a pixel reset still returns its data.
 
 The front end sees ``pix_rst_n`` through two ``reg_clk`` flops for both edges,
 so that its state machine only sees a synchronous level, and raises no
-``reg_ack`` while that level shows the pixel domain in reset. The outcome of
+``reg_ack`` while that level shows the pixel domain in reset. After the pixel
+domain leaves reset, its side of the handshake waits seven ``pix_clk`` cycles
+(60.6 ns) before it executes a request. That outlasts two ``reg_clk`` periods,
+so the front end can't take an acknowledge from before the reset for an access
+executed after it. The outcome of
 each reset during an access is given in the following table.
 
 .. table:: Resets during an access

@@ -242,7 +242,9 @@ SAD better than a parabola:
 
 ``|num| ≤ den``, so ``|q| ≤ 8``. The measured displacement is
 ``u = 16·m + q`` in units of 1/16 pixel, from -24 to +24 (±1.5 pixels). A site
-whose two colors are both dropped emits no sample.
+whose two colors are both dropped is counted in both drop counts and adds
+nothing to the sums. Note that no pixel can be a candidate when
+``W < N + 5``.
 
 6. Least squares
 ================
@@ -426,10 +428,135 @@ not scanned, and memory test is outside this block.
 10. Floorplan, power and clock
 ==============================
 
-The floorplan, grid and clock structure are derived in section 10 of this
-plan once the first scan-inserted netlist gives the cell area.
+10.1 Outline
+------------
+
+The outline is a rectangle at 52% starting utilization with width 1.3 times
+height. The core area is the scan-inserted standard-cell area plus the
+1,200,819 um2 of the eight macros, divided by 0.52. The flow derives it from
+the netlist at the floorplan, puts the core origin 10 um inside the die, and
+rounds the core to whole rows (3.78 um) and sites (0.48 um). The outline is
+fixed at RTL freeze. The figures of the latest full-size placement are given
+in the runs table.
+
+10.2 Macros
+-----------
+
+Each line buffer is a pair of macros (784.48 x 191.34 um, pins on the bottom
+edge). Bank A stands in R0 with its pins down and bank B below it in MX with
+its pins up, so the pins of both face a channel of 16 rows (60.48 um) that
+holds the buffer's capture registers, bank multiplexer and clock gate. Each
+bit of bank A lies above the same bit of bank B, so the multiplexer is local.
+A pair is 784.48 um wide and 443.16 um tall. Buffers 2 and 3 stand along the
+south core edge and buffers 0 and 1 along the north edge, with 100 um between
+the pairs of a band. The end columns are
+
+``(core width - 2·784.48 - 100) / 2``
+
+wide (290 um at the core of run P2) and the spine between the bands is
+``core height - 2·443.16`` (846 um). The channels open into the middle gap,
+which leads straight to the window at the centre of the spine.
+
+The read path fixes the channel's contents. The late clock-to-output of the
+macro is 6.56 ns, or 6.89 ns with the 5% derate, and the capture register
+needs 0.37 ns of setup and 0.26 ns of uncertainty, so 1.14 ns of the 8.658 ns
+period are left for the bank multiplexer and its wires.
+
+10.3 Pins
+---------
+
+Video enters on the west edge and leaves on the east edge, both in the middle
+third, so the data flow follows the spine. The register port, ``reg_clk`` and
+``reg_rst_n`` are on the south edge, in its west part, beside the register
+front end. Scan ports are on the south edge. ``pix_clk`` is at the southwest
+corner, below the receiver's clock driver, and ``pix_rst_n`` is on the west
+edge. Signal pins are on Metal2 (south and north) and Metal3 (west and east).
+
+10.4 Manufacturability rules
+----------------------------
+
+A rule script derives three rules from the kit's technology and cell LEF at
+build time and writes them for the flow and for the chip's owner. They only
+add restrictions.
+
+.. table:: Manufacturability rules
+
+   =============================  ================================================
+   Rule                           Value
+   =============================  ================================================
+   Clock trunk layers             Metal4 and Metal5, for every clock net that
+                                  drives only clock buffers and clock gates
+   Placement padding              one site on each side of every master with five
+                                  or more signal pins (19 masters), at every
+                                  legalization
+   Reserved tracks                every fourth Metal5 track from the die origin
+                                  (pitch 1.68 um), blocked block-wide for signal,
+                                  clock, grid and pins
+   =============================  ================================================
+
+Signals route on Metal1 to Metal5, the grid uses Metal5 and TopMetal1, and
+nothing is drawn on TopMetal2.
+
+10.5 Power grid
+---------------
+
+TopMetal1 stripes 8 um wide run north to south across the block at a 40 um
+pitch and are its supply pins. Over each macro, Metal5 stripes at most 1.0 um
+wide run east to west, centred between two reserved tracks, and cross the
+macro's Metal4 straps (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS).
+
+The standard-cell rails on Metal1 are joined to TopMetal1 by via stacks.
+Rails are 3.78 um apart, which is nine Metal5 tracks, so a rail falls in one of
+four phases against the reserved pattern, and a straight stack would land on or
+beside a reserved track on three rails in four (DR-10). Every stack therefore
+steps 0.42 um (one track) sideways on Metal4, so that its 0.62 um Metal5
+landing lies within 0.22 um of a midpoint between reserved tracks. The core
+origin is placed at 0.21 um modulo 1.68 um in y, which makes that one-track
+jog serve all four phases.
+
+10.6 Clock
+----------
+
+The clock enters at the southwest corner. Its trunk runs north in the west end
+column, where no macro stands, to the middle of the spine, then east along the
+spine on Metal5, with Metal4 branches north and south into the end columns
+and the middle gap. A channel can be entered only at its ends, so each is fed
+from both: the west pairs from the west column and the middle gap, the east
+pairs from the middle gap and the east column. This keeps every sink within
+about 3.0 mm of route from the pin (DR-11). Trunk buffers (sg13g2_buf_16) stand
+at a fixed spacing of 500 um in places where cells may stand, never over a
+macro. The targets are an insertion delay of at most 2.7 ns and a skew of at
+most 0.6 ns over every pixel-clock sink, the macros' clock pins included, with
+at least 95% of the trunk wire on Metal4 and Metal5.
 
 11. Size
 ========
 
-The size figures of the first full-size synthesis are recorded here.
+The cell counts of the first full-size synthesis, at ``CORR_WIN = 8``, are in
+the following table with the plan's estimates.
+
+.. table:: Cells by unit
+
+   ==================  =======  =========
+   Unit                Plan     Synthesis
+   ==================  =======  =========
+   ``cac_timing``      800      1,031
+   ``cac_linebuf``     2,500    1,890
+   ``cac_window``      2,000    2,438
+   ``cac_edge``        800      693
+   ``cac_corr``        11,000   17,713
+   ``cac_lsq``         4,000    8,945
+   ``cac_coord``       4,500    7,970
+   ``cac_resample``    4,000    3,416
+   ``cac_regs``        1,500    1,382
+   ``cac_regif``                367
+   top level                    59
+   total               31,100   45,904
+   ==================  =======  =========
+
+The block has 7,024 registers and 33 clock gates. ``CORR_WIN`` was to be set,
+within 6 to 12, to the value whose placed cell count comes nearest 32,000. The
+placed counts are 49,088 at 6, 51,103 at 8 and 62,629 at 12 (run S1), so no
+value comes near, and ``CORR_WIN`` is 6. The excess lies in the correlator,
+the coordinate generator and the least-squares unit, whose first estimates
+were low. The design was neither padded nor cut to reach the planned count.

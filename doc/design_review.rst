@@ -1,0 +1,80 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst
+   Faults found in the plan and their cover
+   ----------------------------------------------------------------------------
+
+=========================
+Mayapple-CAC plan review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it. Every fault that could be shown with a failing case
+is listed in the following table with its fix in the specification and the
+bench run or script that covers it. Bench runs are named by their ``+test``
+argument. DR-12 to DR-15 come from a second reading of the plan.
+
+.. table:: Review findings
+
+   =====  ========  ============================================  ==============================================  ==========================================
+   Id     Severity  Failing case                                  Fix                                             Cover
+   =====  ========  ============================================  ==============================================  ==========================================
+   DR-1   serious   A horizontal match on an edge whose normal    Sites need ``8·|Gy| ≤ |Gx|`` (specification     ``rings``: concentric and oblique scenes
+                    is at an angle reads the vertical shift too.  5.1), which bounds the bias to about 0.5%       with a known model, solved model held to
+                    With a ±45° gate a ring target gives k1 and   on a ring target.                               the tolerance of specification 5.5
+                    k2 about 1.2 times too large.
+   DR-2   minor     A model switched at the output start of       The active set loads at the coordinate          ``workload`` and ``shapes``: automatic
+                    frame is late for the coordinate generator,   generator's start of frame (7.1).               mode over three or more frames with a
+                    which runs ahead, so the first pixels of a                                                    changing model, bit-exact
+                    frame used the old model.
+   DR-3   minor     Without the 1/1024 of the model the           Displacement is ``(k1 + k2·r²)·(dx, dy)/1024``  ``manual``: manual ``k1 = 1.0`` shifts red
+                    coefficients used 5 of 16 bits and rounding   (6.1, 7.2).                                     by exactly one pixel at ``dx = 1024``
+                    left 3/32 pixel of error.
+   DR-4   minor     A minimum at ±2 cannot be refined by a        Such a color is dropped and counted (5.4), so   ``range``: displacement past 1.5 pixels,
+                    three-point fit.                              the measured range is ±1.5 pixels.              drops checked in ``DROPPED_*``
+   DR-5   serious   With ``reg_ack`` driven from a synchronizer,  The register-clock front end owns ``reg_ack``   ``reset_pix`` and ``reset_reg``: each reset
+                    a pixel reset during a read gave an early     and runs a request state machine (interface     alone at every phase of an access, one
+                    acknowledge with reset data and then a        section 4).                                     ``reg_ack`` per request, an access in the
+                    second one.                                                                                   first cycle after each reset
+   DR-6   minor     A displacement clamped at +2.0 puts the       Clamp to -2 and 2 - 1/16 pixel (7.2).           ``manual``: clamp on all four sides, bit-
+                    second tap outside the 5x5 window.                                                            exact, and no X at the outputs in the
+                                                                                                                  four-state simulation
+   DR-7   minor     A one-row frame has no measured line period,  The period is the ``LINE_PERIOD`` register,     ``shapes``: heights 1 and 2 with the
+                    so no output timing or latency.               checked at every line start (2.4).              latency held, and an input that breaks
+                                                                                                                  ``LINE_PERIOD``
+   DR-8   minor     With W = 1025 the last full group and a       A short trailing group joins the group before   ``shapes``: widths 1025, 7 and 9, with the
+                    one-pixel group close one cycle apart.        it (5.2).                                       RTL's assertion of eight cycles between
+                                                                                                                  samples
+   DR-9   serious   One multiplier cannot serve 14 products a     Eight products on two multipliers, dy² once     ``dense``: an edge site in every group with
+                    site every eight cycles, and the sums fall    per line (6.3).                                 both colors valid, sample counts and
+                    behind.                                                                                       solved model equal to the model's
+   DR-10  serious   Straight via stacks from rails 3.78 um apart  Via stacks step on a short Metal4 jog to land   reserved-track script and the grid check
+                    land on or beside a reserved Metal5 track on  between reserved tracks (plan section 10).      on the floorplan database with the grid
+                    three rails in four.                                                                          built
+   DR-11  minor     A channel fed from one end puts its far       Each channel is fed from both ends.             insertion-delay and skew script over every
+                    capture flops 3.3 mm from the clock pin.                                                      pixel-clock sink after the clock tree
+   DR-12  serious   A lens with k1 = 2.2 and k2 = -0.75 stays     Coefficients are s3.14 (6.6). A solution        ``manual``: that lens solves and is used,
+                    within ±1.5 pixels, but its k1 does not fit   outside the format is a failed fit.             and a solution out of range keeps the
+                    s1.14, and truncation reverses the                                                            previous model
+                    correction.
+   DR-13  serious   A parabola fitted to SAD costs pulls a        Symmetric V fit (5.4).                          ``vfit``: known sub-pixel shifts measured
+                    0.25 pixel shift to 0.18, with the same sign                                                  against the truth, not only the model
+                    for every shift below half a pixel.
+   DR-14  serious   A register-clock reset in mid-write clears    Address, direction and write data sit in        ``reset_reg``: register reset swept over a
+                    the held address and data while the pixel     registers without reset, loaded at request      write, value afterwards intact or absent
+                    side still sees the request, so it writes     start (8.2).
+                    zero to address 0.
+   DR-15  serious   The front end used an asynchronously          The pixel reset passes two ``reg_clk`` flops    ``reset_pix``: pixel reset swept over an
+                    asserted copy of the pixel reset as data, so  for both edges, and the pixel-side read data    access, with one ``reg_ack`` per request
+                    two flops could disagree and hang the port.   has no reset (interface section 4).
+   =====  ========  ============================================  ==============================================  ==========================================
+
+2. Open points
+==============
+
+Every row above is covered by the run named in it. Results are recorded in
+the runs table, and a row whose cover has not yet passed is listed there as
+open.

@@ -1,0 +1,37 @@
+..
+   ----------------------------------------------------------------------------
+   runs.rst
+   Table of implementation runs
+   ----------------------------------------------------------------------------
+
+=================
+Mayapple-CAC runs
+=================
+
+1. Runs
+=======
+
+Every run that decided something is listed in the following table, failed ones
+too. Timing is at the slow corner (1.08 V, 125 C) with 5% derates, with ideal
+clocks before the clock tree. Hold is the worst hold slack. Overflow and DRC
+are blank where the run stopped before routing. Area is the placed
+standard-cell area without macros.
+
+.. table:: Runs
+
+   ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
+   Run     Commit    Stage        WNS (ns)  TNS (ns)  Hold      Overflow  DRC    Area (um2)   Decided
+   ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
+   P1      (none)    placement    +0.87     0         -0.268                     540,087      repair after legalization (partial
+                                                                                              netlist)
+   C1      (none)    clock tree   +0.60               -0.72                                   one capture gate per line buffer
+                                                                                              (skew 1.82 ns with one for all)
+   P2      a331805   placement    +0.876    0         +0.040                     863,099      full-size placement meets setup
+   S1      a331805   placement                                                   825,750 (6)  CORR_WIN 6, nearest the planned size
+                                                                                 1,043,155
+                                                                                 (12)
+   ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
+
+P1 and C1 ran on uncommitted work before the first full netlist, and their
+figures are not comparable with later runs. Each run has a record of its own
+in this folder, titled by its run name.
