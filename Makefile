@@ -10,7 +10,7 @@ include tools/tools.mk
 
 TOP      := mayapple_cac
 BUILD    := build
-CORR_WIN ?= 8
+CORR_WIN ?= 6
 
 RTL_FILES   := $(sort $(wildcard rtl/*.sv))
 RTL_SOURCES := $(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES))
@@ -81,3 +81,17 @@ FORCE:
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
+
+# ------------------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------------------
+
+# The bench on the RTL with its mutants, then the flow through placement with
+# its checks, and the checks' own bad cases
+CI_FUNCTION_DIR := $(BUILD)/signoff/$(TOP).ci-function
+
+.PHONY: ci ci-function
+ci: ci-function ci-flow check-cases
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_FUNCTION_DIR)

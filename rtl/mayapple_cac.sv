@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module mayapple_cac #(
-  parameter int CORR_WIN = 8
+  parameter int CORR_WIN = 6
 ) (
   input  logic        pix_clk,
   input  logic        pix_rst_n,

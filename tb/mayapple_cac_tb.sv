@@ -11,7 +11,7 @@ module mayapple_cac_tb;
   import cac_bench_pkg::*;
 
   // Correlation window of the block as built
-  localparam int CORR_WIN = 8;
+  localparam int CORR_WIN = 6;
 
   localparam real REG_PERIOD_NS = 20.0;
   localparam real REG_PHASE_NS  = 3.137;
