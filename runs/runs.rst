@@ -30,6 +30,7 @@ standard-cell area without macros.
    S1      a331805   placement                                                   825,750 (6)  CORR_WIN 6, nearest the planned size
                                                                                  1,043,155
                                                                                  (12)
+   P3      266645c   placement    +0.87     0                                    825,750      CORR_WIN 6 placed, CI flow in 2.6 min
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
