@@ -33,9 +33,13 @@ EQUIV_WALL_S ?= 3600
 
 PNR_THREADS ?= 4
 PNR_RUN      = $(PNR) -no_splash -exit -threads $(PNR_THREADS)
+PNR_HOOKS   := tools/pnr_hooks.tcl
 
 # ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
 
 SIM_RUN = $(SIM) sim
+
+FOURSTATE_RUN  := tools/fourstate.sh
+SCAN_SHIFT_RUN := tools/scan_shift.sh
