@@ -83,6 +83,43 @@ FORCE:
 include flow/flow.mk
 
 # ------------------------------------------------------------------------------
+# Four-state simulation
+# ------------------------------------------------------------------------------
+
+# The RTL as the design description lists it, and the faults that the
+# simulation must catch
+DESIGN_FILES     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FOURSTATE_DIR    := $(BUILD)/fourstate
+FOURSTATE_FAULTS := tests/faults/resample_out_valid_no_reset.patch
+
+.PHONY: fourstate fourstate-faults
+fourstate:
+	$(FOURSTATE_RUN) $(FOURSTATE_DIR) $(DESIGN_FILES)
+
+fourstate-faults:
+	FOURSTATE_RUN=$(FOURSTATE_RUN) FOURSTATE_FILES="$(DESIGN_FILES)" FAULTS_OUT=$(FOURSTATE_DIR)/faults \
+	    tests/faults/run_fourstate_faults.sh $(FOURSTATE_FAULTS)
+
+# ------------------------------------------------------------------------------
+# Scan shift
+# ------------------------------------------------------------------------------
+
+# A stitched netlist, the placed one unless given, and the flow log that
+# reports its chain lengths. An empty SCAN_REPORT takes the lengths from the
+# netlist alone, and the bad cases need the report.
+SCAN_NETLIST ?= $(FLOW_OUT)/place.v
+SCAN_REPORT  ?= $(dir $(SCAN_NETLIST))place.log
+SCAN_DIR     ?= $(BUILD)/scan/$(notdir $(basename $(SCAN_NETLIST)))
+
+.PHONY: scan-shift scan-shift-cases
+scan-shift: $(SCAN_NETLIST)
+	SCAN_SHIFT_RUN=$(SCAN_SHIFT_RUN) tests/scan/run_scan_shift.sh $(SCAN_NETLIST) $(SCAN_DIR) $(SCAN_REPORT)
+
+scan-shift-cases: $(SCAN_NETLIST)
+	SCAN_NETLIST=$(SCAN_NETLIST) SCAN_REPORT=$(SCAN_REPORT) SCAN_CASES_OUT=$(SCAN_DIR)/cases \
+	    SCAN_SHIFT_RUN=$(SCAN_SHIFT_RUN) tests/cases/run_scan_cases.sh
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -91,7 +128,19 @@ include flow/flow.mk
 CI_FUNCTION_DIR := $(BUILD)/signoff/$(TOP).ci-function
 
 .PHONY: ci ci-function
-ci: ci-function ci-flow check-cases
+ci: ci-function ci-flow check-cases fourstate fourstate-faults scan-shift scan-shift-cases
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_FUNCTION_DIR)
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+# The whole build to GDS, the project's own checks, then the sign-off command
+SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+
+.PHONY: signoff
+signoff: gds check-layout check-clock fourstate scan-shift
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final.v SCAN_REPORT=$(FLOW_OUT)/place.log
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)

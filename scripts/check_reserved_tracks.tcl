@@ -133,11 +133,6 @@ proc wire_shapes {route} {
                 }
                 set layer [expr {[$via getBottomLayer] eq $layer ? [$via getTopLayer] : [$via getBottomLayer]}]
             }
-            8 {
-                lassign [$decoder getRect] dx1 dy1 dx2 dy2
-                lassign $previous x y
-                lappend shapes [list $layer [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
-            }
             12 {
                 break
             }
@@ -158,6 +153,28 @@ foreach net [$block getNets] {
         }
     }
 }
+
+# The router's patches (RECT in a routed DEF) are read from the DEF text,
+# because the decoder's getRect takes no Tcl arguments
+set def [open $::env(CHECK_DEF)]
+set in_nets 0
+set owner ""
+set pattern "\\m$rule_reserved_layer \\( (-?\\d+) (-?\\d+) \\) RECT \\( (-?\\d+) (-?\\d+) (-?\\d+) (-?\\d+) \\)"
+while {[gets $def line] >= 0} {
+    if {[regexp {^(SPECIAL)?NETS } $line]} {
+        set in_nets 1
+    } elseif {[regexp {^END (SPECIAL)?NETS} $line]} {
+        set in_nets 0
+    }
+    if {!$in_nets} {
+        continue
+    }
+    regexp {^\s*- (\S+)} $line -> owner
+    foreach {match x y dx1 dy1 dx2 dy2} [regexp -all -inline $pattern $line] {
+        check_shape patch $owner [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]
+    }
+}
+close $def
 
 # ------------------------------------------------------------------------------
 # Pins

@@ -51,3 +51,196 @@ proc flow_move_sinks {iterms net} {
         $iterm connect $net
     }
 }
+
+# ------------------------------------------------------------------------------
+# Tree balance
+# ------------------------------------------------------------------------------
+
+# Clock pins of registers and macros below a net, through the buffers and
+# clock gates of the tree
+proc flow_clock_sinks {net} {
+    set sinks {}
+    set front [list $net]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master isSequential] && [$master getName] ne $::clock_gate_master} {
+                    lappend sinks $iterm
+                    continue
+                }
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $sinks
+}
+
+# Middle, earliest and latest of the late arrivals at the given clock pins,
+# in ns. Taps are aligned on the middle of their range, which leaves the
+# least skew between the earliest and the latest sink of the clock.
+proc flow_clock_arrivals {iterms} {
+    set low ""
+    set high ""
+    foreach iterm $iterms {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set arrival [get_property [get_pins $name] arrival_max_rise]
+        if {$low eq "" || $arrival < $low} { set low $arrival }
+        if {$high eq "" || $arrival > $high} { set high $arrival }
+    }
+    return [list [expr {($low + $high) / 2.0}] $low $high]
+}
+
+# Buffers put in at the root of a tree, right after the driver of its net.
+# Each pad drives the whole tree, which keeps its shape.
+proc flow_clock_pad {net count master} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set name [$net getName]
+    for {set i 0} {$i < $count} {incr i} {
+        insert_buffer -net [get_nets [[$driver getNet] getName]] -buffer_cell $master \
+            -location [list [flow_um $x] [flow_um $y]] -buffer_name ${name}_pad -net_name ${name}_pad
+        foreach iterm [[$driver getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set pad [$iterm getInst]
+                [[$pad findITerm [flow_pin_of [$pad getMaster] OUTPUT]] getNet] setSigType CLOCK
+            }
+        }
+    }
+}
+
+# The last net of each trunk chain, which feeds the tree of its tap
+proc flow_trunk_taps {} {
+    set taps {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {![regexp {^clock_trunk_[a-z_]+_\d+$} [$net getName]]} {
+            continue
+        }
+        set last 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^clock_trunk_[a-z_]+_\d+$} [[$iterm getInst] getName]]} {
+                set last 0
+            }
+        }
+        if {$last} {
+            lappend taps $net
+        }
+    }
+    return $taps
+}
+
+# ------------------------------------------------------------------------------
+# Trunk nets
+# ------------------------------------------------------------------------------
+
+# Nets of the clock network from the given ports down to the register and
+# macro clock pins, through buffers, inverters and the clock input of gates
+proc flow_clock_nets {ports} {
+    set block [ord::get_db_block]
+    set nets {}
+    set front {}
+    foreach port $ports {
+        lappend front [[$block findBTerm $port] getNet]
+    }
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            lappend nets $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set name [[$inst getMaster] getName]
+                if {$name eq $::clock_gate_master && [[$iterm getMTerm] getName] eq "CLK" ||
+                        [regexp {_(buf|inv)_\d+$} $name]} {
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                            lappend next [$output getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set front $next
+    }
+    return $nets
+}
+
+# Trunk nets: clock nets that drive only clock buffers and clock gates
+proc flow_trunk_nets {ports} {
+    set trunk {}
+    foreach net [flow_clock_nets $ports] {
+        set loads 0
+        set other 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            incr loads
+            set name [[[$iterm getInst] getMaster] getName]
+            if {$name ne $::clock_gate_master && ![regexp {_(buf|inv)_\d+$} $name]} {
+                incr other
+            }
+        }
+        if {$loads > 0 && $other == 0} {
+            lappend trunk $net
+        }
+    }
+    return $trunk
+}
+
+# ------------------------------------------------------------------------------
+# Fanout
+# ------------------------------------------------------------------------------
+
+# A clock net with more loads than the limit gets buffers ahead of groups of
+# its loads, taken west to east, each buffer at the centre of its group
+proc flow_clock_fanout {nets limit master} {
+    set block [ord::get_db_block]
+    foreach net $nets {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {[llength $loads] <= $limit} {
+            continue
+        }
+        set loads [lsort -integer -index 0 $loads]
+        set groups [expr {int(ceil([llength $loads] / double($limit)))}]
+        set size [expr {int(ceil([llength $loads] / double($groups)))}]
+        set name [$net getName]
+        for {set first 0} {$first < [llength $loads]} {incr first $size} {
+            set group [lrange $loads $first [expr {$first + $size - 1}]]
+            set x [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]) / double([llength $group])}]
+            set y [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / double([llength $group])}]
+            set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins [lmap load $group {lindex $load 2}]] \
+                -location [list [flow_um $x] [flow_um $y]] -buffer_name ${name}_split -net_name ${name}_split]
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                set inst [$iterm getInst]
+                [[$inst findITerm [flow_pin_of [$inst getMaster] OUTPUT]] getNet] setSigType CLOCK
+            }
+        }
+        puts "clock: [$net getName] split into $groups groups of at most $size loads"
+    }
+}

@@ -70,3 +70,44 @@ proc flow_insts_under {prefixes} {
     }
     return $found
 }
+
+# ------------------------------------------------------------------------------
+# Scenes
+# ------------------------------------------------------------------------------
+
+# A stage database with every mode at every corner. Each mode's SDC is read
+# under its own name with the same warning check as the single-mode stages,
+# except for the notes on modes that have no scene yet.
+proc flow_restore_scenes {stage} {
+    dict for {corner libs} $::flow_corner_libs {
+        foreach lib $libs {
+            read_liberty $lib
+        }
+    }
+    read_db $::flow_out/$stage.odb
+    set first 1
+    dict for {mode sdc} $::flow_mode_sdcs {
+        utl::teeStringBegin
+        read_sdc -mode $mode $sdc
+        set messages [utl::teeStringEnd]
+        set warnings [regexp -all -line -inline {^\[WARNING STA-\d+\].*$} $messages]
+        set warnings [lsearch -all -inline -not -regexp $warnings {STA-(3373|1556)\]}]
+        if {[llength $warnings]} {
+            error "flow: [llength $warnings] warnings in $sdc, such as [lindex $warnings 0]"
+        }
+        dict for {corner libs} $::flow_corner_libs {
+            define_scene ${mode}_$corner -mode $mode -liberty $libs
+        }
+    }
+    set_mode [lindex [dict keys $::flow_mode_sdcs] 0]
+    source $::flow_rc
+    flow_extraction_estimates
+    set_routing_layers -signal [join $::flow_signal_layers -] -clock [join $::rule_clock_trunk_layers -]
+}
+
+# Estimates from the extraction rules, so that the tree is balanced and the
+# paths repaired on the wire values of sign-off. The layer values alone put
+# the large leaf trees about 0.2 ns late against extraction.
+proc flow_extraction_estimates {} {
+    flow_hook_estimate_rules $::flow_rcx
+}

@@ -7,6 +7,20 @@ source [file join [file dirname [info script]] setup.tcl]
 
 flow_restore place
 flow_read_constraints
+flow_extraction_estimates
+
+# The channel regions held the capture logic during global placement. They are
+# removed because the legalizer keeps every cell outside a group out of its
+# region, which would put the channel's tree buffers behind the macros.
+foreach group [[ord::get_db_block] getGroups] {
+    if {[string match channel_* [$group getName]]} {
+        set region [$group getRegion]
+        odb::dbGroup_destroy $group
+        if {$region ne "NULL"} {
+            odb::dbRegion_destroy $region
+        }
+    }
+}
 
 # ------------------------------------------------------------------------------
 # Trunk geometry
@@ -114,22 +128,46 @@ foreach {junction x net owed toward} [list west $x_west $west [expr {$west_stage
 # Sinks to taps
 # ------------------------------------------------------------------------------
 
-# A channel sink goes to the nearer end of its channel, every other sink to
-# the nearest spine tap
+# Channel sinks are split between the two ends of their channel: bank B's
+# clock pin and the sinks west of the channel centre take the west end, bank
+# A's clock pin and the rest the east end. Every other sink goes to the
+# nearest spine tap.
 set channel_ends [dict create \
     $south_west [list west_south middle_south] $south_east [list middle_south east_south] \
     $north_west [list west_north middle_north] $north_east [list middle_north east_north]]
+
+# The capture gate moves to the channel centre beside the macros' clock pins,
+# so that its own tree reaches both halves of the channel alike
+dict for {buffer ends} $channel_ends {
+    set a [dict get $banks $buffer a]
+    set b [dict get $banks $buffer b]
+    set gate [$block findInst [format $clock_capture_gate $buffer]]
+    if {$gate eq "NULL"} {
+        error "clock: no capture gate [format $clock_capture_gate $buffer]"
+    }
+    set x [expr {([$b xMin] + [$b xMax]) / 2 - [[$gate getMaster] getWidth]}]
+    set y [expr {([$b yMax] + [$a yMin]) / 2}]
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+}
+
 set moved [dict create]
 foreach iterm $sinks {
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inst [$iterm getInst]
     set tap ""
     dict for {buffer ends} $channel_ends {
         set a [dict get $banks $buffer a]
         set b [dict get $banks $buffer b]
         if {$x >= [$b xMin] && $x <= [$b xMax] && $y >= [$b yMin] && $y <= [$a yMax]} {
-            set tap [lindex $ends [expr {$x > ([$b xMin] + [$b xMax]) / 2}]]
+            if {[[$inst getMaster] isBlock]} {
+                set side [expr {[lindex [flow_macro_slot $inst] 1] eq "a"}]
+            } else {
+                set side [expr {$x > ([$b xMin] + [$b xMax]) / 2}]
+            }
+            set tap [lindex $ends $side]
         }
     }
     if {$tap eq ""} {
@@ -148,6 +186,28 @@ dict for {tap iterms} $moved {
     flow_move_sinks $iterms [dict get $taps $tap]
     puts [format "clock: tap %-14s %5d sinks" $tap [llength $iterms]]
 }
+dict for {tap net} $taps {
+    if {![dict exists $moved $tap]} {
+        error "clock: tap $tap feeds no sink"
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Register clock entry
+# ------------------------------------------------------------------------------
+
+# The register clock gets a buffer next to its pin, so that the port drives
+# one load and its tree starts inside the core
+set reg_pin [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
+set reg_x [flow_um [expr {([$reg_pin xMin] + [$reg_pin xMax]) / 2}]]
+insert_buffer -net [get_nets [[[$block findBTerm reg_clk] getNet] getName]] -buffer_cell $clock_trunk_buffer \
+    -location [list $reg_x $bottom] -buffer_name clock_reg_entry -net_name clock_reg_entry
+set reg_entry ""
+foreach iterm [[[$block findBTerm reg_clk] getNet] getITerms] {
+    set reg_entry [$iterm getInst]
+}
+set reg_tree [[$reg_entry findITerm [flow_pin_of [$reg_entry getMaster] OUTPUT]] getNet]
+$reg_tree setSigType CLOCK
 
 flow_global_connect $pdn_supply_pins
 flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
@@ -156,21 +216,60 @@ flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse
 # Trees
 # ------------------------------------------------------------------------------
 
-# Trees are built from the taps, the clock gates' outputs and the register
-# clock, so that the trunk stays as placed
-set tree_nets [dict values $taps]
+# The gated trees are built first, so that the tap trees count the delay
+# behind each gate and balance the gated branches against the rest. The trunk
+# stays as placed, because only the listed nets get trees.
+set gated_names {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $clock_gate_master} {
-        lappend tree_nets [[$inst findITerm GCLK] getNet]
+        lappend gated_names [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-lappend tree_nets [[$block findBTerm reg_clk] getNet]
-set tree_names [lmap net $tree_nets {$net getName}]
+set tap_names [lmap net [dict values $taps] {$net getName}]
+set tree_args [list -sink_clustering_size $clock_cluster_size -max_skew $clock_tree_skew]
 
-clock_tree_synthesis -clk_nets $tree_names -sink_clustering_size $clock_cluster_size
+clock_tree_synthesis -clk_nets $gated_names {*}$tree_args
+clock_tree_synthesis -clk_nets [concat $tap_names [$reg_tree getName]] {*}$tree_args
 
 set ::clock_tree_built 1
 read_sdc $flow_sdc
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------------------
+# Balance of the taps
+# ------------------------------------------------------------------------------
+
+# The trunk balances the taps by stages only, and the trees below them differ
+# in depth, so the early taps get buffers at their roots up to the latest
+set target 0.0
+dict for {tap net} $taps {
+    lassign [flow_clock_arrivals [flow_clock_sinks $net]] middle low high
+    set target [expr {max($target, $middle)}]
+    puts [format "clock: tap %-14s arrival %.3f middle, %.3f to %.3f ns" $tap $middle $low $high]
+}
+set pad_master [[ord::get_db] findMaster $clock_pad_buffer]
+dict for {tap net} $taps {
+    set sinks [flow_clock_sinks $net]
+    set count 0
+    while {$count < $clock_pad_limit} {
+        lassign [flow_clock_arrivals $sinks] middle low high
+        if {$middle >= $target - $clock_pad_tolerance} {
+            break
+        }
+        flow_clock_pad $net 1 $pad_master
+        estimate_parasitics -placement
+        incr count
+    }
+    puts [format "clock: tap %-14s %2d pads, arrival %.3f middle, %.3f to %.3f ns" $tap $count $middle $low $high]
+}
+
+# The tree builder limits the fanout of its leaves only, and the register
+# clock's root came out driving ten leaf buffers against the limit of eight
+flow_clock_fanout [flow_clock_nets {pix_clk reg_clk}] $clock_max_fanout [[ord::get_db] findMaster $clock_split_buffer]
+
+flow_global_connect $pdn_supply_pins
+flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
+
 estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
@@ -178,5 +277,4 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
 flow_save clock

@@ -36,11 +36,23 @@ set flow_libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib]
 set flow_rc       $platform/setRC.tcl
+set flow_rcx      $platform/rcx_patterns.rules
+
+# Corners and modes of the stages after the clock tree
+set flow_corner_libs [dict create \
+    slow $flow_libs \
+    fast [list \
+        $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]]
+set flow_mode_sdcs [dict create \
+    func  $flow_sdc \
+    shift [flow_env FLOW_SHIFT_SDC $flow_root/constraints/mayapple_cac_shift.sdc]]
 
 source $flow_rules
 foreach part {setup floorplan pdn place scan clock} {
     source $flow_root/flow/lib/$part.tcl
 }
+source [flow_env FLOW_HOOKS $flow_root/tools/pnr_hooks.tcl]
 set_thread_count $flow_threads
 
 # Metal1 carries the rails and cell pins, so signal routing starts on Metal2
@@ -154,3 +166,49 @@ set clock_gate_master   sg13g2_slgcp_1
 
 # Liberty's fanout limit of 8 binds the leaves
 set clock_cluster_size  8
+set clock_capture_gate  {u_linebuf.gen_capture\[%d\].u_capture_gate.u_cell}
+set clock_tree_skew     0.2
+set clock_pad_buffer    sg13g2_buf_8
+set clock_pad_tolerance 0.03
+set clock_pad_limit     12
+set clock_max_fanout    8
+set clock_split_buffer  sg13g2_buf_8
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set repair_setup_margin 0.0
+set repair_hold_margin  0.1
+set repair_port_buffer  sg13g2_buf_4
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+# Capacity kept back by layer at global route for pin access and the detailed
+# router. The capture data of both channels of a band leave through the
+# middle gap, whose part-blocked gcells at the macro corners overflowed with
+# more than 0.3 kept back on Metal2.
+set route_adjustments {
+    Metal2 0.30
+    Metal3 0.50
+    Metal4 0.10
+    Metal5 0.15
+}
+set route_top_layer    [lindex $rule_signal_layers 1]
+set route_diode        sg13g2_antennanp
+set route_antenna_margin 30
+
+# ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+# Plain fillers only, because the decap cells break the kit's rule M1.b
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Tap balance on extraction. A tap gets a pad once it lies more than 0.7 of a
+# pad's delay behind the latest, so that rounding cannot ratchet every tap up.
+set route_pad_step       0.09
+set route_pad_round      0.7
+set route_balance_rounds 3
