@@ -30,7 +30,7 @@ proc flow_trunk_chain {name input points master keepouts} {
                 error "clock: trunk buffer $name $index would stand over $macro"
             }
         }
-        set buffer [odb::dbInst_create $block $master "clock_trunk_${name}_$index"]
+        set buffer [odb::dbInst_create $block $master "clock_trunk_buffer_${name}_$index"]
         $buffer setLocation [flow_dbu $x] [flow_dbu $y]
         $buffer setPlacementStatus PLACED
         set output [odb::dbNet_create $block "clock_trunk_${name}_$index"]
@@ -114,7 +114,7 @@ proc flow_clock_pad {net count master} {
     set name [$net getName]
     for {set i 0} {$i < $count} {incr i} {
         insert_buffer -net [get_nets [[$driver getNet] getName]] -buffer_cell $master \
-            -location [list [flow_um $x] [flow_um $y]] -buffer_name ${name}_pad -net_name ${name}_pad
+            -location [list [flow_um $x] [flow_um $y]] -buffer_name ${name}_pad -net_name ${name}_pad_net
         foreach iterm [[$driver getNet] getITerms] {
             if {[$iterm isInputSignal]} {
                 set pad [$iterm getInst]
@@ -233,7 +233,7 @@ proc flow_clock_fanout {nets limit master} {
             set x [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]]) / double([llength $group])}]
             set y [expr {([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]]) / double([llength $group])}]
             set buffer [insert_buffer -buffer_cell $master -load_pins [get_pins [lmap load $group {lindex $load 2}]] \
-                -location [list [flow_um $x] [flow_um $y]] -buffer_name ${name}_split -net_name ${name}_split]
+                -location [list [flow_um $x] [flow_um $y]] -buffer_name ${name}_split -net_name ${name}_split_net]
         }
         foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {

@@ -201,7 +201,7 @@ dict for {tap net} $taps {
 set reg_pin [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
 set reg_x [flow_um [expr {([$reg_pin xMin] + [$reg_pin xMax]) / 2}]]
 insert_buffer -net [get_nets [[[$block findBTerm reg_clk] getNet] getName]] -buffer_cell $clock_trunk_buffer \
-    -location [list $reg_x $bottom] -buffer_name clock_reg_entry -net_name clock_reg_entry
+    -location [list $reg_x $bottom] -buffer_name clock_reg_entry -net_name clock_reg_entry_net
 set reg_entry ""
 foreach iterm [[[$block findBTerm reg_clk] getNet] getITerms] {
     set reg_entry [$iterm getInst]

@@ -47,9 +47,9 @@ switch $mode {
         puts "mutate: four buffers ahead of [$inst getName]/CLK"
     }
     root {
-        set entry [$block findInst clock_trunk_entry_0]
-        chain [get_pins clock_trunk_entry_0/A] 8 sg13g2_buf_4 late_root {*}[place_of $entry]
-        puts "mutate: eight buffers ahead of clock_trunk_entry_0"
+        set entry [$block findInst clock_trunk_buffer_entry_0]
+        chain [get_pins clock_trunk_buffer_entry_0/A] 8 sg13g2_buf_4 late_root {*}[place_of $entry]
+        puts "mutate: eight buffers ahead of clock_trunk_buffer_entry_0"
     }
     metal {
         set names {}
