@@ -246,6 +246,19 @@ whose two colors are both dropped is counted in both drop counts and adds
 nothing to the sums. Note that no pixel can be a candidate when
 ``W < N + 5``.
 
+5.5 Accuracy
+------------
+
+The measurement is also checked against scenes with a known model, because a
+bias shared by the reference model and the RTL is invisible to a bit-exact
+comparison. For such a scene the solved model's displacement at the largest
+radius among the samples must lie within 3/32 pixel of the scene's. That
+allows 1/32 pixel for the bias of the V fit on an edge a few pixels wide,
+1/32 pixel for the oblique-edge error (at most 1/64 of the shift at the
+accepted angles, 0.023 pixel at 1.5 pixels), and 1/32 pixel for rendering the
+scene in integers. The rounding of each ``u`` to 1/16 pixel averages out over
+the many samples of a frame.
+
 6. Least squares
 ================
 

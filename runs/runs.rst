@@ -31,6 +31,9 @@ standard-cell area without macros.
                                                                                  1,043,155
                                                                                  (12)
    P3      266645c   placement    +0.87     0                                    825,750      CORR_WIN 6 placed, CI flow in 2.6 min
+   R1      8f91660   GDS          +1.020    0         +0.140    0         0      869,960      routed clean, clock targets met
+   R2      7e82bd2   GDS                                                                      trunk buffers named apart from nets
+   F1      7e82bd2   sign-off                                                                 all but gatesim and rtl pass
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their

@@ -68,3 +68,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted in the layout, and the RTL ties scan_out low"
+
+# ------------------------------------------------------------------------------
+# Registers that synthesis folded
+# ------------------------------------------------------------------------------
+
+[[retimed]]
+registers = ["u_corr.*", "smp_red_u*", "smp_blue_u*"]
+reason    = "synthesis folds constant bits of the correlator's sub-pixel divider and sample registers, and the equivalence checker proves the netlist equal to the RTL"

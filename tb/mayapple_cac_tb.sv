@@ -95,6 +95,8 @@ module mayapple_cac_tb;
   // Bench state
   // ==========================================================================
 
+  typedef bit [29:0] pixel_array_t [];
+
   cac_model    model;
   string       test;
   int          errors;
@@ -146,6 +148,7 @@ module mayapple_cac_tb;
   bit          reg_low_prev;
   int          pix_low_edges;
   int          early_acks;
+  int          idle_addr;
 
   // clamp coverage of the manual run
   int          clamp_hits [4];
@@ -334,6 +337,9 @@ module mayapple_cac_tb;
     int excess;
     bit [29:0] expected;
     bit ok;
+
+    if (!armed())
+      return;
 
     if (!pix_rst_n) begin
       if (pix_low_prev && (vout_valid !== 1'b0 || vout_sof !== 1'b0 || vout_eol !== 1'b0 || vout_data !== '0))
@@ -532,14 +538,16 @@ module mayapple_cac_tb;
   // Register port
   // ==========================================================================
 
+  // Nothing is judged before both resets have acted once, because the design
+  // may start in any state
   always @(posedge reg_clk) begin
-    if (!reg_rst_n && reg_low_prev && reg_ack !== 1'b0)
+    if (armed() && !reg_rst_n && reg_low_prev && reg_ack !== 1'b0)
       fail("reg_ack high while reg_rst_n is asserted");
     if (armed() && $isunknown({reg_ack, reg_rdata}))
       fail("unknown on reg_ack or reg_rdata");
-    if (reg_ack === 1'b0 && reg_rdata !== '0 && reg_rst_n)
+    if (armed() && reg_ack === 1'b0 && reg_rdata !== '0 && reg_rst_n)
       fail($sformatf("reg_rdata %h not zero while reg_ack is low", reg_rdata));
-    if (reg_ack === 1'b1 && !ack_prev) begin
+    if (armed() && reg_ack === 1'b1 && !ack_prev) begin
       if (!req_prev)
         fail("reg_ack raised with no request");
       else if (acked_request == requests)
@@ -550,6 +558,8 @@ module mayapple_cac_tb;
       else if (pix_low_edges > 0)
         early_acks++;
     end
+    if (armed() && reg_ack === 1'b0 && ack_prev && req_prev && reg_rst_n && reg_low_prev == 0)
+      fail("reg_ack fell while reg_req was still high");
     ack_prev      = (reg_ack === 1'b1);
     req_prev      = reg_req;
     reg_low_prev  = !reg_rst_n;
@@ -567,9 +577,11 @@ module mayapple_cac_tb;
   endtask
 
   // One four-phase access. The request is raised at once when now is set,
-  // which the caller uses on the edge that releases a reset.
+  // which the caller uses on the edge that releases a reset, and held for
+  // hold cycles after reg_ack to open the phase in which both are high.
   task automatic bus_access(input bit write, input int addr, input int unsigned wdata,
-                            output int unsigned rdata, output bit acked, input bit now = 0);
+                            output int unsigned rdata, output bit acked, input bit now = 0,
+                            input int hold = 0);
     int waited;
     if (!now)
       @(negedge reg_clk);
@@ -596,7 +608,15 @@ module mayapple_cac_tb;
         break;
       end
     end
+    for (int i = 0; i < hold && acked && reg_rst_n; i++)
+      @(negedge reg_clk);
     reg_req   = 1'b0;
+
+    // Drive other values once the request has dropped, as a host may, so
+    // that a front end which does not hold its own copy is seen
+    reg_addr  = 8'(idle_addr);
+    reg_wr    = ~write;
+    reg_wdata = mix(requests, addr, 7);
     if (acked && write && rdata != 0)
       fail($sformatf("reg_rdata %h not zero during the acknowledge of a write", rdata));
     if (acked && write) begin
@@ -723,6 +743,10 @@ module mayapple_cac_tb;
     reg_check(REG_DROPPED_BLUE, "DROPPED_BLUE");
     reg_check(REG_STATUS, "STATUS");
     reg_check(REG_FRAME_COUNT, "FRAME_COUNT");
+
+    // A solve must not reach the model of the frame already out
+    for (int i = 0; i < 4; i++)
+      reg_check(REG_ACTIVE_K1_RED + i, "ACTIVE after the solve");
   endtask
 
   // Whole frame with gaps for the register checks
@@ -1127,6 +1151,19 @@ module mayapple_cac_tb;
       run_scene(cfg, scene, rec);
     end
 
+    // Far centre, so that k2 * R2 is large, with a model that stays inside the
+    // clamp; the coefficients are even in one frame and odd in the other
+    for (int parity = 0; parity < 2; parity++) begin
+      cfg = make_settings(256, 16, 272, MODE_MANUAL);
+      cfg.cx = 2047;
+      cfg.cy = 1800;
+      set_manual(cfg, (q14(0.2) & ~1) | parity, (q14(0.08) & ~1) | parity,
+                 (q14(-0.3) & ~1) | parity, (q14(-0.05) & ~1) | parity);
+      scene = scene_for(SCENE_NOISE, cfg);
+      scene.seed = 210 + parity;
+      run_scene(cfg, scene, rec);
+    end
+
     foreach (clamp_hits[i])
       if (clamp_hits[i] == 0)
         fail($sformatf("bench: clamp side %0d never reached", i));
@@ -1147,6 +1184,34 @@ module mayapple_cac_tb;
           if (ey == -32) clamp_hits[2]++;
           if (ey == 31)  clamp_hits[3]++;
         end
+  endfunction
+
+  // Steps at dx = -128, 0 and +128 whose red and blue sit exactly one pixel
+  // off green, so that u = -a1 / 8 (direction -1) or +a1 / 8 at every site
+  // and the fit is exactly k1 = -8.0 or +8.0 with k2 = 0
+  function automatic pixel_array_t boundary_image(settings_t cfg, int direction);
+    pixel_array_t image;
+    int edges [3];
+    image = new[cfg.width * cfg.height];
+    for (int j = 0; j < 3; j++)
+      edges[j] = cfg.cx - 128 + 128 * j;
+    for (int y = 0; y < cfg.height; y++)
+      for (int x = 0; x < cfg.width; x++) begin
+        int green;
+        int color;
+        green = 200;
+        color = 200;
+        for (int j = 0; j < 3; j++) begin
+          int offset;
+          offset = direction * (j - 1);
+          if (x > edges[j])
+            green += (j == 1) ? -300 : 300;
+          if (x > edges[j] + offset)
+            color += (j == 1) ? -300 : 300;
+        end
+        image[y * cfg.width + x] = {10'(color), 10'(green), 10'(color)};
+      end
+    return image;
   endfunction
 
   // Coefficients above 2, displacements past 1.5 px and failed fits
@@ -1216,6 +1281,24 @@ module mayapple_cac_tb;
     run_scene(cfg, scene, rec);
     if (model.fit_result[RED] != FIT_RANGE || model.fit_result[BLUE] != FIT_RANGE)
       fail($sformatf("bench: the range frame failed as %0d, %0d", model.fit_result[RED], model.fit_result[BLUE]));
+
+    // An exact fit of -8.0 is in range and +8.0 is not
+    for (int sign = 0; sign < 2; sign++) begin
+      bit [29:0] image [];
+      cfg = make_settings(300, 10, 316, MODE_AUTOMATIC);
+      cfg.cx = 140;
+      cfg.cy = 4;
+      image = boundary_image(cfg, sign == 0 ? -1 : 1);
+      run_frame(cfg, image, rec);
+      if (sign == 0 && (model.fit_result[RED] != FIT_OK || model.solved[K1_RED] != -131072
+                        || model.solved[K2_RED] != 0 || model.solved[K1_BLUE] != -131072))
+        fail($sformatf("bench: the boundary frame solved %0d, %0d", model.solved[K1_RED], model.solved[K2_RED]));
+      if (sign == 1 && (model.fit_result[RED] != FIT_RANGE || model.fit_result[BLUE] != FIT_RANGE))
+        fail("bench: the fit of +8.0 did not fail for its range");
+    end
+    reg_write(REG_STATUS, 32'h3F);
+    for (int i = 0; i < 4; i++)
+      kept[i] = model.solved[i];
 
     // Singular system: no regressor a2 near the centre
     cfg = make_settings(96, 8, 112, MODE_AUTOMATIC);
@@ -1506,7 +1589,7 @@ module mayapple_cac_tb;
     int unsigned value;
     bit acked;
     int steps;
-    steps = 26;
+    steps = 32;
     for (int step = 0; step < steps; step++) begin
       video_plan plan;
       bit write;
@@ -1530,7 +1613,7 @@ module mayapple_cac_tb;
           @(negedge reg_clk);
           pix_rst_n = 1'b1;
         end
-        bus_access(write, addr, data, value, acked);
+        bus_access(write, addr, data, value, acked, 0, (step % 4 >= 2) ? 3 : 0);
       join
       if (!acked)
         fail($sformatf("step %0d: access across pix_rst_n not acknowledged", step));
@@ -1578,8 +1661,11 @@ module mayapple_cac_tb;
     end
   endtask
 
-  // Register reset at every phase of an access, video running
+  // Register reset at every phase of an access, video running. The idle bus
+  // carries the address of a second register and other data, and both
+  // registers are read back after each reset.
   task automatic test_reset_reg();
+    int targets [3] = '{REG_EDGE_THRESHOLD, REG_MANUAL_K2_RED, REG_CENTRE};
     int unsigned value;
     bit acked;
     int steps;
@@ -1593,13 +1679,18 @@ module mayapple_cac_tb;
       for (int inner = 0; inner < 6 && step < steps; inner++) begin
         bit write;
         int addr;
+        int other;
         int unsigned data;
         int unsigned old_value;
+        int unsigned old_other;
         write = (step % 3) != 2;
-        addr  = (step % 3 == 0) ? REG_EDGE_THRESHOLD : (step % 3 == 1) ? REG_MANUAL_K2_RED : REG_CENTRE;
+        addr  = targets[step % 3];
+        other = targets[(step + 1) % 3];
         old_value = config_shadow[addr];
-        data = (addr == REG_EDGE_THRESHOLD) ? (~old_value & 32'hFFF) : (~old_value & 32'h3FFFF);
+        old_other = config_shadow[other];
+        data = ~old_value & config_mask(addr);
         host_lock();
+        idle_addr = other;
         fork
           begin
             #(4.9 + 5.0 * step);
@@ -1609,23 +1700,28 @@ module mayapple_cac_tb;
             reg_rst_n = 1'b1;
           end
           begin
-            bus_access(write, addr, data, value, acked);
+            bus_access(write, addr, data, value, acked, 0, (step % 8 >= 4) ? 3 : 0);
             if (acked && !write && value != old_value)
               fail($sformatf("step %0d: read before reg_rst_n returns %h, not %h", step, value, old_value));
           end
         join
+        idle_addr = 8'hE7;
         while (reg_rst_n !== 1'b1)
           @(negedge reg_clk);
 
-        // An access in the first cycle after the reset, then the write's outcome
+        // An access in the first cycle after the reset, then the outcome
         bus_access(0, REG_ID, 0, value, acked, 1);
         if (!acked || value != ID_VALUE)
           fail($sformatf("step %0d: read of ID in the first cycle after reg_rst_n gives %h", step, value));
         bus_access(0, addr, 0, value, acked);
-        if (value != old_value && !(write && value == (data & config_mask(addr))))
+        if (value != old_value && !(write && value == data))
           fail($sformatf("step %0d: write interrupted by reg_rst_n left %h (old %h, new %h)",
                          step, value, old_value, data));
         config_shadow[addr] = value;
+        bus_access(0, other, 0, value, acked);
+        if (value != old_other)
+          fail($sformatf("step %0d: register %h beside the interrupted access changed to %h", step, other, value));
+        config_shadow[other] = value;
         host_unlock();
         step++;
       end
@@ -1667,6 +1763,7 @@ module mayapple_cac_tb;
     model = new(CORR_WIN);
     reset_config();
     watchdog_cycles = 64'd4_000_000;
+    idle_addr = 8'hE7;
     next_sof_allowed = 0;
     if (!$value$plusargs("test=%s", test))
       test = "regmap";
