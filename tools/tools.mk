@@ -41,5 +41,6 @@ PNR_HOOKS   := tools/pnr_hooks.tcl
 
 SIM_RUN = $(SIM) sim
 
+BENCH_SIM_RUN  := tools/bench_sim.sh
 FOURSTATE_RUN  := tools/fourstate.sh
 SCAN_SHIFT_RUN := tools/scan_shift.sh
