@@ -101,6 +101,25 @@ fourstate-faults:
 	    tests/faults/run_fourstate_faults.sh $(FOURSTATE_FAULTS)
 
 # ------------------------------------------------------------------------------
+# The testbench in the four-state simulator
+# ------------------------------------------------------------------------------
+
+# Each run of the bench, with the design's assertions judged; the bad case is a
+# copy of the RTL whose resampler asserts a false pixel order
+BENCH_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS       := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_SIM_DIR    := $(BUILD)/bench_sim
+BENCH_SIM_FAULTS := tests/faults/resample_false_assertion.patch
+
+.PHONY: bench-sim bench-sim-faults
+bench-sim:
+	$(BENCH_SIM_RUN) $(BENCH_SIM_DIR) "$(BENCH_RUNS)" $(BENCH_FILES) $(DESIGN_FILES)
+
+bench-sim-faults:
+	BENCH_SIM_RUN=$(BENCH_SIM_RUN) BENCH_FILES="$(BENCH_FILES)" DESIGN_FILES="$(DESIGN_FILES)" \
+	    FAULTS_OUT=$(BENCH_SIM_DIR)/faults tests/faults/run_bench_faults.sh $(BENCH_SIM_FAULTS)
+
+# ------------------------------------------------------------------------------
 # Scan shift
 # ------------------------------------------------------------------------------
 
@@ -128,7 +147,7 @@ scan-shift-cases: $(SCAN_NETLIST)
 CI_FUNCTION_DIR := $(BUILD)/signoff/$(TOP).ci-function
 
 .PHONY: ci ci-function
-ci: ci-function ci-flow check-cases fourstate fourstate-faults scan-shift scan-shift-cases
+ci: ci-function bench-sim bench-sim-faults ci-flow check-cases fourstate fourstate-faults scan-shift scan-shift-cases
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_FUNCTION_DIR)

@@ -1760,6 +1760,10 @@ module mayapple_cac_tb;
   endfunction
 
   initial begin
+    // The design's own assertions judge a running pipeline: they are off
+    // until both resets have acted, since before the first reset a
+    // four-state simulation holds every stage unknown
+    $assertoff(0, dut);
     model = new(CORR_WIN);
     reset_config();
     watchdog_cycles = 64'd4_000_000;
@@ -1784,6 +1788,7 @@ module mayapple_cac_tb;
     reg_resets++;
     #(41.3);
     pix_rst_n = 1'b1;
+    $asserton(0, dut);
     repeat (8) @(negedge reg_clk);
 
     case (test)
