@@ -164,3 +164,27 @@ check-cases: $(RULES_TCL) $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/place.odb
 # of the placed netlist, which must hold its stitched scan chains
 ci-flow: check-layout early-place
 	$(MAKE) eqcheck EQUIV_NETLIST=$(FLOW_OUT)/place.v
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# GDS, LEF abstract, netlists, SPEF and each mode's SDC from one session, then
+# a Liberty timing model for each corner in a session of its own. The models
+# read the functional constraints without their set_driving_cell lines.
+VIEWS_OUT     := $(BUILD)/views
+VIEWS_CORNERS := slow typ fast
+VIEWS_ENV      = $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT) VIEWS_MODEL_SDC=$(VIEWS_OUT)/model.sdc
+
+.PHONY: views
+views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
+	rm -rf $(VIEWS_OUT)
+	mkdir -p $(VIEWS_OUT)
+	cp $(FLOW_OUT)/final.gds $(VIEWS_OUT)/$(TOP).gds
+	grep -v '^set_driving_cell' $(FUNC_SDC) >$(VIEWS_OUT)/model.sdc
+	$(VIEWS_ENV) VIEWS_PART=common $(PNR_RUN) $(BLOCK_DIR)/views.tcl 2>&1 | tee $(VIEWS_OUT)/common.log
+	for corner in $(VIEWS_CORNERS); do \
+	    $(VIEWS_ENV) VIEWS_PART=$$corner $(PNR_RUN) $(BLOCK_DIR)/views.tcl 2>&1 | tee $(VIEWS_OUT)/$$corner.log \
+	        || exit 1; \
+	done
+	ls -l $(VIEWS_OUT)

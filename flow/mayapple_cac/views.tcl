@@ -1,0 +1,104 @@
+# ==============================================================================
+# views.tcl
+# Mayapple-CAC hand-off views from the final database
+# ==============================================================================
+
+# One session writes the views of one part, named by VIEWS_PART:
+#   common  the LEF abstract, the netlists, the extracted SPEF and the SDC of
+#           each mode as the layout resolves it
+#   slow, typ or fast
+#           the Liberty timing model of that corner alone, since a session
+#           with several corners loaded gives the fast model the slow
+#           corner's clock-to-output delays and hides hold misses at the top
+# The timing model reads the functional constraints without their
+# set_driving_cell lines (VIEWS_MODEL_SDC), because the model would otherwise
+# count the clock port's driver into every arc.
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set views_out  [flow_env VIEWS_OUT $flow_root/build/views]
+set views_part [flow_env VIEWS_PART common]
+file mkdir $views_out
+
+# The kit's Liberty of each corner, standard cells then the SRAM. The SRAM has
+# no view at -40 C, so the fast corner takes its -55 C view.
+set views_corner_libs [dict create \
+    slow [list \
+        $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+        $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib] \
+    typ [list \
+        $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+        $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib] \
+    fast [list \
+        $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+        $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib]]
+set views_corner_names [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
+
+# Reads the constraints as a stage does: a warning means that a line matched
+# nothing, and fails the session
+proc views_read_sdc {sdc args} {
+    utl::teeStringBegin
+    read_sdc {*}$args $sdc
+    set messages [utl::teeStringEnd]
+    set warnings [regexp -all -line -inline {^\[WARNING STA-\d+\].*$} $messages]
+    set warnings [lsearch -all -inline -not -regexp $warnings {STA-(3373|1556)\]}]
+    if {[llength $warnings]} {
+        error "views: [llength $warnings] warnings in $sdc, such as [lindex $warnings 0]"
+    }
+}
+
+set ::clock_tree_built 1
+
+if {$views_part eq "common"} {
+    # --------------------------------------------------------------------------
+    # Layout, netlists and parasitics
+    # --------------------------------------------------------------------------
+
+    foreach lib [dict get $views_corner_libs slow] {
+        read_liberty $lib
+    }
+    read_db $flow_out/final.odb
+
+    write_abstract_lef -bloat_occupied_layers $views_out/$flow_top.lef
+    write_verilog $views_out/$flow_top.v
+    write_verilog -include_pwr_gnd $views_out/${flow_top}_pg.v
+
+    # The kit's extraction rules hold one process corner, so one SPEF file
+    # serves every timing corner
+    extract_parasitics -ext_model_file $flow_rcx
+    write_spef $views_out/$flow_top.spef
+    read_spef $views_out/$flow_top.spef
+
+    # The constraints of each mode as the final layout resolves them, with the
+    # port budgets' reference pins written out
+    dict for {mode sdc} $flow_mode_sdcs {
+        views_read_sdc $sdc -mode $mode
+    }
+    dict for {mode sdc} $flow_mode_sdcs {
+        write_sdc -mode $mode -no_timestamp $views_out/${flow_top}_$mode.sdc
+    }
+    puts "views: common views written to $views_out"
+} elseif {[dict exists $views_corner_libs $views_part]} {
+    # --------------------------------------------------------------------------
+    # Timing model of one corner
+    # --------------------------------------------------------------------------
+
+    foreach lib [dict get $views_corner_libs $views_part] {
+        read_liberty $lib
+    }
+    read_db $flow_out/final.odb
+    set spef $views_out/$flow_top.spef
+    if {![file exists $spef]} {
+        error "views: $spef is missing, write the common views first"
+    }
+    read_spef $spef
+    views_read_sdc [flow_env VIEWS_MODEL_SDC $views_out/model.sdc]
+
+    set name [dict get $views_corner_names $views_part]
+    write_timing_model -library_name ${flow_top}_$name $views_out/${flow_top}_$name.lib
+    report_worst_slack -max
+    report_worst_slack -min
+    puts "views: timing model of $name written to $views_out"
+} else {
+    error "views: VIEWS_PART is '$views_part', not common, slow, typ or fast"
+}
