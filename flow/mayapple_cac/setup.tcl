@@ -70,8 +70,8 @@ set fp_core_margin    10.0
 # Reset bypass multiplexers of both reset synchronizers
 set fp_kept_cells     {u_pix_reset.u_bypass u_reg_reset.u_bypass}
 
-# Outline frozen at RTL freeze as {width height} of the core; empty derives it
-set fp_core_size      {}
+# Core outline {width height} frozen at RTL freeze, from run R1; empty derives it
+set fp_core_size      {2228.16 1712.34}
 
 set fp_macro_master   RM_IHPSG13_1P_512x64_c2_bm_bist
 set fp_buffers        4
