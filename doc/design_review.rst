@@ -22,10 +22,11 @@ argument. DR-12 to DR-15 come from a second reading of the plan.
    =====  ========  ============================================  ==============================================  ==========================================
    Id     Severity  Failing case                                  Fix                                             Cover
    =====  ========  ============================================  ==============================================  ==========================================
-   DR-1   serious   A horizontal match on an edge whose normal    Sites need ``8·|Gy| ≤ |Gx|`` (specification     ``rings``: concentric and oblique scenes
-                    is at an angle reads the vertical shift too.  5.1), which bounds the bias to about 0.5%       with a known model, solved model held to
-                    With a ±45° gate a ring target gives k1 and   on a ring target.                               the tolerance of specification 5.5
-                    k2 about 1.2 times too large.
+   DR-1   serious   A horizontal match on an edge whose normal    Sites need ``8·|Gy| ≤ |Gx|`` (specification     ``rings``: rings and edges at 5° with a
+                    is at an angle reads the vertical shift too.  5.1), which bounds the error on a ring target   known model, solved displacement at the
+                    With a ±45° gate a ring target gives k1 and   to 1/64 of the shift, 0.023 pixel at 1.5        largest sample radius held to 3/32 pixel
+                    k2 about 1.2 times too large.                 pixels.                                         (specification 5.5); edges at 14° rejected
+                                                                                                                  by the gate
    DR-2   minor     A model switched at the output start of       The active set loads at the coordinate          ``workload`` and ``shapes``: automatic
                     frame is late for the coordinate generator,   generator's start of frame (7.1).               mode over three or more frames with a
                     which runs ahead, so the first pixels of a                                                    changing model, bit-exact
@@ -45,9 +46,12 @@ argument. DR-12 to DR-15 come from a second reading of the plan.
    DR-7   minor     A one-row frame has no measured line period,  The period is the ``LINE_PERIOD`` register,     ``shapes``: heights 1 and 2 with the
                     so no output timing or latency.               checked at every line start (2.4).              latency held, and an input that breaks
                                                                                                                   ``LINE_PERIOD``
-   DR-8   minor     With W = 1025 the last full group and a       A short trailing group joins the group before   ``shapes``: widths 1025, 7 and 9, with the
-                    one-pixel group close one cycle apart.        it (5.2).                                       RTL's assertion of eight cycles between
-                                                                                                                  samples
+   DR-8   minor     A trailing group of fewer than eight pixels   A short trailing group joins the group before   ``shapes``: widths 1031 and 15, whose
+                    closes fewer than eight cycles after the      it (5.2).                                       trailing groups hold candidates, and 1025,
+                    group before it. At ``CORR_WIN = 6`` it can                                                   13, 9 and 7, where none can,
+                    hold a site when W mod 8 is 6 or 7 (W =                                                       with the RTL's assertion of eight cycles
+                    1031, seven cycles apart), never at                                                           between samples
+                    W = 1025.
    DR-9   serious   One multiplier cannot serve 14 products a     Eight products on two multipliers, dy² once     ``dense``: an edge site in every group with
                     site every eight cycles, and the sums fall    per line (6.3).                                 both colors valid, sample counts and
                     behind.                                                                                       solved model equal to the model's

@@ -94,8 +94,13 @@ frame, so a write in mid-frame changes nothing in the frame in progress.
    0x0B    ``MANUAL_K2_BLUE``     17:0      0       manual ``k2`` of blue, s3.14
    ======  =====================  ========  ======  ===========================================
 
+The ``MANUAL_*`` registers store the 18 bits 17:0 of the write data, bit 17
+being the sign. They read back zero-extended, with bits 31:18 zero: -1.0
+written as 0xFFFF_C000 reads 0x0003_C000. A frame in manual mode uses them
+sign-extended from bit 17.
+
 The status registers in the following table are read only, except
-``STATUS``. Signed coefficients read sign-extended to 32 bits.
+``STATUS``. ``ACTIVE_*`` and ``SOLVED_*`` read sign-extended to 32 bits.
 
 .. table:: Status registers
 
@@ -119,6 +124,12 @@ The status registers in the following table are read only, except
    0x1D    ``STATUS``             5:0       0       sticky bits, write one to clear
    ======  =====================  ========  ======  ===========================================
 
+Measurement and the solve run in every mode, so ``SOLVED_*``, ``SAMPLES_*``,
+``DROPPED_*``, ``FRAME_COUNT`` and ``STATUS`` update in bypass and manual mode
+as in automatic mode. ``SAMPLES_*`` and ``DROPPED_*`` take the counts of each
+solved frame, a frame whose fit failed included. The updates are given in the
+Mayapple-CAC specification, section 6.5.
+
 The ``STATUS`` bits are listed in the following table.
 
 .. table:: STATUS bits
@@ -126,9 +137,11 @@ The ``STATUS`` bits are listed in the following table.
    ===  ======================  ===================================================
    Bit  Name                    Set when
    ===  ======================  ===================================================
-   0    ``LINE_LENGTH_ERROR``   an input line has the wrong length or ``vin_eol``
+   0    ``LINE_LENGTH_ERROR``   an input line has the wrong length, or ``vin_eol``
+                                is missing on its last pixel or set on another
    1    ``LINE_PERIOD_ERROR``   an input line starts off the ``LINE_PERIOD`` grid,
-                                or ``vin_sof`` arrives inside a frame
+                                or ``vin_sof`` with ``vin_valid`` arrives inside a
+                                frame
    2    ``FIT_FAIL_RED``        a red solve failed and kept the previous model
    3    ``FIT_FAIL_BLUE``       a blue solve failed and kept the previous model
    4    ``SATURATED_RED``       red samples exceeded 524,287 in a frame

@@ -94,7 +94,8 @@ status bits (interface document, ``STATUS``).
    Bit                     Set when
    ======================  ===================================================
    ``LINE_LENGTH_ERROR``   a run of ``vin_valid`` in a frame is not ``W``
-                           cycles long, or ``vin_eol`` is not on its last pixel
+                           cycles long, or ``vin_eol`` is low on its ``W``-th
+                           pixel or high on any other pixel of it
    ``LINE_PERIOD_ERROR``   a run of ``vin_valid`` in a frame starts at any
                            cycle other than ``t0 + y·P`` with ``y < H``, or a
                            ``vin_sof`` arrives before the ``H + 2`` row slots
@@ -105,6 +106,12 @@ status bits (interface document, ``STATUS``).
 Outside a frame ``vin_valid`` without ``vin_sof`` is ignored and sets no bit.
 The frame size, ``LINE_PERIOD`` and every other setting are taken at the start
 of frame and hold for the whole frame.
+
+``vin_sof`` and ``vin_eol`` count only in cycles with ``vin_valid`` high.
+While ``vin_valid`` is low they are ignored, in a frame or outside it, and set
+no bit. A ``vin_eol`` before the ``W``-th pixel of a run sets
+``LINE_LENGTH_ERROR`` but does not end the line: pixels are still taken at
+``t0 + y·P + x``.
 
 3. Units and pipeline
 =====================
@@ -211,7 +218,10 @@ group before it, and a line shorter than eight pixels is one group. In each
 group the candidate with the largest ``|Gx|`` is the site, the lowest ``x``
 winning a tie. A group without a candidate has no site. A group's sample, if
 any, is emitted once the group's last pixel has been examined, so samples are
-at least eight cycles apart.
+at least eight cycles apart. Candidates lie at ``x ≤ W - N + h - 3``, so the
+pixels of a trailing group can hold one only when ``W mod 8 ≥ N - h + 3``: at
+``N = 6`` when ``W mod 8`` is 6 or 7 (``W = 1031``, not ``W = 1025``), and
+never at ``N ≥ 9``.
 
 5.3 Correlation
 ---------------
@@ -251,13 +261,24 @@ nothing to the sums. Note that no pixel can be a candidate when
 
 The measurement is also checked against scenes with a known model, because a
 bias shared by the reference model and the RTL is invisible to a bit-exact
-comparison. For such a scene the solved model's displacement at the largest
-radius among the samples must lie within 3/32 pixel of the scene's. That
-allows 1/32 pixel for the bias of the V fit on an edge a few pixels wide,
-1/32 pixel for the oblique-edge error (at most 1/64 of the shift at the
-accepted angles, 0.023 pixel at 1.5 pixels), and 1/32 pixel for rendering the
-scene in integers. The rounding of each ``u`` to 1/16 pixel averages out over
-the many samples of a frame.
+comparison. For such a scene the solved model's horizontal displacement
+``k1·r + k2·r³`` at the largest radius among the samples of a color must lie
+within 3/32 pixel of the scene's. The scenes are 2048 x 32 pixels: rings
+about a centre in the frame, rings about a centre below it, and straight edges
+at 5 degrees. The bound is derived as follows.
+
+* The V fit gives ``u`` in steps of 1/16 pixel. Its error at a given shift,
+  averaged over the sub-pixel phases of the edges, is taken as half a step,
+  1/32 pixel (at most 0.025 pixel measured over known shifts).
+* The solved displacement at the largest radius is a weighted sum of the
+  samples' errors. For samples spread evenly in ``dx`` along a strip through
+  the centre, as in these scenes, the magnitudes of the weights add up to
+  about 2.25, which gives 2.25/32 pixel.
+* The oblique-edge error is at most 1/64 of the shift at the accepted angles,
+  0.023 pixel at 1.5 pixels.
+
+The sum, 2.25/32 + 1.5/64, is 3/32 pixel. The noise of the scene averages out
+over the many samples of a frame. The largest error measured is 0.042 pixel.
 
 6. Least squares
 ================
@@ -323,8 +344,33 @@ coefficient lies outside the format of section 6.6.
 
 The solve of a frame starts at the end of row slot ``H + 1`` and finishes
 within 4,096 cycles. It then updates ``SOLVED_*``, ``SAMPLES_*``,
-``DROPPED_*`` and the ``FIT_FAIL`` and ``SATURATED`` bits together. The sums
-are cleared at the next start of frame.
+``DROPPED_*`` and the ``FIT_FAIL`` and ``SATURATED`` bits together. A failed
+fit keeps ``SOLVED_*`` of its color, but ``SAMPLES_*`` and ``DROPPED_*``
+still take the counts of the frame just measured. The sums are cleared at the
+next start of frame.
+
+Measurement and the solve run for every frame in every mode. The mode only
+selects the model that corrects the frame (section 7.1), so in every mode the
+registers are updated as in the following table.
+
+.. table:: Register updates
+
+   ==============================================  ==================================================
+   Register                                        Updated
+   ==============================================  ==================================================
+   ``SOLVED_*``                                    at a solve whose fit succeeds
+   ``SAMPLES_*``, ``DROPPED_*``                    at every solve
+   ``FIT_FAIL``, ``SATURATED`` bits                set at a solve that fails or saturates
+   ``FRAME_COUNT``                                 at every start of frame
+   ``LINE_LENGTH_ERROR``, ``LINE_PERIOD_ERROR``    set by the input checks (section 2.4)
+   ``ACTIVE_*``                                    at the coordinate generator's start of frame,
+                                                   with the solved model in automatic mode,
+                                                   ``MANUAL_*`` in manual mode and zero in bypass
+                                                   mode
+   ==============================================  ==================================================
+
+A frame with fewer than 16 samples of a color therefore sets that color's
+``FIT_FAIL`` bit in manual and bypass mode as well.
 
 6.6 Coefficient format
 ----------------------
@@ -388,13 +434,13 @@ The clocks are in the following table.
 
 .. table:: Clocks
 
-   ===========  ===============  =====================  =====  =====
-   Clock        Port             Period                 Setup  Hold
-   ===========  ===============  =====================  =====  =====
-   ``pix_clk``  ``pix_clk``      8.658 ns (115.5 MHz)   0.26   0.05
-   ``reg_clk``  ``reg_clk``      20 ns, asynchronous    0.60   0.05
-   shift        both clock ports 40 ns                  1.20   0.05
-   ===========  ===============  =====================  =====  =====
+   ===========  ================  =====================  =====  =====
+   Clock        Port              Period                 Setup  Hold
+   ===========  ================  =====================  =====  =====
+   ``pix_clk``  ``pix_clk``       8.658 ns (115.5 MHz)   0.26   0.05
+   ``reg_clk``  ``reg_clk``       20 ns, asynchronous    0.60   0.05
+   shift        both clock ports  40 ns                  1.20   0.05
+   ===========  ================  =====================  =====  =====
 
 The uncertainties are in ns. In mode ``func`` the scan inputs are held low.
 In mode ``shift`` both clock ports carry the 25 MHz tester clock,
@@ -404,7 +450,10 @@ In mode ``shift`` both clock ports carry the 25 MHz tester clock,
 ----------
 
 Each domain has its own reset, asserted asynchronously and released through a
-reset synchronizer (``cac_reset_sync``) that ``scan_mode`` bypasses.
+reset synchronizer (``cac_reset_sync``) that ``scan_mode`` bypasses. Before the
+first reset the state of the block is unknown, so after power-up both resets
+must be asserted together once, and may be released in either order, before
+video or a register request is presented.
 
 ``pix_rst_n`` alone resets the video path, the register file, the model and
 the line-buffer control. While it is asserted the video input is ignored, the
@@ -448,9 +497,25 @@ The outline is a rectangle at 52% starting utilization with width 1.3 times
 height. The core area is the scan-inserted standard-cell area plus the
 1,200,819 um2 of the eight macros, divided by 0.52. The flow derives it from
 the netlist at the floorplan, puts the core origin 10 um inside the die, and
-rounds the core to whole rows (3.78 um) and sites (0.48 um). The outline is
-fixed at RTL freeze. The figures of the latest full-size placement are given
-in the runs table.
+rounds the core to whole rows (3.78 um) and sites (0.48 um). The outline was
+derived so from the netlist at ``CORR_WIN = 6`` and frozen with the RTL, and
+the floorplan now takes it as a setting. The frozen outline is given in the
+following table (run R3).
+
+.. table:: Frozen outline
+
+   ===================  ==============================================
+   Item                 Value
+   ===================  ==============================================
+   Die                  2248.32 x 1732.92 um (3.896 mm2)
+   Core                 2228.16 x 1712.34 um (3.815 mm2), 453 rows of
+                        4,642 sites
+   Core origin          (10.08, 10.29) um in the die
+   Utilization          0.531 placed, 0.54 routed (cells and macros
+                        over the core)
+   Cell area            825,750 um2 placed, 869,960 um2 routed
+   ===================  ==============================================
+
 
 10.2 Macros
 -----------
