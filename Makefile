@@ -159,7 +159,9 @@ ci-function:
 # The whole build to GDS, the project's own checks, then the sign-off command
 SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 
+SIGNOFF_ARGS ?= -j 8
+
 .PHONY: signoff
-signoff: gds check-layout check-clock fourstate scan-shift
+signoff: gds check-layout check-clock check-final fourstate bench-sim scan-shift
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final.v SCAN_REPORT=$(FLOW_OUT)/place.log
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_DIR)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)
