@@ -44,6 +44,11 @@ package cac_bench_pkg;
   localparam int SOLVE_CYCLES = 4096;
   localparam int LATENCY_EXCESS = 16;
 
+  // The active model loads a fixed number of cycles before the first output
+  // pixel. That lead can't exceed the latency at the shortest line period
+  // (W = 1, P = 17), so ACTIVE_* keep the last frame's model until then.
+  localparam int ACTIVE_LEAD_MAX = 2 * 17 + LATENCY_EXCESS;
+
   function automatic int unsigned config_mask(int addr);
     case (addr)
       REG_CONTROL:        return 32'h0000_0003;

@@ -255,7 +255,8 @@ module mayapple_cac_tb;
       first = model.status;
     second = first;
 
-    if (addr >= REG_ACTIVE_K1_RED && addr < REG_ACTIVE_K1_RED + 4 && cycle < active_switch)
+    if (addr >= REG_ACTIVE_K1_RED && addr < REG_ACTIVE_K1_RED + 4 && cycle < active_switch
+        && cycle >= active_switch - ACTIVE_LEAD_MAX)
       second = active_pending[addr - REG_ACTIVE_K1_RED];
     if (in_window) begin
       if (addr >= REG_SOLVED_K1_RED && addr < REG_SOLVED_K1_RED + 4)
@@ -350,7 +351,8 @@ module mayapple_cac_tb;
     if (armed() && $isunknown({vout_valid, vout_sof, vout_eol, vout_data, scan_out}))
       fail($sformatf("unknown on video or scan outputs: valid %b sof %b eol %b data %h scan %h",
                      vout_valid, vout_sof, vout_eol, vout_data, scan_out));
-    if (armed() && scan_out !== '0)
+    // The scan chains reach scan_out while scan_mode is high
+    if (armed() && !scan_mode && scan_out !== '0)
       fail("scan_out not low in functional mode");
 
     if (vout_valid !== 1'b1) begin
@@ -726,6 +728,12 @@ module mayapple_cac_tb;
   endtask
 
   task automatic check_active(frame_record rec);
+    // Row slot 1 still shows the last frame's model. The read takes about
+    // 15 cycles and is left out on short lines.
+    wait_cycle(rec.t0 + rec.period + 8);
+    if (cycle + 40 < rec.first_output() - ACTIVE_LEAD_MAX)
+      reg_check(REG_ACTIVE_K1_RED, "ahead of the frame's output");
+
     wait_cycle(rec.first_output() + 4);
     for (int i = 0; i < 4; i++)
       reg_check(REG_ACTIVE_K1_RED + i, "ACTIVE");
@@ -1087,7 +1095,7 @@ module mayapple_cac_tb;
         end
         note($sformatf("%s shift %0.4f px: mean error %0.4f px, worst %0.4f px over %0d sites",
                        c == 0 ? "red" : "blue", truth, sum / n, worst, n));
-        if (sum / n > 1.0 / 16.0 || sum / n < -1.0 / 16.0)
+        if (sum / n > 1.0 / 32.0 || sum / n < -1.0 / 32.0)
           fail($sformatf("%s shift %0.4f px measured %0.4f px on average over %0d sites",
                          c == 0 ? "red" : "blue", truth, truth + sum / n, n));
       end
@@ -1648,6 +1656,26 @@ module mayapple_cac_tb;
       reg_check(REG_SOLVED_K1_RED, "after pix_rst_n");
     end
     note($sformatf("%0d pixel resets, %0d acknowledges inside the two-edge window", pixel_resets, early_acks));
+
+    // In scan mode pix_rst_n bypasses the synchronizer and must still reset
+    // the pixel domain, here during the output of a frame
+    begin
+      video_plan plan;
+      reset_traffic_frame(plan);
+      wait_cycle(plan.record.t0 + 2 * plan.period + plan.period / 2);
+      scan_mode = 1'b1;
+      repeat (2) @(negedge pix_clk);
+      #(3.3);
+      pix_rst_n = 1'b0;
+      repeat (6) @(negedge reg_clk);
+      @(negedge pix_clk);
+      pix_rst_n = 1'b1;
+      repeat (4) @(negedge pix_clk);
+      scan_mode = 1'b0;
+      wait_done(plan);
+      for (int a = 0; a < 32; a++)
+        reg_check(a, "after pix_rst_n in scan mode");
+    end
 
     // Video resumes with the first frame after the reset
     begin
