@@ -34,6 +34,12 @@ standard-cell area without macros.
    R1      8f91660   GDS          +1.020    0         +0.140    0         0      869,960      routed clean, clock targets met
    R2      7e82bd2   GDS                                                                      trunk buffers named apart from nets
    F1      7e82bd2   sign-off                                                                 all but gatesim and rtl pass
+   R3      c5763a7   GDS          +0.908    0         +0.137    0         0      869,956      rebuilt from an empty build folder,
+                                                                                              same layout as R2
+   F2      c5763a7   sign-off     +0.908    0         +0.137    0         0      869,956      every check passes, three stale
+                                                                                              pending rows fail
+   F3      0a37ce6   sign-off     +0.908    0         +0.137    0         0      869,956      SIGNOFF PASS, with bench files in
+                                                                                              progress (not a record)
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
