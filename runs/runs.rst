@@ -40,6 +40,8 @@ standard-cell area without macros.
                                                                                               pending rows fail
    F3      0a37ce6   sign-off     +0.908    0         +0.137    0         0      869,956      SIGNOFF PASS, with bench files in
                                                                                               progress (not a record)
+   F4      c7187ae   sign-off     +0.908    0         +0.137    0         0      869,956      SIGNOFF PASS on committed files,
+                                                                                              recorded
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their

@@ -1,0 +1,137 @@
+..
+   ----------------------------------------------------------------------------
+   verification.rst
+   Mayapple-CAC verification status and known weaknesses
+   ----------------------------------------------------------------------------
+
+==========================
+Mayapple-CAC verification
+==========================
+
+1. Testbench
+============
+
+The block is verified by one self-checking testbench at the top level. It
+drives the ports from the Mayapple-CAC specification and the interface
+document, compares every output pixel and every register read with the
+bit-exact reference model, and checks the latency of every pixel. Each run
+prints the figures ``pixel_rate_pct`` and ``latency_excess_cycles`` and fails
+if the latency varies. The eleven runs are listed in the following table.
+They run in the sign-off command's simulator, on the synthesized and final
+netlists there too, and in the project's four-state simulator
+(``make bench-sim``), where the design's own assertions are judged.
+
+.. table:: Testbench runs
+
+   ==============  ============================================================
+   Run             Content
+   ==============  ============================================================
+   ``workload``    sustained full-width 2048-pixel lines at one pixel per
+                   cycle, automatic mode, a model changing from frame to frame
+   ``dense``       an edge site in every group of a full-width line, both
+                   colors valid, no sample lost
+   ``rings``       concentric rings and oblique edges with a known model,
+                   solved model held to 3/32 pixel (specification 5.5)
+   ``vfit``        known uniform shifts, mean error of each band held to
+                   1/32 pixel
+   ``manual``      manual model, the one-pixel check at ``dx = 1024`` and the
+                   clamp on all four sides
+   ``range``       coefficients above 2, displacements past 1.5 pixels dropped
+                   and counted, failed fits
+   ``shapes``      widths 1025, 1031, 7, 9, 13 and 15, heights 1 and 2, input
+                   that breaks ``LINE_PERIOD``
+   ``tall``        a frame of 2048 rows
+   ``regmap``      register map, bypass, mid-frame writes, least blanking
+   ``reset_pix``   pixel reset at every phase of a register access, and the
+                   pixel reset in scan mode through the synchronizer's bypass
+   ``reset_reg``   register-clock reset at every phase of an access, video
+                   running
+   ==============  ============================================================
+
+The review findings and the run that covers each are listed in the
+Mayapple-CAC design review.
+
+2. Coverage and mutants
+=======================
+
+The figures of the sign-off command's coverage and mutation checks are given
+in the following table (run F4).
+
+.. table:: Coverage and mutants
+
+   ===============================  ==========  ==========
+   Figure                           Measured    Bar
+   ===============================  ==========  ==========
+   Lines covered                    99.6%       90%
+   Branches covered                 99.1%       90%
+   Mutants caught, all              29 of 30    85%
+   Mutants caught, control          19 of 20    70%
+   ===============================  ==========  ==========
+
+Two mutants survive, and no input reaches either of them:
+
+- Mutant 27 inverts the sample condition of the red saturation flag
+  (``full_red``). Both forms need ``count_red`` at all ones, 524,287 samples in
+  one frame. Sites exist only in rows 1 to ``H - 2`` and at most once in a
+  group of eight pixels, so a frame has at most 2,046 x 256 = 523,776 samples,
+  for any input. The saturation flags and the ``SATURATED`` bits can therefore
+  never be set.
+- Mutant 105 loads the correlator divider's centre every cycle instead of
+  only with a valid fit. The two differ only if two group closes that carry a
+  site come exactly five cycles apart. Closes fall at least eight cycles
+  apart within a line and sixteen across lines, and a frame's last row has no
+  candidates, so with the blanking of specification 2.2 that never happens.
+  A probe over all eleven runs (86,279 samples) found no closes nearer than
+  eight cycles. Inputs that break the blanking rule were not explored.
+
+The branches not covered are the saturation flags of mutant 27 (both colors),
+the correlator's zero-depth case of the sub-pixel divider, and the default
+item of the solver's state case, which no state code reaches.
+
+3. Project checks
+=================
+
+Each project check is run by make and is seen to fail on a bad input in
+``make ci``:
+
+.. table:: Project checks and their bad cases
+
+   ===================  ========================================  ==============================================
+   Check                Make target                               Bad cases
+   ===================  ========================================  ==============================================
+   Bench, four states   ``bench-sim``                             ``bench-sim-faults``: a false assertion in the
+                                                                  resampler
+   Four-state resets    ``fourstate``                             ``fourstate-faults``: an output register
+                                                                  without reset
+   Scan shift           ``scan-shift``                            ``scan-shift-cases``: three netlists with a
+                                                                  broken chain
+   Layout               ``check-layout``, ``check-final``         ``check-cases``: shapes on reserved tracks,
+                                                                  abutted padding, straight rail stacks, a
+                                                                  turned bank, a moved pin, a moved macro, a
+                                                                  cut macro grid, an unmatched or missing
+                                                                  constraint
+   Clock                ``check-clock``                           ``check-clock-cases``: a late sink, a late root,
+                                                                  trunk on Metal2
+   ===================  ========================================  ==============================================
+
+The equivalence checker proves the placed netlist (in ``make ci``) and the
+final routed netlist (run F3) equal to the RTL with ``scan_en`` held low.
+
+4. Known weaknesses
+===================
+
+The following weaknesses are known and are not covered by any test:
+
+- The bench's input monitor flags ``vin_eol`` only on the last pixel of a run,
+  and no run drives an early ``vin_eol``, so the rule of specification 2.4
+  that an early ``vin_eol`` sets ``LINE_LENGTH_ERROR`` without ending the line
+  is not tested.
+- The 3/32 pixel bound of specification 5.5 is an error budget for the
+  bench's scenes (samples along a strip through the centre), not a strict
+  bound: single samples err by up to 0.19 pixel, and over a whole
+  2048 x 2048 frame the amplification of the fit is about 4.9, not 2.25.
+- The ``SATURATED`` bits of the ``STATUS`` register can't be set (mutant 27).
+- Mutant 105 is equivalent only for inputs that keep the blanking rule.
+- The sign-off command's own RTL comparison rests a few hundred compare points
+  of the coordinate generator on random cycles. The equivalence checker's
+  proof covers them.
