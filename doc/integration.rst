@@ -94,7 +94,7 @@ whole block. The SRAMs' array supply is joined to ``VDD`` inside the block.
 The top joins the stripes from TopMetal2 by vias along their length.
 
 The static IR drop that the sign-off command reported (0.09% on VDD and 0.11%
-on VSS, run F1) feeds each rail at every TopMetal1 pin, which the top's grid
+on VSS, run F4) feeds each rail at every TopMetal1 pin, which the top's grid
 does not give. It is an estimate until the bump or pad positions are known:
 the drop from the top's supply to the block's stripes comes on top of it.
 
@@ -186,3 +186,6 @@ sign-off pending list. Those that touch the top are:
 - The IR-drop figure is an estimate fed at every supply pin (section 4).
 - Antenna areas: the abstract carries the block's pin antenna areas, but a
   top's own antenna check over the block's edge is not run here.
+- Fill: the block has no metal or Activ fill, and the kit's density rules
+  fail on the block alone (run F2). The top's fill must cover the block's
+  area on every layer from Activ to Metal5, and TopMetal2 over it.

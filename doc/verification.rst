@@ -74,8 +74,9 @@ Two mutants survive, and no input reaches either of them:
   (``full_red``). Both forms need ``count_red`` at all ones, 524,287 samples in
   one frame. Sites exist only in rows 1 to ``H - 2`` and at most once in a
   group of eight pixels, so a frame has at most 2,046 x 256 = 523,776 samples,
-  for any input. The saturation flags and the ``SATURATED`` bits can therefore
-  never be set.
+  for any input. The saturation flags and the ``SATURATED`` bits are a guard
+  that can never be set, as the Mayapple-CAC specification, section 6.3,
+  states.
 - Mutant 105 loads the correlator divider's centre every cycle instead of
   only with a valid fit. The two differ only if two group closes that carry a
   site come exactly five cycles apart. Closes fall at least eight cycles
@@ -130,7 +131,8 @@ The following weaknesses are known and are not covered by any test:
   bench's scenes (samples along a strip through the centre), not a strict
   bound: single samples err by up to 0.19 pixel, and over a whole
   2048 x 2048 frame the amplification of the fit is about 4.9, not 2.25.
-- The ``SATURATED`` bits of the ``STATUS`` register can't be set (mutant 27).
+- The ``SATURATED`` bits of the ``STATUS`` register can't be set, so their
+  setting is not tested (mutant 27).
 - Mutant 105 is equivalent only for inputs that keep the blanking rule.
 - The sign-off command's own RTL comparison rests a few hundred compare points
   of the coordinate generator on random cycles. The equivalence checker's
