@@ -39,7 +39,8 @@ netlists there too, and in the project's four-state simulator
    ``range``       coefficients above 2, displacements past 1.5 pixels dropped
                    and counted, failed fits
    ``shapes``      widths 1025, 1031, 7, 9, 13 and 15, heights 1 and 2, input
-                   that breaks ``LINE_PERIOD``
+                   that breaks ``LINE_PERIOD``, short lines and a missing or
+                   early ``vin_eol``
    ``tall``        a frame of 2048 rows
    ``regmap``      register map, bypass, mid-frame writes, least blanking
    ``reset_pix``   pixel reset at every phase of a register access, and the
@@ -123,10 +124,6 @@ final routed netlist (run F3) equal to the RTL with ``scan_en`` held low.
 
 The following weaknesses are known and are not covered by any test:
 
-- The bench's input monitor flags ``vin_eol`` only on the last pixel of a run,
-  and no run drives an early ``vin_eol``, so the rule of specification 2.4
-  that an early ``vin_eol`` sets ``LINE_LENGTH_ERROR`` without ending the line
-  is not tested.
 - The 3/32 pixel bound of specification 5.5 is an error budget for the
   bench's scenes (samples along a strip through the centre), not a strict
   bound: single samples err by up to 0.19 pixel, and over a whole

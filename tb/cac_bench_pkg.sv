@@ -154,6 +154,7 @@ package cac_bench_pkg;
     int          offset [];
     int          length [];
     bit          drop_eol [];
+    int          early_eol [];
     int          sof_row;
     bit          quiet;
     longint      started;
@@ -167,11 +168,13 @@ package cac_bench_pkg;
       start    = 0;
       offset   = new[frame_height];
       length   = new[frame_height];
-      drop_eol = new[frame_height];
+      drop_eol  = new[frame_height];
+      early_eol = new[frame_height];
       foreach (length[y]) begin
-        offset[y]   = 0;
-        length[y]   = frame_width;
-        drop_eol[y] = 0;
+        offset[y]    = 0;
+        length[y]    = frame_width;
+        drop_eol[y]  = 0;
+        early_eol[y] = -1;
       end
       sof_row  = -1;
       quiet    = 0;

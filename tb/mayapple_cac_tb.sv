@@ -118,6 +118,7 @@ module mayapple_cac_tb;
   bit          run_active;
   int          run_length;
   bit          run_eol;
+  bit          run_early_eol;
   longint      next_sof_allowed;
   longint      release_cycle;
   bit          pix_low_prev;
@@ -444,7 +445,7 @@ module mayapple_cac_tb;
       if (x >= 0 && x < current_plan.length[y]) begin
         valid = 1;
         sof   = (x == 0) && ((y == 0 && current_plan.sof_row != -2) || y == current_plan.sof_row);
-        eol   = (x == current_plan.length[y] - 1) && !current_plan.drop_eol[y];
+        eol   = (x == current_plan.length[y] - 1) && !current_plan.drop_eol[y] || x == current_plan.early_eol[y];
         if (x < current_plan.width)
           data = current_plan.image[y * current_plan.width + x];
       end
@@ -484,19 +485,23 @@ module mayapple_cac_tb;
       if (valid && run_active) begin
         run_length++;
         run_eol = eol;
+        if (eol && run_length != in_record.width)
+          run_early_eol = 1;
       end
       if (!valid && prev_valid && run_active) begin
-        if (run_length != in_record.width || !run_eol)
+        if (run_length != in_record.width || !run_eol || run_early_eol)
           model.flag(LINE_LENGTH_ERROR);
-        run_active = 0;
+        run_active    = 0;
+        run_early_eol = 0;
       end
       if (rel / in_record.period < in_record.height && rel % in_record.period < in_record.width)
         in_record.frame.set(int'(rel % in_record.period), int'(rel / in_record.period), data);
     end else if (valid && sof) begin
       begin_framing(c);
-      run_active = 1;
-      run_length = 1;
-      run_eol    = eol;
+      run_active    = 1;
+      run_length    = 1;
+      run_eol       = eol;
+      run_early_eol = eol && in_record.width != 1;
       in_record.frame.set(0, 0, data);
     end
 
@@ -1396,15 +1401,18 @@ module mayapple_cac_tb;
     reg_write(REG_STATUS, 1 << LINE_PERIOD_ERROR);
     reg_check(REG_STATUS, "STATUS after clearing LINE_PERIOD_ERROR");
 
-    // A short line, then a line without vin_eol
-    for (int i = 0; i < 2; i++) begin
+    // A short line, a line without vin_eol, and a line with an early vin_eol
+    // that must not end it
+    for (int i = 0; i < 3; i++) begin
       scene.seed = 300 + i;
       scene.render();
       plan = plan_from(scene.image, cfg);
       if (i == 0)
         plan.length[2] = cfg.width - 1;
-      else
+      else if (i == 1)
         plan.drop_eol[3] = 1;
+      else
+        plan.early_eol[4] = cfg.width / 2;
       start_plan(plan);
       check_results(plan.record);
       wait_done(plan);
