@@ -28,22 +28,22 @@ repository. The views of run R3 took 18 s.
 
 .. table:: Hand-off views
 
-   ===================================  ==================================================
-   File                                 Content
-   ===================================  ==================================================
-   ``mayapple_cac.gds``                 layout with the kit's cell and SRAM layouts merged
-   ``mayapple_cac.lef``                 abstract: pins with antenna areas, every layer from
-                                        Metal1 to TopMetal1 blocked over the die
-   ``mayapple_cac.v``                   routed netlist
-   ``mayapple_cac_pg.v``                routed netlist with supply connections
-   ``mayapple_cac.spef``                extracted parasitics (one process corner, see below)
-   ``mayapple_cac_func.sdc``            functional constraints as the layout resolves them
-   ``mayapple_cac_shift.sdc``           scan-shift constraints as the layout resolves them
-   ``mayapple_cac_slow_1p08V_125C.lib`` timing model, slow corner
-   ``mayapple_cac_typ_1p20V_25C.lib``   timing model, typical corner
-   ``mayapple_cac_fast_1p32V_m40C.lib`` timing model, fast corner (the SRAM's view at
-                                        -55 C, the nearest that the kit has)
-   ===================================  ==================================================
+   =====================================  ==================================================
+   File                                   Content
+   =====================================  ==================================================
+   ``mayapple_cac.gds``                   layout with the kit's cell and SRAM layouts merged
+   ``mayapple_cac.lef``                   abstract: pins with antenna areas, every layer from
+                                          Metal1 to TopMetal1 blocked over the die
+   ``mayapple_cac.v``                     routed netlist
+   ``mayapple_cac_pg.v``                  routed netlist with supply connections
+   ``mayapple_cac.spef``                  extracted parasitics (one process corner, see below)
+   ``mayapple_cac_func.sdc``              functional constraints as the layout resolves them
+   ``mayapple_cac_shift.sdc``             scan-shift constraints as the layout resolves them
+   ``mayapple_cac_slow_1p08V_125C.lib``   timing model, slow corner
+   ``mayapple_cac_typ_1p20V_25C.lib``     timing model, typical corner
+   ``mayapple_cac_fast_1p32V_m40C.lib``   timing model, fast corner (the SRAM's view at
+                                          -55 C, the nearest that the kit has)
+   =====================================  ==================================================
 
 Each timing model is written in a session that has only its own corner
 loaded, so the fast model carries the fast delays: the clock-to-output of
