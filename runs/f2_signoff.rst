@@ -47,15 +47,18 @@ fail under them, and the sign-off command fails a stale row:
            note: density was not checked
    SIGNOFF FAIL mayapple_cac (not signed off): 27 passed; failed: gatesim, rtl, record
 
-The rows were removed, and run F3 repeats the whole run. The figures of F2
-are those of F3, whose record and report excerpt follow it.
+The rows were removed, and runs F3 to F5 repeat the whole run with the same
+layout figures. The recorded figures and the report excerpt are those of the
+latest recorded run in the runs table.
 
 Three notes of the report are weaknesses, not failures, and stand in the
 README's open items. The ``rtl`` comparison rests 214 of its 22,565 compare
 points, the coordinate generator's blue x stage, on 20,000 random cycles
 instead of a proof. The deck's density rules were not run, because the
 configuration does not ask for them. Four mutants survived (13, 27, 93 and
-105); the bars of 85% and 70% were met with 93.3% and 90%.
+105); the bars of 85% and 70% were met with 93.3% and 90%. Later bench
+checks catch 13 and 93, and the other two are reached by no input, as the
+Mayapple-CAC verification document explains.
 
 The density rules were then run alone on the block's GDS with the kit's own
 deck (its density option, nine minutes on three threads). Twelve rules fail,
