@@ -94,7 +94,7 @@ whole block. The SRAMs' array supply is joined to ``VDD`` inside the block.
 The top joins the stripes from TopMetal2 by vias along their length.
 
 The static IR drop that the sign-off command reported (0.09% on VDD and 0.11%
-on VSS, run F4) feeds each rail at every TopMetal1 pin, which the top's grid
+on VSS, run F5) feeds each rail at every TopMetal1 pin, which the top's grid
 does not give. It is an estimate until the bump or pad positions are known:
 the drop from the top's supply to the block's stripes comes on top of it.
 

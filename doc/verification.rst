@@ -56,7 +56,7 @@ Mayapple-CAC design review.
 =======================
 
 The figures of the sign-off command's coverage and mutation checks are given
-in the following table (run F4).
+in the following table (run F5).
 
 .. table:: Coverage and mutants
 

@@ -42,6 +42,8 @@ standard-cell area without macros.
                                                                                               progress (not a record)
    F4      c7187ae   sign-off     +0.908    0         +0.137    0         0      869,956      SIGNOFF PASS on committed files,
                                                                                               recorded
+   F5      a5b8885   sign-off     +0.908    0         +0.137    0         0      869,956      SIGNOFF PASS with the early vin_eol
+                                                                                              test, recorded
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
