@@ -100,3 +100,14 @@ min    = 100.0
 [[goal]]
 figure = "bench_max_latency_excess_cycles"
 max    = 24.0
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+
+# Die of 2248.32 x 1732.92 um, fixed at RTL freeze from 52% starting
+# utilization at an aspect ratio near 1.3
+[[goal]]
+figure = "die_area_um2"
+min    = 3896000.0
+max    = 3896300.0
