@@ -19,7 +19,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 FUNC_SDC       := constraints/$(TOP)_func.sdc
 SHIFT_SDC      := constraints/$(TOP)_shift.sdc
 
-.PHONY: all synth eqcheck early-synth
+.PHONY: all synth equiv early-synth
 all: synth
 
 # A failed recipe leaves no half-written target behind
@@ -58,9 +58,9 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # Any netlist of the design can be given, for example a placed one
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_HINTS   ?= $(SYNTH_DIR)/hints
-EQUIV_DIR     ?= $(BUILD)/eqcheck/$(notdir $(basename $(EQUIV_NETLIST)))
+EQUIV_DIR     ?= $(BUILD)/equiv/$(notdir $(basename $(EQUIV_NETLIST)))
 
-eqcheck: $(EQUIV_NETLIST)
+equiv: $(EQUIV_NETLIST)
 	EQUIV_SOURCES="$(RTL_SOURCES)" CORR_WIN=$(CORR_WIN) EQUIV_WALL_S=$(EQUIV_WALL_S) \
 	    $(EQUIV_RUN) $(EQUIV_NETLIST) $(EQUIV_HINTS) $(EQUIV_DIR)
 

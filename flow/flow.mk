@@ -163,7 +163,7 @@ check-cases: $(RULES_TCL) $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/place.odb
 # Synthesis, placement, the layout checks, the early sign-off and equivalence
 # of the placed netlist, which must hold its stitched scan chains
 ci-flow: check-layout early-place
-	$(MAKE) eqcheck EQUIV_NETLIST=$(FLOW_OUT)/place.v
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_OUT)/place.v
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -30,6 +30,6 @@ gate-level run passed. Run F4 repeats the whole run on the committed bench.
    SIGNOFF PASS mayapple_cac: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The routed netlist of this layout was also proven equal to the RTL by the
-equivalence checker (``make eqcheck`` on the final netlist, scan enable held
+equivalence checker (``make equiv`` on the final netlist, scan enable held
 low, 1 min 50 s), which covers the 272 compare points that the sign-off's
 own RTL comparison left to random cycles in this run.
