@@ -498,9 +498,10 @@ height. The core area is the scan-inserted standard-cell area plus the
 1,200,819 um2 of the eight macros, divided by 0.52. The flow derives it from
 the netlist at the floorplan, puts the core origin 10 um inside the die, and
 rounds the core to whole rows (3.78 um) and sites (0.48 um). The outline was
-derived so from the netlist at ``CORR_WIN = 6`` and frozen with the RTL, and
-the floorplan now takes it as a setting. The frozen outline is given in the
-following table (run R3).
+derived so from the netlist at ``CORR_WIN = 6``, with the outline of run R1,
+and frozen at commit ``78f9b42``, after the RTL (frozen at ``266645c``). The
+floorplan has taken the core size as a setting since then. The frozen outline
+is given in the following table (run R3).
 
 .. table:: Frozen outline
 
@@ -610,31 +611,72 @@ at least 95% of the trunk wire on Metal4 and Metal5.
 11. Size
 ========
 
-The cell counts of the first full-size synthesis, at ``CORR_WIN = 8``, are in
-the following table with the plan's estimates.
+11.1 First estimate and synthesis
+---------------------------------
+
+The plan estimated about 31,100 cells before clock-tree and repair buffers,
+and about 32,000 as placed. ``CORR_WIN`` was to be set, within 6 to 12, to
+the value whose placed cell count comes nearest 32,000. The first full-size
+synthesis, at ``CORR_WIN = 8``, gave 45,904 cells, and the flow placed 49,088
+cells at 6, 51,103 at 8 and 62,629 at 12 (run S1). No value comes near the
+estimate, so ``CORR_WIN`` is 6.
+
+The counts of each unit are given in the following table: the first estimate
+(at ``CORR_WIN = 8``), synthesis at 8 and at 6, and the placed cells at 6
+counted by instance name in the placement of run R3. The buffers and the
+restructured gates that timing repair inserts carry no unit's name and have a
+row of their own.
 
 .. table:: Cells by unit
 
-   ==================  =======  =========
-   Unit                Plan     Synthesis
-   ==================  =======  =========
-   ``cac_timing``      800      1,031
-   ``cac_linebuf``     2,500    1,890
-   ``cac_window``      2,000    2,438
-   ``cac_edge``        800      693
-   ``cac_corr``        11,000   17,713
-   ``cac_lsq``         4,000    8,945
-   ``cac_coord``       4,500    7,970
-   ``cac_resample``    4,000    3,416
-   ``cac_regs``        1,500    1,382
-   ``cac_regif``                367
-   top level                    59
-   total               31,100   45,904
-   ==================  =======  =========
+   ==================  ========  =============  =============  ===========
+   Unit                Estimate  Synthesis, 8   Synthesis, 6   Placed, 6
+   ==================  ========  =============  =============  ===========
+   ``cac_timing``      800       1,031          1,026          1,000
+   ``cac_linebuf``     2,500     1,890          1,896          3,159
+   ``cac_window``      2,000     2,438          2,442          2,179
+   ``cac_edge``        800       693            698            692
+   ``cac_corr``        11,000    17,713         15,827         15,448
+   ``cac_lsq``         4,000     8,945          8,925          8,495
+   ``cac_coord``       4,500     7,970          7,872          7,588
+   ``cac_resample``    4,000     3,416          3,406          3,188
+   ``cac_regs``        1,500     1,382          1,373          1,258
+   ``cac_regif``                 367            368            336
+   top level                     59             66             32
+   repair cells                                                5,713
+   total               31,100    45,904         43,899         49,088
+   ==================  ========  =============  =============  ===========
 
-The block has 7,024 registers and 33 clock gates. ``CORR_WIN`` was to be set,
-within 6 to 12, to the value whose placed cell count comes nearest 32,000. The
-placed counts are 49,088 at 6, 51,103 at 8 and 62,629 at 12 (run S1), so no
-value comes near, and ``CORR_WIN`` is 6. The excess lies in the correlator,
-the coordinate generator and the least-squares unit, whose first estimates
-were low. The design was neither padded nor cut to reach the planned count.
+The line buffers grow at placement because hold into the SRAM inputs is
+repaired on the shared address and data buses (section 4.1). The other units
+shrink a little as repair resizes and merges their cells.
+
+11.2 Why three units exceed the estimate
+----------------------------------------
+
+The placed count exceeds the estimate by about 17,100 cells. The correlator,
+the least-squares unit and the coordinate generator hold 12,000 of them, and
+the repair cells, which the estimate put at about 900, most of the rest.
+
+- The correlator forms ten sums of absolute differences over ``CORR_WIN``
+  pixels at every pixel, each from a fresh window, with the zero-mean terms
+  and the parabolic fit behind them. The estimate counted the differences but
+  not the adder trees and the pipeline registers that hold one pixel per
+  cycle.
+- The least-squares unit has two pipelined multipliers, ten sums of 36 to 47
+  bits and a sequential solver on 90-bit operands. The estimate sized the
+  sums at 32 bits and the solver as a small divider.
+- The coordinate generator forms two displacements for each of two colors
+  with four 22 x 12 multipliers and the clamps behind them. The estimate
+  counted two multipliers. It already forms ``k2·r²`` incrementally along
+  each row, which took it from 8,659 to 7,572 cells.
+
+11.3 Corrected plan
+-------------------
+
+The planned size is corrected to about 49,000 placed cells at full function
+with ``CORR_WIN = 6``, the value in the accepted range nearest the first
+estimate. The design was neither padded nor cut to meet the estimate. The
+outline was sized from the scan-inserted netlist at 52% utilization (section
+10.1), so it already holds the corrected size, and the sign-off's size bar
+(64,000 cells, with synthesis allowed 1.5 times that) holds with margin.
