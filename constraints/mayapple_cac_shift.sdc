@@ -25,11 +25,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ------------------------------------------------------------------------------
 
-# Shift selects the scan data pin of every flop, opens the clock gates and
-# bypasses the reset synchronizers. The tester holds both resets inactive, so
-# no flop is cleared while the chains shift.
+# scan_mode bypasses the reset synchronizers, and the tester holds both resets
+# inactive, so no flop is cleared while the chains shift or capture. scan_en
+# is left free, because it changes between shift and capture at the tester
+# clock. Its paths to the scan enables, the clock gates' test enables and the
+# SRAM enables are timed, and the functional data pins with it.
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports pix_rst_n]
 set_case_analysis 1 [get_ports reg_rst_n]
 
@@ -72,14 +73,21 @@ set_input_delay  {*}$reg_edge -min 0.0     $reg_inputs
 set_output_delay {*}$reg_edge -max $budget $reg_outputs
 set_output_delay {*}$reg_edge -min 0.0     $reg_outputs
 
+# scan_en reaches the flops and clock gates of both clocks, so it has the
+# shift budget against each of them
+set_input_delay  {*}$pix_edge -max $budget           [get_ports scan_en]
+set_input_delay  {*}$pix_edge -min 0.0               [get_ports scan_en]
+set_input_delay  {*}$reg_edge -max $budget -add_delay [get_ports scan_en]
+set_input_delay  {*}$reg_edge -min 0.0     -add_delay [get_ports scan_en]
+
 # ------------------------------------------------------------------------------
 # Register handshake (reg_clk and pix_clk)
 # ------------------------------------------------------------------------------
 
-# The functional crossings stay in the netlist, but scan_en selects the scan
-# data pins, so nothing is captured through them while the chains shift. They
-# keep a bound of one shift period and get no hold check, because the two
-# trees are not balanced against each other.
+# The functional crossings are live in a capture cycle, when scan_en is low.
+# They keep a bound of one shift period and get no hold check, because the two
+# trees are not balanced against each other, so a capture across them must be
+# masked by the patterns.
 set_max_delay -ignore_clock_latency $shift_period -from [get_clocks reg_clk] -to [get_clocks pix_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks pix_clk]
 set_max_delay -ignore_clock_latency $shift_period -from [get_clocks pix_clk] -to [get_clocks reg_clk]
