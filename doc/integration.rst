@@ -154,7 +154,9 @@ Every flip-flop is a scan flop, in eight chains: seven on ``pix_clk``
 tester drives the resets, and ``scan_en`` selects shift. The chains cross no
 clock, so the block needs no lockup latch. In shift mode both clock ports
 carry the one tester clock, and the shift constraints time the scan ports
-against it. ``scan_out`` is low in functional mode. The SRAMs are not scanned, and memory test is not
+against it, ``scan_en`` included. ``scan_en`` may change between shift and
+capture, so the top must deliver it, as the other scan inputs, within 10 ns
+of the tester clock at the block's registers. ``scan_out`` is low in functional mode. The SRAMs are not scanned, and memory test is not
 in the block.
 
 8. Manufacturability rules

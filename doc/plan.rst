@@ -444,7 +444,11 @@ The clocks are in the following table.
 
 The uncertainties are in ns. In mode ``func`` the scan inputs are held low.
 In mode ``shift`` both clock ports carry the 25 MHz tester clock,
-``scan_mode`` and ``scan_en`` are high and the resets are inactive.
+``scan_mode`` is high and the resets are inactive. ``scan_en`` is not held,
+so its change between shift and capture is timed at the scan enables, the
+clock gates' test enables and the SRAM enables, with the functional paths at
+40 ns too. Like the other shift inputs it has an input delay of 0 to 10 ns,
+a quarter of the period, against each of the two clocks.
 
 8.2 Resets
 ----------
