@@ -44,6 +44,8 @@ standard-cell area without macros.
                                                                                               recorded
    F5      a5b8885   sign-off     +0.908    0         +0.137    0         0      869,956      SIGNOFF PASS with the early vin_eol
                                                                                               test, recorded
+   T1      9ab43bd   GDS          +0.918    0         +0.138    0         0      869,370      scan_en timed in shift mode, its tree
+                                                                                              sized by the repair stage
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
