@@ -9,6 +9,7 @@ RULES_TCL   := $(RULES_DIR)/rules.tcl
 BLOCK_DIR   := flow/$(TOP)
 FLOW_LIB    := $(wildcard flow/lib/*.tcl)
 BLOCK_SETUP := $(BLOCK_DIR)/setup.tcl $(FLOW_LIB) $(RULES_TCL) $(PNR_HOOKS)
+PIN_ORDER   := constraints/$(TOP).pins
 
 OPENROAD ?= openroad
 
@@ -70,7 +71,7 @@ final:     $(FLOW_OUT)/final.odb
 gds:       $(FLOW_OUT)/final.gds
 
 # Inputs of each stage, hashed into its stamp
-$(FLOW_OUT)/floorplan.sha256: $(SYNTH_NETLIST) $(BLOCK_DIR)/floorplan.tcl $(BLOCK_SETUP)
+$(FLOW_OUT)/floorplan.sha256: $(SYNTH_NETLIST) $(BLOCK_DIR)/floorplan.tcl $(BLOCK_SETUP) $(PIN_ORDER)
 $(FLOW_OUT)/pdn.sha256:       $(FLOW_OUT)/floorplan.odb $(BLOCK_DIR)/pdn.tcl $(BLOCK_SETUP)
 $(FLOW_OUT)/place.sha256:     $(FLOW_OUT)/pdn.odb $(BLOCK_DIR)/place.tcl $(BLOCK_SETUP) $(FUNC_SDC)
 $(FLOW_OUT)/clock.sha256:     $(FLOW_OUT)/place.odb $(BLOCK_DIR)/clock.tcl $(BLOCK_SETUP) $(FUNC_SDC)

@@ -158,17 +158,136 @@ proc flow_macro_halo {inst halo} {
 # Pins
 # ------------------------------------------------------------------------------
 
-# Keeps a group of ports to a stretch of one edge, given in microns from the
-# south or west end of that edge
-proc flow_pins_on_edge {names edge from to} {
-    set ports {}
-    foreach pattern $names {
-        foreach port [get_ports $pattern] {
-            lappend ports $port
+# Rows of the pin order file as a dict: port -> {edge layer order pitch offset}.
+# Any line that is not a comment or a whole row is an error.
+proc flow_read_pin_order {path} {
+    if {![file readable $path]} {
+        error "pins: cannot read $path"
+    }
+    set channel [open $path]
+    set rows [dict create]
+    set number 0
+    while {[gets $channel line] >= 0} {
+        incr number
+        set text [string trim [regsub {#.*$} $line {}]]
+        if {$text eq ""} {
+            continue
+        }
+        if {[catch {llength $text} count] || $count != 6} {
+            close $channel
+            error "pins: $path line $number is not a row of six fields: $line"
+        }
+        lassign $text name edge layer order pitch offset
+        if {$edge ni {west east south north} || ![string is integer -strict $order] || $order < 0 ||
+            ![string is double -strict $pitch] || ![string is double -strict $offset]} {
+            close $channel
+            error "pins: $path line $number cannot be read: $line"
+        }
+        if {[dict exists $rows $name]} {
+            close $channel
+            error "pins: $path names $name twice"
+        }
+        dict set rows $name [list $edge $layer $order $pitch $offset]
+    }
+    close $channel
+    if {[dict size $rows] == 0} {
+        error "pins: $path has no rows"
+    }
+    return $rows
+}
+
+# Track coordinates of a layer across its preferred direction, in database units
+proc flow_pin_tracks {layer} {
+    set grid [[ord::get_db_block] findTrackGrid $layer]
+    if {$grid eq "NULL"} {
+        return {}
+    }
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+        return [$grid getGridY]
+    }
+    return [$grid getGridX]
+}
+
+# Places every signal port where the pin order file puts it, on the die edge,
+# as wide as the layer's wire and deep enough for its least area
+proc flow_place_pin_order {path} {
+    set rows  [flow_read_pin_order $path]
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    set die   [$block getDieArea]
+    set grid  [expr {max([$tech getManufacturingGrid], 1)}]
+
+    set missing {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $rows [$bterm getName]]} {
+            lappend missing [$bterm getName]
         }
     }
-    set_io_pin_constraint -pin_names $ports -region $edge:[format %.2f $from]-[format %.2f $to]
-    return [llength $ports]
+    if {[llength $missing]} {
+        error "pins: no row for port [join [lrange $missing 0 4] {, }] ([llength $missing] in all) in $path"
+    }
+    set unknown {}
+    foreach name [dict keys $rows] {
+        if {[llength [get_ports -quiet $name]] != 1 || [$block findBTerm $name] eq "NULL"} {
+            lappend unknown $name
+        }
+    }
+    if {[llength $unknown]} {
+        error "pins: row names no port: [join [lrange $unknown 0 4] {, }] in $path"
+    }
+
+    set tracks [dict create]
+    dict for {name row} $rows {
+        lassign $row edge layer order pitch offset
+        set tech_layer [$tech findLayer $layer]
+        if {$tech_layer eq "NULL" || [$tech_layer getType] ne "ROUTING"} {
+            error "pins: $name names no routing layer $layer"
+        }
+        set across [expr {$edge in {west east} ? "HORIZONTAL" : "VERTICAL"}]
+        if {[$tech_layer getDirection] ne $across} {
+            error "pins: $name on the $edge edge needs a [string tolower $across] layer, not $layer"
+        }
+        if {![dict exists $tracks $layer]} {
+            dict set tracks $layer [flow_pin_tracks $tech_layer]
+        }
+        if {[flow_dbu $offset] ni [dict get $tracks $layer]} {
+            error "pins: $name at $offset um is off the $layer tracks"
+        }
+
+        # The least area comes in square database units
+        set width [$tech_layer getWidth]
+        set depth [expr {max($width, int(ceil([$tech_layer getArea] / double($width))))}]
+        set depth [flow_um [expr {$grid * int(ceil($depth / double($grid)))}]]
+        set width [flow_um $width]
+        set half  [expr {$depth / 2}]
+        switch $edge {
+            west  { set location [list $half $offset] }
+            east  { set location [list [expr {[flow_um [$die xMax]] - $half}] $offset] }
+            south { set location [list $offset $half] }
+            north { set location [list $offset [expr {[flow_um [$die yMax]] - $half}]] }
+        }
+        if {$edge in {west east}} {
+            set size [list $depth $width]
+        } else {
+            set size [list $width $depth]
+        }
+        place_pin -pin_name $name -layer $layer -location $location -pin_size $size
+    }
+
+    # The placer may have moved a pin to a free track, which the file forbids
+    set moved {}
+    dict for {name row} $rows {
+        lassign $row edge layer order pitch offset
+        set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+        set along [expr {$edge in {west east} ? ([$box yMin] + [$box yMax]) / 2 : ([$box xMin] + [$box xMax]) / 2}]
+        if {$along != [flow_dbu $offset]} {
+            lappend moved "$name at [flow_um $along], not $offset"
+        }
+    }
+    if {[llength $moved]} {
+        error "pins: [llength $moved] pins not where $path puts them: [join [lrange $moved 0 4] {; }]"
+    }
+    puts "floorplan: [dict size $rows] pins placed from [file tail $path]"
 }
 
 # ------------------------------------------------------------------------------

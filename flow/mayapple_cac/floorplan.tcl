@@ -142,26 +142,6 @@ cut_rows -halo_width_x $fp_macro_halo -halo_width_y $fp_macro_halo
 # Pins
 # ------------------------------------------------------------------------------
 
-# Video in and out take the middle third of the west and east edges, the
-# register port the west part of the south edge under the end column, and the
-# scan ports the middle gap of the south edge. pix_clk stands at the south
-# edge next to the southwest corner.
-set third [expr {$die_height / 3.0}]
-flow_pins_on_edge {vin_*} left $third [expr {2 * $third}]
-flow_pins_on_edge {pix_rst_n} left [expr {$core_y + 20.0}] [expr {$core_y + 60.0}]
-flow_pins_on_edge {vout_*} right $third [expr {2 * $third}]
-lassign $pin_reg_span reg_from reg_to
-flow_pins_on_edge {reg_*} bottom [expr {$core_x + $reg_from}] [expr {$core_x + $reg_to}]
-set gap_middle [expr {[lindex $pair_x 1] - $fp_pair_gap / 2}]
-flow_pins_on_edge {scan_*} bottom [expr {$gap_middle - $pin_scan_width / 2}] [expr {$gap_middle + $pin_scan_width / 2}]
-
-set pin_layer [[ord::get_db_tech] findLayer $pin_ver_layer]
-set pin_width [flow_um [$pin_layer getWidth]]
-set pin_x [expr {$core_x + $pin_clock_inset}]
-set pin_x [expr {round($pin_x / $site_width) * $site_width}]
-place_pin -pin_name pix_clk -layer $pin_ver_layer -location [list $pin_x [expr {$pin_width}]] \
-    -pin_size [list $pin_width [expr {4 * $pin_width}]]
-
-place_pins -hor_layers $pin_hor_layer -ver_layers $pin_ver_layer -min_distance 2 -min_distance_in_tracks
+flow_place_pin_order $pin_order_file
 
 flow_save floorplan

@@ -87,11 +87,15 @@ set fp_north_buffers  {0 1}
 # Pins
 # ------------------------------------------------------------------------------
 
+set pin_order_file    $flow_root/constraints/mayapple_cac.pins
+
+# Bounds of the floorplan check: layers, pix_clk inset from the core corner,
+# register stretch from the core's west edge and the placed pins' tolerance
 set pin_hor_layer     Metal3
 set pin_ver_layer     Metal2
 set pin_clock_inset   6.0
 set pin_reg_span      {12.0 200.0}
-set pin_scan_width    80.0
+set pin_tolerance     0.005
 
 # ------------------------------------------------------------------------------
 # Power grid
