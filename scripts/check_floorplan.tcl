@@ -254,6 +254,81 @@ verdict pins [expr {[llength $pin_faults] == 0}] \
     [expr {[llength $pin_faults] ? "[llength $pin_faults] misplaced: [join [lrange $pin_faults 0 4] {; }]" : "$pin_count signal pins on their planned edges"}]
 
 # ------------------------------------------------------------------------------
+# Pin order
+# ------------------------------------------------------------------------------
+
+# The file itself: orders count up from 0 along each edge with the offset, and
+# each video input stands level with its output
+set file_faults {}
+if {[catch {flow_read_pin_order $pin_order_file} pin_rows]} {
+    lappend file_faults $pin_rows
+    set pin_rows [dict create]
+}
+foreach edge {west east south north} {
+    set along_edge {}
+    dict for {name row} $pin_rows {
+        lassign $row row_edge layer order pitch offset
+        if {$row_edge eq $edge} {
+            lappend along_edge [list $name $order $offset]
+        }
+    }
+    set index 0
+    foreach entry [lsort -real -index 2 $along_edge] {
+        lassign $entry name order offset
+        if {$order != $index} {
+            lappend file_faults "$name is order $order on $edge, $index by its offset"
+        }
+        incr index
+    }
+}
+dict for {name row} $pin_rows {
+    if {[regsub {^vin_} $name vout_ twin] && [dict exists $pin_rows $twin]} {
+        if {[lindex $row 4] != [lindex [dict get $pin_rows $twin] 4]} {
+            lappend file_faults "$name and $twin are not level"
+        }
+    }
+}
+verdict pin_file [expr {[llength $file_faults] == 0}] \
+    [expr {[llength $file_faults] ? [join [lrange $file_faults 0 4] "; "] : "[dict size $pin_rows] rows in [file tail $pin_order_file]"}]
+
+# Placed pins against the file: edge, layer, offset and track
+set order_faults {}
+set held 0
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $pin_rows $name]} {
+        lappend order_faults "$name has no row"
+        continue
+    }
+    lassign [dict get $pin_rows $name] edge layer order pitch offset
+    lassign [pin_place $bterm] side along placed_layer
+    if {$side ne $edge || $placed_layer ne $layer || abs([um $along] - $offset) > $pin_tolerance} {
+        lappend order_faults [format "%s on %s %s at %.3f, file %s %s at %.3f" \
+            $name $side $placed_layer [um $along] $edge $layer $offset]
+        continue
+    }
+    if {![info exists pin_tracks($layer)]} {
+        set pin_tracks($layer) [flow_pin_tracks [$tech findLayer $layer]]
+    }
+    if {$along ni $pin_tracks($layer)} {
+        lappend order_faults [format "%s at %.3f off the %s tracks" $name [um $along] $placed_layer]
+    } else {
+        incr held
+    }
+}
+dict for {name row} $pin_rows {
+    if {[$block findBTerm $name] eq "NULL"} {
+        lappend order_faults "row $name names no port"
+    }
+}
+verdict pin_order [expr {[llength $order_faults] == 0 && $held > 0}] \
+    [expr {[llength $order_faults] ? "[llength $order_faults] faults: [join [lrange $order_faults 0 4] {; }]" : \
+        "$held pins on the file's edge, layer and track, within $pin_tolerance um of its offset"}]
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 

@@ -1,16 +1,34 @@
 # ==============================================================================
 # check_floorplan_mutations.tcl
-# Placed design with a turned bank and a moved pin
+# Placed design with a turned bank, moved or swapped pins
 # ==============================================================================
 
 # Usage: openroad -exit tests/cases/check_floorplan_mutations.tcl
-# with CHECK_LEFS, MUTATE_DEF (a good placed DEF) and MUTATE_OUT set
+# with CHECK_LEFS, MUTATE_DEF (a good placed DEF) and MUTATE_OUT set, and
+# MUTATE_MODE=swap for two video inputs that trade places
 
 foreach lef $::env(CHECK_LEFS) {
     read_lef $lef
 }
 read_def $::env(MUTATE_DEF)
 set block [ord::get_db_block]
+
+# Two neighbouring video inputs trade places, which leaves both on their
+# planned edge and stretch
+if {[info exists ::env(MUTATE_MODE)] && $::env(MUTATE_MODE) eq "swap"} {
+    set boxes {}
+    foreach name {vin_data[3] vin_data[4]} {
+        set bpin [lindex [[$block findBTerm $name] getBPins] 0]
+        set box  [lindex [$bpin getBoxes] 0]
+        lappend boxes [list $bpin [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        odb::dbBox_destroy $box
+    }
+    lassign $boxes first second
+    odb::dbBox_create [lindex $first 0] {*}[lrange $second 1 end]
+    odb::dbBox_create [lindex $second 0] {*}[lrange $first 1 end]
+    write_def $::env(MUTATE_OUT)
+    exit 0
+}
 
 # Bank B of line buffer 2 turned to R0, so its pins face away from the channel
 foreach inst [$block getInsts] {

@@ -36,6 +36,20 @@ MUTATE_DEF=$FLOW_OUT/place.def MUTATE_OUT=$scratch/floorplan_mutated.def \
 expect_fail floorplan_mutated scripts/check_floorplan.tcl \
     "$scratch/floorplan_mutated.def" "FAIL  macros\|FAIL  pins"
 
+MUTATE_DEF=$FLOW_OUT/place.def MUTATE_OUT=$scratch/pins_swapped.def MUTATE_MODE=swap \
+    "$OPENROAD" -no_splash -exit "$cases/check_floorplan_mutations.tcl" >"$scratch/mutate_pins.log" 2>&1
+expect_fail pins_swapped scripts/check_floorplan.tcl \
+    "$scratch/pins_swapped.def" "FAIL  pin_order .*vin_data\[3\] on west Metal3"
+
+# The floorplan stops on a port without a row, a row without a port and a
+# line that is no row
+PIN_ROWS_CASE=missing PIN_ROWS_OUT=$scratch/pins_missing.pins \
+    expect_fail pin_row_missing "$cases/pin_order_rows.tcl" "$FLOW_OUT/place.def" "no row for port vin_data\[7\]"
+PIN_ROWS_CASE=unknown PIN_ROWS_OUT=$scratch/pins_unknown.pins \
+    expect_fail pin_row_unknown "$cases/pin_order_rows.tcl" "$FLOW_OUT/place.def" "row names no port: vin_data\[30\]"
+PIN_ROWS_CASE=unparsed PIN_ROWS_OUT=$scratch/pins_unparsed.pins \
+    expect_fail pin_row_unparsed "$cases/pin_order_rows.tcl" "$FLOW_OUT/place.def" "is not a row of six fields"
+
 MUTATE_DEF=$FLOW_OUT/place.def MUTATE_OUT=$scratch/scan_mutated.def \
     "$OPENROAD" -no_splash -exit "$cases/scan_chain_mutations.tcl" >"$scratch/mutate_scan.log" 2>&1
 expect_fail scan_first_stage_last scripts/check_floorplan.tcl \
