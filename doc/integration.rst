@@ -73,12 +73,20 @@ all three corners. The sign-off command extracts its own parasitics.
                          buffer pairs along the north and south edges
    ====================  ====================================================
 
-Signal pins lie on Metal2 on the south and north edges and on Metal3 on the
-west and east edges: video in on the west edge and video out on the east
-edge, both in the middle third; the register port, ``reg_clk``,
-``reg_rst_n`` and the scan ports in the west part of the south edge;
-``pix_clk`` at the southwest corner and ``pix_rst_n`` on the west edge. The
-abstract gives every pin's shape and its antenna areas.
+Signal pins lie on Metal3 on the west and east edges and on Metal2 on the
+south edge. Video in is on the west edge and video out on the east edge, both
+in the middle third (y 805.77 to 926.73 um) at a pitch of 3.78 um, in the
+same order, so that ``vin_data[i]`` faces ``vout_data[i]`` at the same y, and
+the valid, start-of-frame and end-of-line pins likewise. The register port,
+``reg_clk`` and ``reg_rst_n`` are in the west part of the south edge (x 43.20
+to 189.12 um), and the scan ports at the middle gap of the south edge,
+between the two south line-buffer pairs (x 1107.84 to 1140.48 um), both at a
+pitch of 1.92 um. ``pix_clk`` is on the south edge next to the southwest
+corner (x 16.32 um) and ``pix_rst_n`` on the west edge near the south (y 49.77
+um). The order is fixed by ``constraints/mayapple_cac.pins``, which gives
+every port's edge, layer, order, pitch and offset, with every bus running
+from bit 0 at the southwest end of its edge. The abstract gives every pin's
+shape and its antenna areas.
 
 The block's signals use Metal1 to Metal5, and its grid Metal5 and TopMetal1.
 Nothing is drawn on TopMetal2, so the top may route over the block on

@@ -544,11 +544,48 @@ period are left for the bank multiplexer and its wires.
 ---------
 
 Video enters on the west edge and leaves on the east edge, both in the middle
-third, so the data flow follows the spine. The register port, ``reg_clk`` and
-``reg_rst_n`` are on the south edge, in its west part, beside the register
-front end. Scan ports are on the south edge. ``pix_clk`` is at the southwest
-corner, below the receiver's clock driver, and ``pix_rst_n`` is on the west
-edge. Signal pins are on Metal2 (south and north) and Metal3 (west and east).
+third, so the data flow follows the spine. Both buses have the same order, so
+that each bit of ``vin_data`` lies at the same height as the same bit of
+``vout_data``, and ``vin_valid``, ``vin_sof`` and ``vin_eol`` level with their
+outputs. The register port, ``reg_clk`` and ``reg_rst_n`` are on the south
+edge, in its west part under the west end column, beside the register front
+end. The scan ports are at the middle gap of the south edge, between the two
+south line-buffer pairs. ``pix_clk`` is on the south edge next to the
+southwest corner, below the receiver's clock driver, and ``pix_rst_n`` is on
+the west edge near the south.
+
+Every pin is placed from the pin order file, ``constraints/mayapple_cac.pins``,
+which gives each port's edge, layer, order, pitch and offset and is written by
+``scripts/pin_order.tcl``. The groups are listed in the following table, with
+offsets of the pin centres from the die origin (y on the west and east edges,
+x on the south edge).
+
+.. table:: Pin groups
+
+   =============  ===========================================  =====  ======  ====  ==========  ==================
+   Group          Ports, from the southwest end                Edge   Layer   Pins  Pitch (um)  Offset (um)
+   =============  ===========================================  =====  ======  ====  ==========  ==================
+   Pixel reset    ``pix_rst_n``                                west   Metal3  1     --          49.77
+   Video in       ``vin_valid``, ``vin_sof``, ``vin_eol``,     west   Metal3  33    3.78        805.77 to 926.73
+                  ``vin_data[0]`` to ``vin_data[29]``
+   Video out      ``vout_valid``, ``vout_sof``, ``vout_eol``,  east   Metal3  33    3.78        805.77 to 926.73
+                  ``vout_data[0]`` to ``vout_data[29]``
+   Pixel clock    ``pix_clk``                                  south  Metal2  1     --          16.32
+   Register port  ``reg_clk``, ``reg_rst_n``, ``reg_req``,     south  Metal2  77    1.92        43.20 to 189.12
+                  ``reg_wr``, ``reg_addr``, ``reg_wdata``,
+                  ``reg_ack``, ``reg_rdata``
+   Scan           ``scan_mode``, ``scan_en``, ``scan_in``,     south  Metal2  18    1.92        1107.84 to 1140.48
+                  ``scan_out``
+   =============  ===========================================  =====  ======  ====  ==========  ==================
+
+Every bus runs from bit 0 at the southwest end of its edge. The video pitch
+is one row, so that each port's buffer can stand in the row in front of its
+own pin, with eight free Metal3 tracks between neighbours for the routes into
+the spine. The south pitch is four Metal2 tracks, the width of a port buffer,
+which leaves three free tracks between neighbours. Each pin is 0.20 x 0.72 um,
+the least area of its layer, and lies on a track. The floorplan stops on a
+port without a row or a row without a port, and the floorplan check holds
+every placed pin to its row, with the offset within 0.005 um.
 
 10.4 Manufacturability rules
 ----------------------------
