@@ -139,6 +139,22 @@ scan-shift-cases: $(SCAN_NETLIST)
 	    SCAN_SHIFT_RUN=$(SCAN_SHIFT_RUN) tests/cases/run_scan_cases.sh
 
 # ------------------------------------------------------------------------------
+# Supply feed points
+# ------------------------------------------------------------------------------
+
+# The committed feed points of the chip's TopMetal2 grid, rewritten from the
+# final layout's TopMetal1 stripes, and the generator's bad cases. The layout is
+# not a prerequisite, so that this never starts the flow.
+FEED_TOML := signoff/$(TOP).feed.toml
+
+.PHONY: feed-points feed-cases
+feed-points:
+	python3 scripts/feed_points.py $(FLOW_OUT)/final.def $(FEED_TOML)
+
+feed-cases:
+	FEED_CASES_OUT=$(BUILD)/feed_cases tests/cases/run_feed_cases.sh
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -147,7 +163,8 @@ scan-shift-cases: $(SCAN_NETLIST)
 CI_FUNCTION_DIR := $(BUILD)/signoff/$(TOP).ci-function
 
 .PHONY: ci ci-function
-ci: ci-function bench-sim bench-sim-faults ci-flow check-cases fourstate fourstate-faults scan-shift scan-shift-cases
+ci: ci-function bench-sim bench-sim-faults ci-flow check-cases fourstate fourstate-faults scan-shift scan-shift-cases \
+    feed-cases
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_FUNCTION_DIR)
