@@ -3,7 +3,7 @@
 # Sign-off configuration of mayapple_cac
 # ------------------------------------------------------------------------------
 
-include = "signoff/mayapple_cac.limits.toml"
+include = ["signoff/mayapple_cac.limits.toml", "signoff/mayapple_cac.feed.toml"]
 design  = "design.json"
 
 [files]
