@@ -70,9 +70,13 @@ stage  = "layout"
 reason = "scan flops and chains are inserted in the layout, and the RTL ties scan_out low"
 
 # ------------------------------------------------------------------------------
-# Registers that synthesis folded
+# Registers that synthesis removed
 # ------------------------------------------------------------------------------
 
 [[retimed]]
-registers = ["u_corr.*", "smp_red_u*", "smp_blue_u*"]
-reason    = "synthesis folds constant bits of the correlator's sub-pixel divider and sample registers, and the equivalence checker proves the netlist equal to the RTL"
+registers = ["u_corr.div_centre[2]", "u_corr.div_centre[5]"]
+reason    = "bit 2 of each color's divider centre tells centre 0 from 4, which the drop test treats alike and the offset never reads, so synthesis removes it as unused"
+
+[[retimed]]
+registers = ["u_corr.fit_centre[2]", "u_corr.fit_centre[5]"]
+reason    = "bit 2 of each color's fit centre feeds only bit 2 of the divider centre, so synthesis removes it with that bit"
