@@ -592,6 +592,60 @@ landing lies within 0.22 um of a midpoint between reserved tracks. The core
 origin is placed at 0.21 um modulo 1.68 um in y, which makes that one-track
 jog serve all four phases.
 
+The chip feeds the stripes from a TopMetal2 grid that crosses the block from
+east to west, through TopVia2 arrays where a strap meets a stripe of its own
+net. The block's IR-drop analysis feeds each rail at those crossings only, for
+the grid in the following table, so that the drop along the 1.73 mm stripes is
+counted. The points are placed in block coordinates and are given to the
+sign-off command by an included file that ``make feed-points`` writes from the
+final layout.
+
+.. table:: Chip TopMetal2 grid assumed by the block
+
+   ========================  ==================================================
+   Item                      Value
+   ========================  ==================================================
+   Strap width               10 um
+   Strap pitch               80 um for each net, VDD and VSS alternating every
+                             40 um
+   First strap               VDD at y = 40 um, VSS at y = 80 um
+   Cuts at a crossing        4 x 5 TopVia2 (8 um stripe under a 10 um strap)
+   Feed points               1,210 on VDD, 1,176 on VSS
+   ========================  ==================================================
+
+The strap width is five times the kit's 2 um minimum for TopMetal2 and a third
+of the 30 um above which the metal must be slotted. Lines 5 um wide or more
+need 5 um between long parallel runs, which the 30 um gap between two straps
+gives with room for top-level signals. Two 10 um straps in every 80 um cover
+25% of the area, the kit's minimum TopMetal2 density, so the grid over the block
+needs no TopMetal2 fill. The 80 um pitch is twice the stripe pitch, so every
+stripe is fed at the same places along its length.
+
+10.5.1 IR-drop budget
+~~~~~~~~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% of the supply on each rail, from
+the chip's supply to any cell. The drop inside the block and the drop of the
+chip's grid add, so the 3% is split between them as the following table gives.
+Percentages are of the slow corner's 1.08 V.
+
+.. table:: IR-drop budget per rail
+
+   ==========================================  =====  =======  ==============
+   Part                                        Share  Drop     Measured
+   ==========================================  =====  =======  ==============
+   Block, from the TopMetal1 stripes to cells  1.0%   10.8 mV  0.112% (VSS)
+   Chip, from its supply through TopVia2       2.0%   21.6 mV  not yet known
+   Total                                       3.0%   32.4 mV
+   ==========================================  =====  =======  ==============
+
+The block takes a third because its grid is fixed and its drop is measured
+with about nine times margin (run I1). The chip keeps two thirds for its pads,
+ring, TopMetal2 grid and TopVia2 cuts, which are not designed yet. The sign-off
+limit stays at the specification's 3%, because the sign-off command refuses a
+second value of ``ir_drop_pct`` beside the one in the locked limits file, so
+the block's 1% is held by this budget and the run records.
+
 10.6 Clock
 ----------
 
