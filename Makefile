@@ -154,6 +154,13 @@ feed-points:
 feed-cases:
 	FEED_CASES_OUT=$(BUILD)/feed_cases tests/cases/run_feed_cases.sh
 
+# The committed feed points must be the ones that the final layout gives
+.PHONY: check-feed
+check-feed: $(FLOW_OUT)/final.odb
+	mkdir -p $(BUILD)/feed
+	python3 scripts/feed_points.py $(FLOW_OUT)/final.def $(BUILD)/feed/$(TOP).feed.toml
+	cmp $(FEED_TOML) $(BUILD)/feed/$(TOP).feed.toml
+
 # ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
@@ -179,6 +186,6 @@ SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 SIGNOFF_ARGS ?= -j 8
 
 .PHONY: signoff
-signoff: gds check-layout check-clock check-final fourstate bench-sim scan-shift
+signoff: gds check-layout check-clock check-final check-feed fourstate bench-sim scan-shift
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final.v SCAN_REPORT=$(FLOW_OUT)/place.log
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)

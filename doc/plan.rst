@@ -685,8 +685,9 @@ The block takes a third because its grid is fixed and its drop is measured
 with about nine times margin (run I1). The chip keeps two thirds for its pads,
 ring, TopMetal2 grid and TopVia2 cuts, which are not designed yet. The sign-off
 limit stays at the specification's 3%, because the sign-off command refuses a
-second value of ``ir_drop_pct`` beside the one in the locked limits file, so
-the block's 1% is held by this budget and the run records.
+second value of ``ir_drop_pct`` beside the one in the locked limits file. The
+block's 1% is held instead by a goal on the figure ``ir_drop_pct`` in the
+project's sign-off configuration.
 
 10.6 Clock
 ----------

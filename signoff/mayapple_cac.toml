@@ -80,3 +80,13 @@ reason    = "bit 2 of each color's divider centre tells centre 0 from 4, which t
 [[retimed]]
 registers = ["u_corr.fit_centre[2]", "u_corr.fit_centre[5]"]
 reason    = "bit 2 of each color's fit centre feeds only bit 2 of the divider centre, so synthesis removes it with that bit"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# The block's share of the specification's 3% static drop, since the chip's
+# own drop adds to it (Mayapple-CAC specification, section 10.5.1)
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.0
