@@ -169,22 +169,37 @@ ci-flow: check-layout early-place
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# GDS, LEF abstract, netlists, SPEF and each mode's SDC from one session, then
-# a Liberty timing model for each corner in a session of its own. The models
-# read the functional constraints without their set_driving_cell lines.
+# GDS, LEF abstract and netlists from one session, the parasitics of each
+# corner, then a Liberty timing model for each mode and corner in a session
+# of its own. The models read each mode's constraints without their
+# set_driving_cell lines. The hand-off constraints are written from the
+# modes' constraints and the models' clock arrivals.
 VIEWS_OUT     := $(BUILD)/views
 VIEWS_CORNERS := slow typ fast
-VIEWS_ENV      = $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT) VIEWS_MODEL_SDC=$(VIEWS_OUT)/model.sdc
+VIEWS_MODES   := func shift
+VIEWS_ENV      = $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT)
+EXTRACT_ENV    = EXTRACT_DEF=$(FLOW_OUT)/final.def EXTRACT_LEFS="$(LAYOUT_LEFS)" \
+                 EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_OUT=$(VIEWS_OUT)/parasitics
 
 .PHONY: views
 views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	rm -rf $(VIEWS_OUT)
 	mkdir -p $(VIEWS_OUT)
 	cp $(FLOW_OUT)/final.gds $(VIEWS_OUT)/$(TOP).gds
-	grep -v '^set_driving_cell' $(FUNC_SDC) >$(VIEWS_OUT)/model.sdc
 	$(VIEWS_ENV) VIEWS_PART=common $(PNR_RUN) $(BLOCK_DIR)/views.tcl 2>&1 | tee $(VIEWS_OUT)/common.log
-	for corner in $(VIEWS_CORNERS); do \
-	    $(VIEWS_ENV) VIEWS_PART=$$corner $(PNR_RUN) $(BLOCK_DIR)/views.tcl 2>&1 | tee $(VIEWS_OUT)/$$corner.log \
-	        || exit 1; \
+	$(EXTRACT_ENV) $(OPENROAD) -no_splash -exit scripts/extract_corners.tcl 2>&1 | tee $(VIEWS_OUT)/extract.log
+	mv $(VIEWS_OUT)/parasitics/slow.spef $(VIEWS_OUT)/$(TOP)_slow_1p08V_125C.spef
+	mv $(VIEWS_OUT)/parasitics/typ.spef $(VIEWS_OUT)/$(TOP)_typ_1p20V_25C.spef
+	mv $(VIEWS_OUT)/parasitics/fast.spef $(VIEWS_OUT)/$(TOP)_fast_1p32V_m40C.spef
+	rmdir $(VIEWS_OUT)/parasitics
+	grep -v '^set_driving_cell' $(FUNC_SDC) >$(VIEWS_OUT)/model_func.sdc
+	grep -v '^set_driving_cell' $(SHIFT_SDC) >$(VIEWS_OUT)/model_shift.sdc
+	for mode in $(VIEWS_MODES); do \
+	    for corner in $(VIEWS_CORNERS); do \
+	        $(VIEWS_ENV) VIEWS_PART=model VIEWS_MODE=$$mode VIEWS_CORNER=$$corner VIEWS_MODEL_SDC=$(VIEWS_OUT)/model_$$mode.sdc \
+	            $(PNR_RUN) $(BLOCK_DIR)/views.tcl 2>&1 | tee $(VIEWS_OUT)/model_$${mode}_$$corner.log || exit 1; \
+	    done; \
 	done
+	tclsh scripts/write_handoff_sdc.tcl func $(FUNC_SDC) $(VIEWS_OUT) $(VIEWS_OUT)/$(TOP)_func.sdc
+	tclsh scripts/write_handoff_sdc.tcl shift $(SHIFT_SDC) $(VIEWS_OUT) $(VIEWS_OUT)/$(TOP)_shift.sdc
 	ls -l $(VIEWS_OUT)

@@ -4,15 +4,14 @@
 # ==============================================================================
 
 # One session writes the views of one part, named by VIEWS_PART:
-#   common  the LEF abstract, the netlists, the extracted SPEF and the SDC of
-#           each mode as the layout resolves it
-#   slow, typ or fast
-#           the Liberty timing model of that corner alone, since a session
-#           with several corners loaded gives the fast model the slow
-#           corner's clock-to-output delays and hides hold misses at the top
-# The timing model reads the functional constraints without their
-# set_driving_cell lines (VIEWS_MODEL_SDC), because the model would otherwise
-# count the clock port's driver into every arc.
+#   common  the LEF abstract and the netlists
+#   model   the Liberty timing model of one mode (VIEWS_MODE) at one corner
+#           (VIEWS_CORNER), and the mean clock arrival at its registers
+# A session with several corners loaded gives the fast model the slow
+# corner's clock-to-output delays and hides hold misses at the top, so each
+# model has a session of its own. The model reads its mode's constraints
+# without their set_driving_cell lines (VIEWS_MODEL_SDC), because the model
+# would otherwise count the clock port's driver into every arc.
 
 source [file join [file dirname [info script]] setup.tcl]
 
@@ -51,7 +50,7 @@ set ::clock_tree_built 1
 
 if {$views_part eq "common"} {
     # --------------------------------------------------------------------------
-    # Layout, netlists and parasitics
+    # Layout and netlists
     # --------------------------------------------------------------------------
 
     foreach lib [dict get $views_corner_libs slow] {
@@ -62,43 +61,50 @@ if {$views_part eq "common"} {
     write_abstract_lef -bloat_occupied_layers $views_out/$flow_top.lef
     write_verilog $views_out/$flow_top.v
     write_verilog -include_pwr_gnd $views_out/${flow_top}_pg.v
-
-    # The kit's extraction rules hold one process corner, so one SPEF file
-    # serves every timing corner
-    extract_parasitics -ext_model_file $flow_rcx
-    write_spef $views_out/$flow_top.spef
-    read_spef $views_out/$flow_top.spef
-
-    # The constraints of each mode as the final layout resolves them, with the
-    # port budgets' reference pins written out
-    dict for {mode sdc} $flow_mode_sdcs {
-        views_read_sdc $sdc -mode $mode
-    }
-    dict for {mode sdc} $flow_mode_sdcs {
-        write_sdc -mode $mode -no_timestamp $views_out/${flow_top}_$mode.sdc
-    }
     puts "views: common views written to $views_out"
-} elseif {[dict exists $views_corner_libs $views_part]} {
+} elseif {$views_part eq "model"} {
     # --------------------------------------------------------------------------
-    # Timing model of one corner
+    # Timing model of one mode at one corner
     # --------------------------------------------------------------------------
 
-    foreach lib [dict get $views_corner_libs $views_part] {
+    set corner [flow_env VIEWS_CORNER slow]
+    set mode   [flow_env VIEWS_MODE func]
+    if {![dict exists $views_corner_libs $corner]} {
+        error "views: VIEWS_CORNER is '$corner', not slow, typ or fast"
+    }
+    if {![dict exists $flow_mode_sdcs $mode]} {
+        error "views: VIEWS_MODE is '$mode', not one of [dict keys $flow_mode_sdcs]"
+    }
+    set name [dict get $views_corner_names $corner]
+
+    foreach lib [dict get $views_corner_libs $corner] {
         read_liberty $lib
     }
     read_db $flow_out/final.odb
-    set spef $views_out/$flow_top.spef
+
+    # The corner's own parasitics, as sign-off scales them. They are read
+    # again after the constraints, because a load set after the first reading
+    # is not seen until then.
+    set spef $views_out/${flow_top}_$name.spef
     if {![file exists $spef]} {
-        error "views: $spef is missing, write the common views first"
+        error "views: $spef is missing, extract the corners first"
     }
     read_spef $spef
-    views_read_sdc [flow_env VIEWS_MODEL_SDC $views_out/model.sdc]
+    views_read_sdc [flow_env VIEWS_MODEL_SDC $views_out/model_$mode.sdc]
+    read_spef $spef
 
-    set name [dict get $views_corner_names $views_part]
-    write_timing_model -library_name ${flow_top}_$name $views_out/${flow_top}_$name.lib
+    write_timing_model -library_name ${flow_top}_${mode}_$name $views_out/${flow_top}_${mode}_$name.lib
     report_worst_slack -max
     report_worst_slack -min
-    puts "views: timing model of $name written to $views_out"
+
+    # Mean arrival at the registers after an ideal edge at each clock pin,
+    # for the hand-off constraints
+    set handle [open $views_out/latency_${mode}_$corner.txt w]
+    foreach clock [lsort [lmap one [all_clocks] { get_name $one }]] {
+        puts $handle [format "%s %.3f" $clock [mean_clock_arrival $clock]]
+    }
+    close $handle
+    puts "views: timing model of $mode at $name written to $views_out"
 } else {
-    error "views: VIEWS_PART is '$views_part', not common, slow, typ or fast"
+    error "views: VIEWS_PART is '$views_part', not common or model"
 }
