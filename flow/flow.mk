@@ -173,15 +173,18 @@ ci-flow: check-layout early-place
 # corner, then a Liberty timing model for each mode and corner in a session
 # of its own. The models read each mode's constraints without their
 # set_driving_cell lines. The hand-off constraints are written from the
-# modes' constraints and the models' clock arrivals.
+# modes' constraints and the models' clock arrivals, and every model is
+# checked against the routed block.
 VIEWS_OUT     := $(BUILD)/views
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES   := func shift
 VIEWS_ENV      = $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT)
 EXTRACT_ENV    = EXTRACT_DEF=$(FLOW_OUT)/final.def EXTRACT_LEFS="$(LAYOUT_LEFS)" \
                  EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_OUT=$(VIEWS_OUT)/parasitics
+MODEL_CHECK_ENV = CHECK_DEF=$(FLOW_OUT)/final.def CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_VIEWS=$(VIEWS_OUT) \
+                  CHECK_KIT=$(KIT_LIB_DIR)
 
-.PHONY: views
+.PHONY: views check-models check-model-cases
 views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	rm -rf $(VIEWS_OUT)
 	mkdir -p $(VIEWS_OUT)
@@ -202,4 +205,19 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	done
 	tclsh scripts/write_handoff_sdc.tcl func $(FUNC_SDC) $(VIEWS_OUT) $(VIEWS_OUT)/$(TOP)_func.sdc
 	tclsh scripts/write_handoff_sdc.tcl shift $(SHIFT_SDC) $(VIEWS_OUT) $(VIEWS_OUT)/$(TOP)_shift.sdc
+	$(MAKE) check-models
 	ls -l $(VIEWS_OUT)
+
+# Each model against the routed block, at its mode and corner
+check-models:
+	for mode in $(VIEWS_MODES); do \
+	    for corner in $(VIEWS_CORNERS); do \
+	        $(MODEL_CHECK_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
+	            $(OPENROAD) -no_splash -exit scripts/check_models.tcl 2>&1 \
+	            | tee $(VIEWS_OUT)/check_model_$${mode}_$$corner.log || exit 1; \
+	    done; \
+	done
+
+# The model check must fail on a model with one arc edited
+check-model-cases:
+	$(MODEL_CHECK_ENV) OPENROAD=$(OPENROAD) tests/cases/run_model_cases.sh
