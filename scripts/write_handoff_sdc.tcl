@@ -160,9 +160,9 @@ puts $handle "}
 # libraries alone are loaded
 if {!\[info exists ${top}_corner\]} {
     set ${top}_loaded {}
-    foreach corner \[dict keys \$${top}_latencies\] {
-        if {\[llength \[get_libs -quiet *_\${corner}_*\]\]} {
-            lappend ${top}_loaded \$corner
+    foreach ${top}_candidate \[dict keys \$${top}_latencies\] {
+        if {\[llength \[get_libs -quiet *_\${${top}_candidate}_*\]\]} {
+            lappend ${top}_loaded \$${top}_candidate
         }
     }
     if {\[llength \$${top}_loaded\] != 1} {
