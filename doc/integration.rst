@@ -23,38 +23,57 @@ that made them; the runs are listed in the runs table.
 ========
 
 ``make views`` builds the views from the final database into
-``build/views``. None of them is committed; each is rebuilt from the
-repository. The views of run R3 took 18 s.
+``build/views``. None of them is committed, and each is rebuilt from the
+repository. The views of run V1 took 4.7 minutes, most of it in the model
+check of section 5.4. The views and the check that each has had are listed in
+the following table.
 
 .. table:: Hand-off views
 
-   =====================================  ==================================================
-   File                                   Content
-   =====================================  ==================================================
-   ``mayapple_cac.gds``                   layout with the kit's cell and SRAM layouts merged
-   ``mayapple_cac.lef``                   abstract: pins with antenna areas, every layer from
-                                          Metal1 to TopMetal1 blocked over the die
-   ``mayapple_cac.v``                     routed netlist
-   ``mayapple_cac_pg.v``                  routed netlist with supply connections
-   ``mayapple_cac.spef``                  extracted parasitics (one process corner, see below)
-   ``mayapple_cac_func.sdc``              functional constraints as the layout resolves them
-   ``mayapple_cac_shift.sdc``             scan-shift constraints as the layout resolves them
-   ``mayapple_cac_slow_1p08V_125C.lib``   timing model, slow corner
-   ``mayapple_cac_typ_1p20V_25C.lib``     timing model, typical corner
-   ``mayapple_cac_fast_1p32V_m40C.lib``   timing model, fast corner (the SRAM's view at
-                                          -55 C, the nearest that the kit has)
-   =====================================  ==================================================
+   ==========================================  ======================================  ==========================================
+   File                                        Content                                 Check
+   ==========================================  ======================================  ==========================================
+   ``mayapple_cac.gds``                        layout with the kit's cell and SRAM     the final GDS of sign-off run F5, DRC and
+                                               layouts merged                          LVS clean there
+   ``mayapple_cac.lef``                        abstract: pins with antenna areas,      none in run V1
+                                               every layer from Metal1 to TopMetal1
+                                               blocked over the die
+   ``mayapple_cac.v``                          routed netlist                          the same file as the final netlist of
+                                                                                       run F5 (V1)
+   ``mayapple_cac_pg.v``                       routed netlist with supply connections  none in run V1
+   ``mayapple_cac_slow_1p08V_125C.spef``       parasitics at 1.12 times the            the same as sign-off's file of run F5
+                                               extraction rules' capacitance           past its header (V1)
+   ``mayapple_cac_typ_1p20V_25C.spef``         parasitics at the rules' capacitance    the same, as above (V1)
+   ``mayapple_cac_fast_1p32V_m40C.spef``       parasitics at 0.88 times the rules'     the same, as above (V1)
+                                               capacitance
+   ``mayapple_cac_func.sdc``                   hand-off constraints, functional mode   read without a warning with the model
+                                                                                       alone and with the routed block, by the
+                                                                                       model check (V1)
+   ``mayapple_cac_shift.sdc``                  hand-off constraints, scan shift        as above (V1)
+   ``mayapple_cac_func_slow_1p08V_125C.lib``   timing model, functional, slow corner   model check, section 5.4 (V1)
+   ``mayapple_cac_func_typ_1p20V_25C.lib``     timing model, functional, typical       model check (V1)
+   ``mayapple_cac_func_fast_1p32V_m40C.lib``   timing model, functional, fast          model check (V1)
+   ``mayapple_cac_shift_slow_1p08V_125C.lib``  timing model, scan shift, slow          model check (V1)
+   ``mayapple_cac_shift_typ_1p20V_25C.lib``    timing model, scan shift, typical       model check (V1)
+   ``mayapple_cac_shift_fast_1p32V_m40C.lib``  timing model, scan shift, fast          model check (V1)
+   ==========================================  ======================================  ==========================================
 
-Each timing model is written in a session that has only its own corner
-loaded, so the fast model carries the fast delays: the clock-to-output of
-``vout_valid`` is 1.17 ns in the fast model against 2.65 ns in the slow one
-(run R3, smallest load and slew). The models are written from the functional
-constraints without their ``set_driving_cell`` lines, so no arc counts the
-driver of the clock port. They leave out path exceptions that use
-``-through`` or ``-to``, which makes them at most too tight.
+The fast models take the SRAM's view at -55 C, the nearest that the kit has
+to -40 C. Each model is written in a session that has only its own mode and
+corner loaded, from its own corner's SPEF file, so the fast model carries the
+fast delays: the clock-to-output of ``vout_valid`` is 1.29 ns in the fast
+model against 2.85 ns in the slow one (run V1, smallest load and slew). The
+models are written from each mode's constraints without their
+``set_driving_cell`` lines, so that no arc counts the driver of the clock
+port. They leave out path exceptions that use ``-through`` or ``-to``.
 
-The kit's extraction rules hold one process corner, so one SPEF file serves
-all three corners. The sign-off command extracts its own parasitics.
+The kit's extraction rules hold one process corner, and sign-off times the
+slow corner at 1.12 times its capacitance and the fast corner at 0.88 times,
+by the capacitance unit of the SPEF file. The views' SPEF files are made the
+same way, with the extraction that sign-off runs. The router's own
+extraction reads 4.2% more wire capacitance from the same rules (378.3 pF
+against 363.1 pF at the typical corner), so it is not used for the views.
+Resistance is the same at every corner.
 
 3. Outline and pins
 ===================
@@ -105,15 +124,50 @@ the drop from the top's supply to the block's stripes comes on top of it.
 other. In scan shift both ports carry the tester clock (40 ns). The block's
 trees are built and balanced inside it: the pixel-clock insertion delay is
 2.301 ns at the slow corner and the skew 0.440 ns over every sink, the
-macros' clock pins included (run R3, routed). The timing models give the
-insertion delay at each corner, so the top balances its clock to the models'
-latency and not to an ideal clock.
+macros' clock pins included (run R3, routed).
 
-The port budgets of the functional constraints are below. They are measured
-from the block's mean clock arrival at its registers, so a port budget holds
-at the block's own clock pin.
+5.1 Clock latency
+-----------------
 
-.. table:: Port budgets, func mode
+The top balances its clock to the block's mean register latency and not to
+an ideal clock: a register of the top that exchanges data with the block is
+clocked at the arrival at the block's clock pin plus that latency. The latency
+of each corner is given in the following table, after an ideal edge at the
+clock pin, midway between early and late with the 5% derates, over the
+rising-edge flops that clock nothing, as sign-off takes it. The earliest and
+latest arrivals are without derates, over every register and macro, and are
+the models' clock tree paths.
+
+.. table:: Clock latency after the clock pin (run V1)
+
+   ======  ============  ==================  ============  ==================
+   Corner  ``pix_clk``   ``pix_clk``         ``reg_clk``   ``reg_clk``
+           mean (ns)     earliest, latest    mean (ns)     earliest, latest
+   ======  ============  ==================  ============  ==================
+   slow    2.095         1.964, 2.206        0.349         0.342, 0.356
+   typ     1.353         1.249, 1.442        0.224         0.219, 0.230
+   fast    0.945         0.865, 1.027        0.157         0.153, 0.162
+   ======  ============  ==================  ============  ==================
+
+Sign-off's figures of run F5 (2.127, 1.372 and 0.955 ns for ``pix_clk``) are
+up to 32 ps larger, because they count the ``sg13g2_buf_8`` that the block's
+constraints put on the clock port. A slower edge at the pin than an ideal one
+adds to the latency, and the models' clock tree paths give it by the slew at
+the pin. Both modes have the same latency.
+
+5.2 Port budgets
+----------------
+
+The port budgets of the block's constraints count from the block's mean
+clock arrival at its registers, not from its clock pin. Referred to the clock
+pin, an input delay is the budget plus the mean latency of the corner
+(section 5.1), and an output delay is the budget minus it. At the slow
+corner the latest input delay of ``vin_*`` is thus 3.5 + 2.095 = 5.595 ns
+after the edge at ``pix_clk``, and the earliest 2.095 ns. The hand-off
+constraints of section 5.3 give the budgets in this form. The budgets of the
+functional mode are listed in the following table.
+
+.. table:: Port budgets, func mode, from the mean register arrival
 
    ====================  ==========================  ==================================
    Ports                 Budget                      Load or driver assumed
@@ -125,11 +179,117 @@ at the block's own clock pin.
    ``reg_rdata``
    ``pix_clk``,          clock ports                 ``sg13g2_buf_8``
    ``reg_clk``
+   ``scan_mode``,        held at 0
+   ``scan_en``,
+   ``scan_in``
    ====================  ==========================  ==================================
 
 The register port is asynchronous to the pixel clock and is synchronized
 inside the block; the host keeps to the four-phase handshake of the interface
-document, section 2.
+document, section 2. Each reset has an input delay of 0 and a bound of one
+period of its own clock, with no hold check (section 6).
+
+In scan shift each port budget is a quarter of the tester period, on the
+clock of the chains that the port serves. These budgets are listed in the
+following table.
+
+.. table:: Port budgets, shift mode, from the mean register arrival
+
+   ================================  ==========================  =============
+   Ports                             Budget                      Clock
+   ================================  ==========================  =============
+   ``vin_*``, ``scan_in[0]`` to      input delay 0 to 10 ns      ``pix_clk``
+   ``scan_in[6]``
+   ``vout_*``, ``scan_out[0]`` to    output delay 0 to 10 ns     ``pix_clk``
+   ``scan_out[6]``
+   ``reg_*`` inputs, ``scan_in[7]``  input delay 0 to 10 ns      ``reg_clk``
+   ``reg_ack``, ``reg_rdata``,       output delay 0 to 10 ns     ``reg_clk``
+   ``scan_out[7]``
+   ``scan_mode``, ``scan_en``,       held at 1
+   ``pix_rst_n``, ``reg_rst_n``
+   ================================  ==========================  =============
+
+5.3 Hand-off constraints and models
+-----------------------------------
+
+``mayapple_cac_func.sdc`` and ``mayapple_cac_shift.sdc`` are written by
+``scripts/write_handoff_sdc.tcl`` from the block's constraints of each mode
+and the latencies of section 5.1. They name only ports and clocks, source no
+other file and leave out the driving cells, so that they read into a session
+that holds the block's model or its routed netlist alone. They hold the mean
+latency of each corner as numbers and take the corner from the variable
+``mayapple_cac_corner`` (``slow``, ``typ`` or ``fast``) when the reader sets
+it, and otherwise from the one corner whose libraries are loaded.
+
+The models' setup and hold checks at the inputs carry the 5% derates, late
+data against the early capture clock, as the block was timed. Their
+clock-to-output arcs and clock tree paths carry no derate, and no arc carries
+clock uncertainty. The top therefore keeps its own derates of 0.95 and 1.05
+on cell and net delays, which reach the model's clock-to-output arcs and not
+its checks, and its own clock uncertainty. A derate on cell checks
+(``-cell_check``) of the block's instance would count the 5% twice on its
+inputs. The hand-off constraints are set up this way, and the model check of
+section 5.4 times each model so and gets the block's own slacks.
+
+5.4 Model check
+---------------
+
+``scripts/check_models.tcl``, which ``make views`` runs for each mode and
+corner, times the routed block on its corner's SPEF file and the model in a
+one-instance netlist with the block's abstract, both under the hand-off
+constraints of the mode and with ideal edges at the inputs. It compares the
+worst setup and hold slack at every port, the models' clock tree paths with
+the block's earliest and latest register arrival, and the hand-off mean
+latency with the block's mean.
+
+The tolerance is 10 ps. Both sessions read the same netlist, wires and
+derates, so only the Liberty file's rounding and the model writer's own
+delay calculation stand between them. The error that the check is for is
+larger: the earlier slow model, on nominal wires from the router's
+extraction, was 0.22 ns kind on the setup of ``vout_data[1]`` and its clock
+tree paths 0.10 ns short, and the check fails it on 208 of 332 figures. Two
+exceptions are made, which are listed in the following table.
+
+.. table:: Exceptions of the model check
+
+   ===========================  ===================  ==================================================
+   Figures                      Held to              Reason
+   ===========================  ===================  ==================================================
+   setup of ``pix_rst_n`` and   printed, not         their bound ignores clock latency, while the model
+   ``reg_rst_n``, func mode     compared             folds the capture clock's latency into its checks,
+                                                     so the model reads them 0.33 ns kind at the slow
+                                                     corner (0.21 typical, 0.15 fast), with 6.1 ns of
+                                                     slack left
+   setup of ``scan_out[0]`` to  75 ps                the router's timer, which writes the models, reads
+   ``scan_out[6]``, shift mode                       their output gate up to 62 ps faster than
+                                                     sign-off's timer, with 27 ns of slack left
+   ===========================  ===================  ==================================================
+
+The results of run V1 are listed in the following table, as the model's
+slack less the block's, worst at any port.
+
+.. table:: Model check (run V1)
+
+   ======  ======  =============  ==========  ==========  ==========  ======
+   Mode    Corner  Figures timed  Setup (ns)  Hold (ns)   Latency     Result
+                                                          (ns)
+   ======  ======  =============  ==========  ==========  ==========  ======
+   func    slow    280            -0.0013     -0.0073     -0.0007     pass
+   func    typ     280            -0.0010     -0.0031     -0.0005     pass
+   func    fast    280            -0.0013     -0.0017     -0.0003     pass
+   shift   slow    310            +0.0620     -0.0073     -0.0007     pass
+   shift   typ     310            +0.0262     -0.0031     -0.0005     pass
+   shift   fast    310            +0.0137     -0.0017     -0.0003     pass
+   ======  ======  =============  ==========  ==========  ==========  ======
+
+The worst setup of the shift mode is at ``scan_out[2]`` and ``scan_out[1]``,
+under their exception, and that of every other port in shift mode is within
+10 ps. The clock tree paths agree with the block's arrivals within 0.3 ps.
+Every figure is at the first slew of the model's tables and at the loads of
+the constraints. The check fails on a model whose setup of ``vin_valid`` is
+made 50 ps easier (``make check-model-cases``). Sign-off reads the flow
+platform's copies of the cells' Liberty, whose tables differ from the kit's,
+which the flow and the check read, in the fifth digit.
 
 6. Resets
 =========
@@ -186,6 +346,9 @@ sign-off pending list. Those that touch the top are:
 - The IR-drop figure is an estimate fed at every supply pin (section 4).
 - Antenna areas: the abstract carries the block's pin antenna areas, but a
   top's own antenna check over the block's edge is not run here.
+- The models read the resets' setup kinder than the block's bound by the
+  capture clock's latency, and the shift-mode setup of ``scan_out[0]`` to
+  ``scan_out[6]`` up to 62 ps kinder than sign-off (section 5.4).
 - Fill: the block has no metal or Activ fill, and the kit's density rules
   fail on the block alone (run F2). The top's fill must cover the block's
   area on every layer from Activ to Metal5, and TopMetal2 over it.
