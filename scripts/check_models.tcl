@@ -315,6 +315,10 @@ foreach kind {setup hold min_latency max_latency mean_latency} {
               $mode $corner $kind $difference $item $block_value $model_value]
 }
 set timed [llength [lsearch -all -not -exact [dict values $block_figures] none]]
+if {$timed == 0} {
+    puts "models: $mode $corner: no figure was timed FAIL"
+    exit 1
+}
 if {$failures} {
     puts "models: $mode $corner: $failures of [dict size $block_figures] figures off by more than $tolerance_ns ns FAIL"
     exit 1
