@@ -8,20 +8,13 @@
 # CHECK_CORNER set; CHECK_MODEL names another model file, CHECK_OUT another
 # folder for the figures. Exits 1 when a figure is out of tolerance or
 # cannot be measured.
-#
-# The routed block (DEF, the corner's SPEF and the kit's Liberty) and its
-# model (Liberty model in a one-instance netlist) are timed in two sessions
-# under the same hand-off constraints, with ideal edges at every input. At
-# each port the worst setup and hold slack of its paths must agree, and at
-# each clock port the model's earliest and latest clock tree path must match
-# the block's earliest and latest register arrival, and the hand-off mean
-# latency the block's mean.
-#
-# The tolerance is 10 ps. Both sessions read the same netlist, wires and
-# derates, and the model's tables hold the block's arcs at their first
-# slew, so only rounding (1 ps in the Liberty file) and the model writer's
-# own delay calculation stand between them. The error that the check is for
-# is larger: the wire delay of a slow path is 0.5 to 1 ns here, and 12% of it
+
+# The tolerance is 10 ps. The block and its model are timed in two sessions
+# that read the same netlist, wires, derates and hand-off constraints, and
+# the model's tables hold the block's arcs at their first slew, so only
+# rounding (1 ps in the Liberty file) and the model writer's own delay
+# calculation stand between them. The error that the check is for is
+# larger: the wire delay of a slow path is 0.5 to 1 ns here, and 12% of it
 # is the difference between the nominal and the slow corner's wires.
 set tolerance_ns 0.010
 
