@@ -13,9 +13,8 @@
 # that read the same netlist, wires, derates and hand-off constraints, and
 # the model's tables hold the block's arcs at their first slew, so only
 # rounding (1 ps in the Liberty file) and the model writer's own delay
-# calculation stand between them. The error that the check is for is
-# larger: the wire delay of a slow path is 0.5 to 1 ns here, and 12% of it
-# is the difference between the nominal and the slow corner's wires.
+# calculation stand between them. The error that the check is for is far
+# larger: a slow model on nominal wires was 0.22 ns kind at vout_data[1].
 set tolerance_ns 0.010
 
 # The resets' bound ignores clock latency, while a model folds the capture

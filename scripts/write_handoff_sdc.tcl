@@ -5,12 +5,9 @@
 
 # Usage: tclsh scripts/write_handoff_sdc.tcl MODE MODE_SDC VIEWS_DIR OUT_SDC
 #
-# Runs the mode's constraints with every SDC command recorded, and writes
-# them out for a session that holds only the block's views. A port budget
-# that counts from the mean clock arrival at the registers is referred to the
-# clock pin by the mean latency of the corner, which VIEWS_DIR holds in
-# latency_MODE_CORNER.txt for each corner that has a model. Driving cells are
-# left out, since the model's session has no cell library.
+# VIEWS_DIR holds latency_MODE_CORNER.txt for each corner that has a model.
+# The driving cells are left out, because a session with the model alone has
+# no cell library.
 
 lassign $argv mode mode_sdc views_dir out_sdc
 if {$out_sdc eq ""} {
