@@ -24,7 +24,7 @@ that made them; the runs are listed in the runs table.
 
 ``make views`` builds the views from the final database into
 ``build/views``. None of them is committed, and each is rebuilt from the
-repository. The views of run V1 took 4.7 minutes, most of it in the model
+repository. The views of run V1 took 4.3 minutes, most of it in the model
 check of section 5.4. The views and the check that each has had are listed in
 the following table.
 
