@@ -187,4 +187,64 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	    $(VIEWS_ENV) VIEWS_PART=$$corner $(PNR_RUN) $(BLOCK_DIR)/views.tcl 2>&1 | tee $(VIEWS_OUT)/$$corner.log \
 	        || exit 1; \
 	done
+	$(MAKE) --no-print-directory abstract check-abstract check-abstract-cases check-trial-cases top-trial handoff
 	ls -l $(VIEWS_OUT)
+
+# ------------------------------------------------------------------------------
+# Abstract, trial top and hand-off folder
+# ------------------------------------------------------------------------------
+
+# The pin order file, the kit's own technology LEF as the chip reads it, and
+# the models that the trial top times its ports with, one a corner
+PINS_FILE     ?= constraints/$(TOP).pins
+KIT_TECH_LEF  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+TRIAL_MODES   := func shift
+TRIAL_ORIENTS := R0 MY
+TRIAL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TRIAL_MODELS   = $(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).lib)
+HANDOFF_OUT   := $(BUILD)/handoff
+
+ABSTRACT_CHECK_ENV = CHECK_TECH_LEF=$(KIT_TECH_LEF) CHECK_ABSTRACT=$(VIEWS_OUT)/$(TOP).lef \
+                     CHECK_RULES=$(RULES_TCL) CHECK_PINS=$(PINS_FILE)
+TRIAL_ENV          = TRIAL_TECH_LEF=$(KIT_TECH_LEF) TRIAL_ABSTRACT=$(VIEWS_OUT)/$(TOP).lef \
+                     TRIAL_RULES=$(RULES_TCL) TRIAL_PINS=$(PINS_FILE)
+
+.PHONY: abstract check-abstract check-abstract-cases check-trial-cases top-trial handoff
+
+abstract: $(FLOW_OUT)/final.odb $(RULES_TCL)
+	$(VIEWS_ENV) $(PNR_RUN) $(BLOCK_DIR)/abstract.tcl 2>&1 | tee $(VIEWS_OUT)/abstract.log
+
+check-abstract:
+	$(ABSTRACT_CHECK_ENV) $(OPENROAD) -no_splash -exit scripts/check_abstract.tcl 2>&1 \
+	    | tee $(VIEWS_OUT)/check_abstract.log
+
+# The abstract check must fail on the writer's own abstract and on each
+# spoiled copy of the good one
+check-abstract-cases:
+	$(ABSTRACT_CHECK_ENV) VIEWS_OUT=$(VIEWS_OUT) OPENROAD=$(OPENROAD) tests/cases/run_abstract_cases.sh
+
+# The trial top must fail on a pin off its place, a model cut short, a port
+# left unconstrained and constraints that source a file
+check-trial-cases:
+	mode=func; $(TRIAL_ENV) TRIAL_ORIENT=R0 TRIAL_MODE=func TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_func.sdc \
+	    TRIAL_MODELS="$(TRIAL_MODELS)" VIEWS_OUT=$(VIEWS_OUT) OPENROAD=$(OPENROAD) tests/cases/run_trial_cases.sh
+
+# Both modes in each allowed orientation, every session run before the
+# target fails
+top-trial:
+	status=0; \
+	for orient in $(TRIAL_ORIENTS); do \
+	    for mode in $(TRIAL_MODES); do \
+	        $(TRIAL_ENV) TRIAL_ORIENT=$$orient TRIAL_MODE=$$mode TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_$$mode.sdc \
+	            TRIAL_MODELS="$(TRIAL_MODELS)" TRIAL_OUT=$(VIEWS_OUT)/trial/$$orient \
+	            $(OPENROAD) -no_splash -exit scripts/top_trial.tcl 2>&1 \
+	            | tee $(VIEWS_OUT)/trial_$${orient}_$$mode.log || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+handoff:
+	scripts/gather_handoff.sh $(HANDOFF_OUT) \
+	    $(addprefix $(VIEWS_OUT)/$(TOP),.gds .lef .v _pg.v _func.sdc _shift.sdc) \
+	    $(wildcard $(VIEWS_OUT)/$(TOP)*.spef) $(wildcard $(VIEWS_OUT)/$(TOP)_*.lib) \
+	    $(PINS_FILE) $(RULES_DIR)/rules.tcl $(RULES_DIR)/rules.rst doc/integration.rst

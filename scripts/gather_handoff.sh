@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# gather_handoff.sh
+# Hand-off folder of the views with their manifest
+# ==============================================================================
+
+# Usage: scripts/gather_handoff.sh OUT_DIR FILE...
+# Copies each file into OUT_DIR, emptied first, and lists it in
+# OUT_DIR/MANIFEST with its size, its sha256 and the commit of the build.
+set -euo pipefail
+
+out=$1
+shift
+if [[ $# -eq 0 ]]; then
+    echo "handoff: no files given" >&2
+    exit 1
+fi
+
+# Every kind of view must be there
+for kind in .gds .lef .v _pg.v .spef .lib _func.sdc _shift.sdc .pins rules.tcl integration.rst; do
+    found=0
+    for file in "$@"; do
+        [[ $file == *"$kind" ]] && found=1
+    done
+    if [[ $found -eq 0 ]]; then
+        echo "handoff: no *$kind file among the views" >&2
+        exit 1
+    fi
+done
+
+rm -rf "$out"
+mkdir -p "$out"
+for file in "$@"; do
+    name=$(basename "$file")
+    if [[ -e $out/$name ]]; then
+        echo "handoff: two files named $name" >&2
+        exit 1
+    fi
+    cp "$file" "$out/$name"
+done
+
+commit=$(git describe --always --dirty)
+{
+    echo "# Mayapple-CAC hand-off views"
+    echo "# built from commit $commit on $(date -u +%Y-%m-%dT%H:%M:%SZ)"
+    echo "#"
+    printf "# %-40s %12s  %s\n" file bytes sha256
+    for file in "$@"; do
+        name=$(basename "$file")
+        printf "%-42s %12d  %s\n" "$name" "$(stat -c %s "$out/$name")" "$(sha256sum "$out/$name" | cut -d' ' -f1)"
+    done
+} >"$out/MANIFEST"
+echo "handoff: $# files in $out, built from $commit"
