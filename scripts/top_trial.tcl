@@ -14,7 +14,7 @@ set failures 0
 proc fail {message} {
     global failures
     incr failures
-    if {$failures <= 20} {
+    if {$failures <= 400} {
         puts "trial: FAIL  $message"
     }
 }
@@ -340,7 +340,10 @@ check_setup -verbose -no_input_delay -no_output_delay -unconstrained_endpoints >
 set handle [open $out/check_setup_$mode.txt]
 set setup_text [read $handle]
 close $handle
-set listed [lsort -unique [lmap line [regexp -all -line -inline {^\s+\S+\s*$} $setup_text] {string trim $line}]]
+# An input of the block that check_setup lists as an unconstrained endpoint
+# stands for the port of the same name
+set listed [lmap line [regexp -all -line -inline {^\s+\S+\s*$} $setup_text] {string trim $line}]
+set listed [lsort -unique [lmap name $listed {regsub {^u_block/} $name ""}]]
 set unconstrained 0
 set constant 0
 foreach name $listed {
@@ -358,6 +361,10 @@ puts "trial: $mode constraints leave $unconstrained ports unconstrained, $consta
 foreach corner $corners {
     foreach {kind delay} {setup max hold min} {
         set slack [expr {[sta::worst_slack_scene [sta::find_scene $corner] $delay] * 1e9}]
+        if {$slack > 1e6} {
+            fail "$mode $corner: no $kind path is timed"
+            continue
+        }
         puts [format "trial: %-6s %-28s worst %-5s slack %7.3f ns" $mode $corner $kind $slack]
         if {$slack < 0} {
             fail "$mode $corner: $kind slack [format %.3f $slack] ns"
