@@ -32,8 +32,8 @@ repository. The views of run R3 took 18 s.
    File                                   Content
    =====================================  ==================================================
    ``mayapple_cac.gds``                   layout with the kit's cell and SRAM layouts merged
-   ``mayapple_cac.lef``                   abstract: pins with antenna areas, every layer from
-                                          Metal1 to TopMetal1 blocked over the die
+   ``mayapple_cac.lef``                   abstract: pins with antenna areas, obstructions
+                                          that leave the reserved tracks open (section 3.1)
    ``mayapple_cac.v``                     routed netlist
    ``mayapple_cac_pg.v``                  routed netlist with supply connections
    ``mayapple_cac.spef``                  extracted parasitics (one process corner, see below)
@@ -82,8 +82,84 @@ abstract gives every pin's shape and its antenna areas.
 
 The block's signals use Metal1 to Metal5, and its grid Metal5 and TopMetal1.
 Nothing is drawn on TopMetal2, so the top may route over the block on
-TopMetal2 only. The abstract blocks every layer from Metal1 to TopMetal1 over
-the whole die.
+TopMetal2, and on Metal5 along the reserved tracks.
+
+3.1 Abstract
+------------
+
+The abstract (``mayapple_cac.lef``) is a ``CLASS BLOCK`` macro of the die's
+size, with its origin at the die's south-west corner and ``SYMMETRY Y``. It
+keeps every signal pin as placed, with its antenna areas, and the supply
+stripes as the pins ``VDD`` and ``VSS``. Its obstructions by layer are listed
+in the following table.
+
+.. table:: Obstructions of the abstract
+
+   ==========  ===============================================================
+   Layer       Obstructed
+   ==========  ===============================================================
+   Metal1      the whole die
+   Metal2      the whole die except each south pin and 0.21 um around it
+   Metal3      the whole die except each west and east pin and 0.21 um around
+               it
+   Metal4      the whole die
+   Metal5      a 1.00 um band between each pair of reserved tracks, and the
+               0.50 um above the last track; each reserved track is open
+               0.34 um to either side of its centre over the die's width
+   TopMetal1   the whole die except each supply stripe and 1.64 um to either
+               side of it
+   TopMetal2   nothing
+   ==========  ===============================================================
+
+The open band of a reserved track is half the 0.20 um chip wire and the
+0.24 um that Metal5 asks between that wire and a 1.00 um shape running beside
+it, so the 1.00 um obstruction between two tracks is exactly the widest grid
+stripe that the rules allow there. The 1032 reserved tracks lie at
+y = 1.68k um for k = 0 to 1031, the first on the die's south edge.
+
+The opening around a pin is the spacing that Metal2 and Metal3 keep between a
+wide shape and the pin, and the 1.64 um beside a stripe is the spacing of
+TopMetal1. Neither opening can hold a wire of another net, so the chip's
+router reaches a signal pin on its own layer from outside the die, and a
+supply stripe from TopMetal2 only.
+
+3.2 Abstract check
+------------------
+
+``make views`` checks the abstract against the rule script's output and the
+pin order file ``constraints/mayapple_cac.pins``, and stops on any of the
+following:
+
+- a Metal5 obstruction or pin nearer to a reserved track's centre than half
+  the chip wire and the Metal5 spacing for that shape's width and length;
+- an area of Metal1 to Metal5 or TopMetal1 that is neither obstructed nor
+  within a pin's opening or a reserved track's band;
+- an obstruction within the spacing of a pin on the same layer;
+- an obstruction or pin on TopMetal2;
+- ``VDD`` or ``VSS`` missing, or with a shape on another layer than
+  TopMetal1;
+- a signal pin that the pin order file does not list, or that does not touch
+  the listed edge on the listed layer with its centre within 0.005 um of the
+  listed offset, or an edge whose order does not follow the offsets.
+
+Each of these is seen to fail on a spoiled copy of the abstract, and the
+check fails on the abstract that the layout tool writes on its own, which
+blocks every layer over the die.
+
+3.3 Placement
+-------------
+
+The chip's reserved tracks count from the chip's origin, and the block's from
+its own, so the block is placed with its origin at a multiple of 1.68 um in y.
+A multiple of 0.48 um in x keeps the south pins on the chip's Metal2 tracks;
+the west and east pins are on the chip's Metal3 tracks once y holds.
+
+The allowed orientations are R0 and MY, which keep the block's y axis. The
+die is 1031.5 reserved pitches tall, so a flip in y (MX or R180) moves the
+free tracks 0.84 um off the chip's at any origin that keeps the block's
+bottom edge on the 1.68 um grid, and the abstract does not offer it. The pin
+order file gives the pins for R0. In MY the west pins lie on the east edge
+and a south pin's x is 2248.32 um less its listed offset.
 
 4. Supplies
 ===========
@@ -91,7 +167,26 @@ the whole die.
 The block has one supply pair, ``VDD`` and ``VSS``, whose pins are the
 TopMetal1 stripes, 8 um wide at a 40 um pitch, running north to south over the
 whole block. The SRAMs' array supply is joined to ``VDD`` inside the block.
-The top joins the stripes from TopMetal2 by vias along their length.
+The stripes are given in the following table.
+
+.. table:: Supply stripes on TopMetal1
+
+   ======  =======  ==============================  ==================
+   Pin     Stripes  West edge of the stripes (um)   Extent in y (um)
+   ======  =======  ==============================  ==================
+   VSS     56       16.08 + 40k, k = 0 to 55        0 to 1732.92
+   VDD     55       36.08 + 40k, k = 0 to 54        0 to 1732.92
+   ======  =======  ==============================  ==================
+
+4.1 Supplies from TopMetal2
+---------------------------
+
+The top joins the stripes from TopMetal2 by TopVia2 vias where its own
+stripes cross them, and connects the block's pins to its nets by name. The
+trial top of section 9 lays TopMetal2 stripes 10 um wide at a 40 um pitch,
+alternating ``VDD`` and ``VSS``, across the placed block. This gave 2365 vias
+on ``VDD`` and 2464 on ``VSS``, with every one of the 111 stripes joined, in
+both R0 and MY.
 
 The static IR drop that the sign-off command reported (0.09% on VDD and 0.11%
 on VSS, run F5) feeds each rail at every TopMetal1 pin, which the top's grid
@@ -170,12 +265,47 @@ meets the block:
   padding on each side.
 - Every fourth Metal5 track from the die origin (pitch 1.68 um) is reserved.
   Inside the block these tracks hold no shape. The tracks count from the
-  chip's origin, so the block must be placed with its origin at a multiple of
-  1.68 um in y from the chip's origin, or its free tracks no longer line up
-  with the chip's.
+  chip's origin, so the block must be placed as section 3.3 gives, or its
+  free tracks no longer line up with the chip's.
 
-9. Open items
-=============
+Where the top meets the block's edge, the following also holds:
+
+- The block's metal stays inside the die on every layer, except the
+  ``pix_clk`` pin on Metal2, which reaches 0.20 um below the south edge
+  (16.22 to 16.42 um in x). The top keeps Metal2 0.21 um from it.
+- Signal pins touch the die's edge and are 0.72 um deep. A chip wire joins a
+  pin on the pin's layer and track, from outside the die.
+- Metal1 to Metal4 and TopMetal1 are obstructed up to the edge, so the top's
+  own shapes on those layers keep that layer's spacing from the die's edge,
+  except at a pin.
+- The first reserved track lies on the south edge (y = 0), and its band
+  reaches 0.34 um outside the block. The top keeps that band free, as it does
+  on its own reserved tracks.
+- The TopMetal1 stripes run to the north and south edges, so the top's
+  TopMetal1 keeps 1.64 um from the die's edge across each stripe's end.
+
+9. Trial top and hand-off folder
+================================
+
+``make views`` ends with a trial of what the chip's owner does, in a fresh
+session of the open layout tool. The trial reads the kit's technology LEF,
+the abstract, the timing models and the hand-off constraints, and nothing
+else. It places the block in a die of 2568.32 x 2053.88 um, at
+(120.00, 120.96) um in R0 and in MY, and checks that every open Metal5 track
+of the block lies on the chip's reserved grid and that every pin stands where
+the pin order file puts it. It joins the supplies as section 4.1 gives, then
+times the ports in func and in shift mode at each corner. The trial fails on
+a view that can't be read, a line of the constraints that sources a file or
+warns, a pin off its place, a port that is neither constrained nor held
+constant, a corner that times no path, or a negative slack.
+
+The views are then gathered into ``build/handoff``, with the pin order file,
+the rule script's output and these notes. Its ``MANIFEST`` lists each file
+with its size and sha256, and the commit that the views were built from
+(``git describe --always --dirty``).
+
+10. Open items
+==============
 
 The block is not signed off. The items that are still open, with their
 figures and runs, are listed in the README's status section and in the
