@@ -299,6 +299,18 @@ a view that can't be read, a line of the constraints that sources a file or
 warns, a pin off its place, a port that is neither constrained nor held
 constant, a corner that times no path, or a negative slack.
 
+A second trial, run by the flow's router, routes a chip net to every signal
+pin of the block and one chip net from the die's west edge to its east edge
+on Metal2 to Metal5 only, whose pins stand at the height of a reserved track.
+It fails on a net left open, a router violation, or a crossing net that does
+not run over the block on one reserved track. All 164 nets were routed
+without a violation, and the crossing net ran straight over the block on the
+reserved track at y = 865.20 um in the block. A global router that widens a
+block's obstructions by the largest spacing of the layer's table (0.6 um on
+Metal5) sees no reserved track as free, and takes such a net around the
+block, so the chip's router must widen them by the spacing that the
+obstruction's own width gives (0.24 um).
+
 The views are then gathered into ``build/handoff``, with the pin order file,
 the rule script's output and these notes. Its ``MANIFEST`` lists each file
 with its size and sha256, and the commit that the views were built from

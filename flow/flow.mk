@@ -187,7 +187,8 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	    $(VIEWS_ENV) VIEWS_PART=$$corner $(PNR_RUN) $(BLOCK_DIR)/views.tcl 2>&1 | tee $(VIEWS_OUT)/$$corner.log \
 	        || exit 1; \
 	done
-	$(MAKE) --no-print-directory abstract check-abstract check-abstract-cases check-trial-cases top-trial handoff
+	$(MAKE) --no-print-directory abstract check-abstract check-abstract-cases check-trial-cases top-route-trial top-trial \
+	    handoff
 	ls -l $(VIEWS_OUT)
 
 # ------------------------------------------------------------------------------
@@ -209,7 +210,7 @@ ABSTRACT_CHECK_ENV = CHECK_TECH_LEF=$(KIT_TECH_LEF) CHECK_ABSTRACT=$(VIEWS_OUT)/
 TRIAL_ENV          = TRIAL_TECH_LEF=$(KIT_TECH_LEF) TRIAL_ABSTRACT=$(VIEWS_OUT)/$(TOP).lef \
                      TRIAL_RULES=$(RULES_TCL) TRIAL_PINS=$(PINS_FILE)
 
-.PHONY: abstract check-abstract check-abstract-cases check-trial-cases top-trial handoff
+.PHONY: abstract check-abstract check-abstract-cases check-trial-cases top-trial top-route-trial handoff
 
 abstract: $(FLOW_OUT)/final.odb $(RULES_TCL)
 	$(VIEWS_ENV) $(PNR_RUN) $(BLOCK_DIR)/abstract.tcl 2>&1 | tee $(VIEWS_OUT)/abstract.log
@@ -224,10 +225,12 @@ check-abstract-cases:
 	$(ABSTRACT_CHECK_ENV) VIEWS_OUT=$(VIEWS_OUT) OPENROAD=$(OPENROAD) tests/cases/run_abstract_cases.sh
 
 # The trial top must fail on a pin off its place, a model cut short, a port
-# left unconstrained and constraints that source a file
+# left unconstrained and constraints that source a file, and the routing
+# trial on an abstract that blocks every layer
 check-trial-cases:
 	mode=func; $(TRIAL_ENV) TRIAL_ORIENT=R0 TRIAL_MODE=func TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_func.sdc \
-	    TRIAL_MODELS="$(TRIAL_MODELS)" VIEWS_OUT=$(VIEWS_OUT) OPENROAD=$(OPENROAD) tests/cases/run_trial_cases.sh
+	    TRIAL_MODELS="$(TRIAL_MODELS)" VIEWS_OUT=$(VIEWS_OUT) OPENROAD=$(OPENROAD) PNR_RUN="$(PNR_RUN)" \
+	    tests/cases/run_trial_cases.sh
 
 # Both modes in each allowed orientation, every session run before the
 # target fails
@@ -242,6 +245,15 @@ top-trial:
 	    done; \
 	done; \
 	exit $$status
+
+# The chip's router takes a net to every pin and one across the block on a
+# reserved Metal5 track. The open tools' global router widens a block's
+# obstructions by the largest spacing of the layer's table (0.6 um on Metal5)
+# and so sees no reserved track as free, which is why the flow's router runs
+# this trial.
+top-route-trial:
+	$(TRIAL_ENV) TRIAL_OUT=$(VIEWS_OUT)/trial/route $(PNR_RUN) scripts/top_route_trial.tcl 2>&1 \
+	    | tee $(VIEWS_OUT)/trial_route.log
 
 handoff:
 	scripts/gather_handoff.sh $(HANDOFF_OUT) \

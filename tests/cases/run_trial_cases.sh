@@ -4,9 +4,9 @@
 # The trial top must fail on each bad view
 # ==============================================================================
 
-# Needs OPENROAD, the trial's TRIAL_ variables for one mode (TRIAL_MODE,
-# TRIAL_SDC, TRIAL_MODELS) and VIEWS_OUT/cases with the abstract cases' bad
-# copies. Each case changes one view of a good set.
+# Needs OPENROAD, PNR_RUN, the trial's TRIAL_ variables for one mode
+# (TRIAL_MODE, TRIAL_SDC, TRIAL_MODELS) and VIEWS_OUT, which holds the
+# writer's own abstract. Each case changes one view of a good set.
 set -u
 cases=$(dirname "$0")
 scratch=$VIEWS_OUT/cases
@@ -45,5 +45,17 @@ TRIAL_SDC=$scratch/no_vout_eol.sdc expect_fail trial_unconstrained "port vout_eo
 # Constraints that source a file of the machine
 { echo "source /dev/null"; cat "$TRIAL_SDC"; } >"$scratch/sourcing.sdc"
 TRIAL_SDC=$scratch/sourcing.sdc expect_fail trial_sourcing "constraints source a file"
+
+# The routing trial on the writer's own abstract, which blocks every layer
+log=$scratch/route_bloated.log
+TRIAL_ABSTRACT=$VIEWS_OUT/mayapple_cac_raw.lef TRIAL_OUT=$scratch/route_bloated \
+    $PNR_RUN scripts/top_route_trial.tcl >"$log" 2>&1
+status=$?
+if [[ $status -eq 1 ]] && grep -q "does not cross the block" "$log"; then
+    echo "case route_bloated: failed as expected ($(grep -c "FAIL  " "$log") failures)"
+else
+    echo "case route_bloated: NOT caught (exit $status), see $log"
+    failures=$((failures + 1))
+fi
 
 exit $failures
