@@ -331,3 +331,7 @@ sign-off pending list. Those that touch the top are:
 - Fill: the block has no metal or Activ fill, and the kit's density rules
   fail on the block alone (run F2). The top's fill must cover the block's
   area on every layer from Activ to Metal5, and TopMetal2 over it.
+- The trial top of section 9 does not yet pass on the views of this build:
+  their hand-off constraints give the port budgets against internal register
+  pins of the block, which no session of the views alone holds, and name the
+  kit's cells as drivers. Placement, pins, supplies and routing pass.

@@ -1,6 +1,6 @@
 # ==============================================================================
 # check_abstract.tcl
-# LEF abstract held to the rules and the pin order
+# LEF abstract against the rules and the pin order
 # ==============================================================================
 
 # Usage: openroad -exit scripts/check_abstract.tcl

@@ -1,6 +1,6 @@
 # ==============================================================================
 # top_route_trial.tcl
-# Chip nets routed to the block's pins and across it
+# Chip nets routed to the block and across it
 # ==============================================================================
 
 # Usage: run by the router with TRIAL_TECH_LEF, TRIAL_ABSTRACT, TRIAL_RULES and
