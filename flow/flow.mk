@@ -206,7 +206,8 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	done
 	tclsh scripts/write_handoff_sdc.tcl func $(FUNC_SDC) $(VIEWS_OUT) $(VIEWS_OUT)/$(TOP)_func.sdc
 	tclsh scripts/write_handoff_sdc.tcl shift $(SHIFT_SDC) $(VIEWS_OUT) $(VIEWS_OUT)/$(TOP)_shift.sdc
-	$(MAKE) check-models
+	$(MAKE) --no-print-directory abstract check-models check-abstract check-abstract-cases check-trial-cases \
+	    top-route-trial top-trial handoff
 	ls -l $(VIEWS_OUT)
 
 # Each model against the routed block, at its mode and corner
@@ -222,3 +223,73 @@ check-models:
 # The model check must fail on a model with one arc edited
 check-model-cases:
 	$(MODEL_CHECK_ENV) OPENROAD=$(OPENROAD) tests/cases/run_model_cases.sh
+
+# ------------------------------------------------------------------------------
+# Abstract, trial top and hand-off folder
+# ------------------------------------------------------------------------------
+
+# The pin order file, the kit's own technology LEF as the chip reads it, and
+# the models that the trial top times its ports with, one a corner
+PINS_FILE     ?= constraints/$(TOP).pins
+KIT_TECH_LEF  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef
+TRIAL_MODES   := func shift
+TRIAL_ORIENTS := R0 MY
+TRIAL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TRIAL_MODELS   = $(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$${mode}_$(corner).lib)
+HANDOFF_OUT   := $(BUILD)/handoff
+
+ABSTRACT_CHECK_ENV = CHECK_TECH_LEF=$(KIT_TECH_LEF) CHECK_ABSTRACT=$(VIEWS_OUT)/$(TOP).lef \
+                     CHECK_RULES=$(RULES_TCL) CHECK_PINS=$(PINS_FILE)
+TRIAL_ENV          = TRIAL_TECH_LEF=$(KIT_TECH_LEF) TRIAL_ABSTRACT=$(VIEWS_OUT)/$(TOP).lef \
+                     TRIAL_RULES=$(RULES_TCL) TRIAL_PINS=$(PINS_FILE)
+
+.PHONY: abstract check-abstract check-abstract-cases check-trial-cases top-trial top-route-trial handoff
+
+abstract: $(FLOW_OUT)/final.odb $(RULES_TCL)
+	$(VIEWS_ENV) $(PNR_RUN) $(BLOCK_DIR)/abstract.tcl 2>&1 | tee $(VIEWS_OUT)/abstract.log
+
+check-abstract:
+	$(ABSTRACT_CHECK_ENV) $(OPENROAD) -no_splash -exit scripts/check_abstract.tcl 2>&1 \
+	    | tee $(VIEWS_OUT)/check_abstract.log
+
+# The abstract check must fail on the writer's own abstract and on each
+# spoiled copy of the good one
+check-abstract-cases:
+	$(ABSTRACT_CHECK_ENV) VIEWS_OUT=$(VIEWS_OUT) OPENROAD=$(OPENROAD) tests/cases/run_abstract_cases.sh
+
+# The trial top must fail on a pin off its place, a model cut short, a port
+# left unconstrained and constraints that source a file, and the routing
+# trial on an abstract that blocks every layer
+check-trial-cases:
+	mode=func; $(TRIAL_ENV) TRIAL_ORIENT=R0 TRIAL_MODE=func TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_func.sdc \
+	    TRIAL_MODELS="$(TRIAL_MODELS)" VIEWS_OUT=$(VIEWS_OUT) OPENROAD=$(OPENROAD) PNR_RUN="$(PNR_RUN)" \
+	    tests/cases/run_trial_cases.sh
+
+# Both modes in each allowed orientation, every session run before the
+# target fails
+top-trial:
+	status=0; \
+	for orient in $(TRIAL_ORIENTS); do \
+	    for mode in $(TRIAL_MODES); do \
+	        $(TRIAL_ENV) TRIAL_ORIENT=$$orient TRIAL_MODE=$$mode TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_$$mode.sdc \
+	            TRIAL_MODELS="$(TRIAL_MODELS)" TRIAL_OUT=$(VIEWS_OUT)/trial/$$orient \
+	            $(OPENROAD) -no_splash -exit scripts/top_trial.tcl 2>&1 \
+	            | tee $(VIEWS_OUT)/trial_$${orient}_$$mode.log || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+# The chip's router takes a net to every pin and one across the block on a
+# reserved Metal5 track. The open tools' global router widens a block's
+# obstructions by the largest spacing of the layer's table (0.6 um on Metal5)
+# and so sees no reserved track as free, which is why the flow's router runs
+# this trial.
+top-route-trial:
+	$(TRIAL_ENV) TRIAL_OUT=$(VIEWS_OUT)/trial/route $(PNR_RUN) scripts/top_route_trial.tcl 2>&1 \
+	    | tee $(VIEWS_OUT)/trial_route.log
+
+handoff:
+	scripts/gather_handoff.sh $(HANDOFF_OUT) \
+	    $(addprefix $(VIEWS_OUT)/$(TOP),.gds .lef .v _pg.v _func.sdc _shift.sdc) \
+	    $(wildcard $(VIEWS_OUT)/$(TOP)*.spef) $(wildcard $(VIEWS_OUT)/$(TOP)_*.lib) \
+	    $(PINS_FILE) $(RULES_DIR)/rules.tcl $(RULES_DIR)/rules.rst doc/integration.rst
