@@ -115,6 +115,10 @@ proc port_delay {command args} {
         error "handoff: $command names the reference pin [lindex $args $at+1]"
     }
     set args [lreplace $args $at $at+1]
+    set add [lsearch -exact $args -add_delay]
+    if {$add >= 0} {
+        set args [lreplace $args $add $add]
+    }
     set clock [lindex $args [lsearch -exact $args -clock]+1]
     set value_at [expr {[llength $args] - 2}]
     set value [lindex $args $value_at]
@@ -123,6 +127,9 @@ proc port_delay {command args} {
     }
     set sign [expr {$command eq "set_input_delay" ? "+" : "-"}]
     lset args $value_at "\[expr {$value $sign \$${::top}_latency($clock)}\]"
+    if {$add >= 0} {
+        set args [linsert $args end-1 -add_delay]
+    }
     record $command {*}$args
 }
 $recorder alias set_input_delay port_delay set_input_delay
