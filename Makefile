@@ -188,4 +188,5 @@ SIGNOFF_ARGS ?= -j 8
 .PHONY: signoff
 signoff: gds check-layout check-clock check-final check-feed fourstate bench-sim scan-shift
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final.v SCAN_REPORT=$(FLOW_OUT)/place.log
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_OUT)/final.v
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)
