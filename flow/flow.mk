@@ -235,7 +235,7 @@ KIT_TECH_LEF  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.
 TRIAL_MODES   := func shift
 TRIAL_ORIENTS := R0 MY
 TRIAL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-TRIAL_MODELS   = $(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$${mode}_$(corner).lib)
+TRIAL_MODELS   = $(VIEWS_OUT)/$(TOP)_$${mode}_$${corner}.lib
 HANDOFF_OUT   := $(BUILD)/handoff
 
 ABSTRACT_CHECK_ENV = CHECK_TECH_LEF=$(KIT_TECH_LEF) CHECK_ABSTRACT=$(VIEWS_OUT)/$(TOP).lef \
@@ -261,20 +261,23 @@ check-abstract-cases:
 # left unconstrained and constraints that source a file, and the routing
 # trial on an abstract that blocks every layer
 check-trial-cases:
-	mode=func; $(TRIAL_ENV) TRIAL_ORIENT=R0 TRIAL_MODE=func TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_func.sdc \
+	mode=func; corner=slow_1p08V_125C; $(TRIAL_ENV) TRIAL_ORIENT=R0 TRIAL_MODE=func TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_func.sdc \
 	    TRIAL_MODELS="$(TRIAL_MODELS)" VIEWS_OUT=$(VIEWS_OUT) OPENROAD=$(OPENROAD) PNR_RUN="$(PNR_RUN)" \
 	    tests/cases/run_trial_cases.sh
 
-# Both modes in each allowed orientation, every session run before the
-# target fails
+# Both modes at each corner in each allowed orientation, one corner a session
+# as the hand-off constraints give one corner's clock latency, and every
+# session run before the target fails
 top-trial:
 	status=0; \
 	for orient in $(TRIAL_ORIENTS); do \
 	    for mode in $(TRIAL_MODES); do \
-	        $(TRIAL_ENV) TRIAL_ORIENT=$$orient TRIAL_MODE=$$mode TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_$$mode.sdc \
-	            TRIAL_MODELS="$(TRIAL_MODELS)" TRIAL_OUT=$(VIEWS_OUT)/trial/$$orient \
-	            $(OPENROAD) -no_splash -exit scripts/top_trial.tcl 2>&1 \
-	            | tee $(VIEWS_OUT)/trial_$${orient}_$$mode.log || status=1; \
+	        for corner in $(TRIAL_CORNERS); do \
+	            $(TRIAL_ENV) TRIAL_ORIENT=$$orient TRIAL_MODE=$$mode TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_$$mode.sdc \
+	                TRIAL_MODELS="$(TRIAL_MODELS)" TRIAL_OUT=$(VIEWS_OUT)/trial/$$orient/$$corner \
+	                $(OPENROAD) -no_splash -exit scripts/top_trial.tcl 2>&1 \
+	                | tee $(VIEWS_OUT)/trial_$${orient}_$${mode}_$$corner.log || status=1; \
+	        done; \
 	    done; \
 	done; \
 	exit $$status

@@ -179,6 +179,14 @@ array set ${top}_latency \[dict get \$${top}_latencies \$${top}_corner\]
 foreach line $lines {
     puts $handle $line
 }
+
+# The block drives scan_out low while scan_mode is low, which the model can't
+# show, so the top is told of the constant
+if {$mode eq "func"} {
+    puts $handle "
+# scan_out is held low inside the block while scan_mode is low
+set_case_analysis 0 \[get_ports {scan_out\[*\]}\]"
+}
 close $handle
 puts "handoff: wrote $out_sdc, [llength $lines] commands, corners [dict keys $latencies],\
     [llength $dropped] set_driving_cell lines left out"
