@@ -38,8 +38,12 @@ first_model=${TRIAL_MODELS%% *}
 head -c $(($(stat -c %s "$first_model") / 2)) "$first_model" >"$scratch/model_cut.lib"
 TRIAL_MODELS="$scratch/model_cut.lib ${TRIAL_MODELS#* }" expect_fail trial_model_cut "can't be read"
 
-# Constraints without the output delays of vout_eol
-grep -v 'vout_eol' "$TRIAL_SDC" >"$scratch/no_vout_eol.sdc"
+# Constraints without the video output delays, vout_eol among them
+grep -v 'set_output_delay.*vout_' "$TRIAL_SDC" >"$scratch/no_vout_eol.sdc"
+if cmp -s "$TRIAL_SDC" "$scratch/no_vout_eol.sdc"; then
+    echo "case trial_unconstrained: the constraints have no video output delay to remove"
+    exit 1
+fi
 TRIAL_SDC=$scratch/no_vout_eol.sdc expect_fail trial_unconstrained "port vout_eol is not constrained"
 
 # Constraints that source a file of the machine
