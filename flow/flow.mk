@@ -37,7 +37,7 @@ KLAYOUT   ?= klayout
 CELL_GDS   = $(KIT_LIB_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
              $(KIT_LIB_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
-.PHONY: rules floorplan pdn place clock repair groute route antenna fill final gds place-picture \
+.PHONY: rules floorplan pdn place clock repair groute route antenna fill density final gds place-picture \
         check-layout check-reserved check-padding check-floorplan check-cases early-place ci-flow \
         check-clock check-final check-clock-cases
 
@@ -66,6 +66,7 @@ groute:    $(FLOW_OUT)/groute.odb
 route:     $(FLOW_OUT)/route.odb
 antenna:   $(FLOW_OUT)/antenna.odb
 fill:      $(FLOW_OUT)/fill.odb
+density:   $(FLOW_OUT)/density.odb
 final:     $(FLOW_OUT)/final.odb
 gds:       $(FLOW_OUT)/final.gds
 
@@ -79,7 +80,8 @@ $(FLOW_OUT)/groute.sha256:    $(FLOW_OUT)/repair.odb $(BLOCK_DIR)/groute.tcl $(B
 $(FLOW_OUT)/route.sha256:     $(FLOW_OUT)/groute.odb $(BLOCK_DIR)/route.tcl $(BLOCK_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
 $(FLOW_OUT)/antenna.sha256:   $(FLOW_OUT)/route.odb $(BLOCK_DIR)/antenna.tcl $(BLOCK_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
 $(FLOW_OUT)/fill.sha256:      $(FLOW_OUT)/antenna.odb $(BLOCK_DIR)/fill.tcl $(BLOCK_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
-$(FLOW_OUT)/final.sha256:     $(FLOW_OUT)/fill.odb $(BLOCK_DIR)/final.tcl $(BLOCK_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
+$(FLOW_OUT)/density.sha256:   $(FLOW_OUT)/fill.odb $(BLOCK_DIR)/density.tcl $(BLOCK_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
+$(FLOW_OUT)/final.sha256:     $(FLOW_OUT)/density.odb $(BLOCK_DIR)/final.tcl $(BLOCK_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
 $(FLOW_OUT)/gds.sha256:       $(FLOW_OUT)/final.def scripts/stream_gds.py
 
 $(FLOW_OUT)/%.sha256: FORCE

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
-flow_restore_scenes fill
+flow_restore_scenes density
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -207,6 +207,22 @@ set route_antenna_margin 30
 # Plain fillers only, because the decap cells break the kit's rule M1.b
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# Metal fill by layer, in um: shapes tried in turn (width height), space
+# between fill shapes, space to other metal, and the kit's rules that the
+# values meet. Metal5 is left out, because no fill fits between two reserved
+# tracks: 1.68 less a 0.2 chip wire and twice the 0.42 of MFil.c leaves
+# 0.64, under the 1.0 of MFil.a1. TopMetal2 is the chip's.
+set fill_metal {
+    Metal1     {{5.0 2.0} {2.0 1.0} {1.0 1.0}}  0.60  0.42  {MFil.a1 MFil.a2 MFil.b MFil.c}
+    Metal2     {{5.0 2.0} {2.0 1.0} {1.0 1.0}}  0.60  0.60  {MFil.a1 MFil.a2 MFil.b MFil.c}
+    Metal3     {{5.0 2.0} {2.0 1.0} {1.0 1.0}}  0.60  0.60  {MFil.a1 MFil.a2 MFil.b MFil.c}
+    Metal4     {{5.0 2.0} {2.0 1.0} {1.0 1.0}}  0.60  0.60  {MFil.a1 MFil.a2 MFil.b MFil.c}
+    TopMetal1  {{10.0 5.0} {5.0 5.0}}           5.00  3.00  {TM1Fil.a TM1Fil.a1 TM1Fil.b TM1Fil.c}
+}
+
+# The memories carry their own fill, so none is added over them
+set fill_macro_halo 1.0
+
 # Tap balance on extraction. A tap gets a pad once it lies more than 0.7 of a
 # pad's delay behind the latest, so that rounding cannot ratchet every tap up.
 set route_pad_step       0.09
