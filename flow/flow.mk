@@ -82,7 +82,7 @@ $(FLOW_OUT)/antenna.sha256:   $(FLOW_OUT)/route.odb $(BLOCK_DIR)/antenna.tcl $(B
 $(FLOW_OUT)/fill.sha256:      $(FLOW_OUT)/antenna.odb $(BLOCK_DIR)/fill.tcl $(BLOCK_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
 $(FLOW_OUT)/density.sha256:   $(FLOW_OUT)/fill.odb $(BLOCK_DIR)/density.tcl $(BLOCK_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
 $(FLOW_OUT)/final.sha256:     $(FLOW_OUT)/density.odb $(BLOCK_DIR)/final.tcl $(BLOCK_SETUP) $(FUNC_SDC) $(SHIFT_SDC)
-$(FLOW_OUT)/gds.sha256:       $(FLOW_OUT)/final.def scripts/stream_gds.py
+$(FLOW_OUT)/gds.sha256:       $(FLOW_OUT)/final.def scripts/stream_gds.py scripts/fill_gds.py
 
 $(FLOW_OUT)/%.sha256: FORCE
 	$(STAMP)
@@ -97,12 +97,18 @@ $(FLOW_OUT)/place.v: $(FLOW_OUT)/place.odb ;
 $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb ;
 
 # The GDS is streamed from the final DEF, with the platform's layer map and
-# technology read where they lie
+# technology read where they lie. Activ and GatPoly have no layer in the
+# database, so the kit's filler adds their fill to the GDS alone, which takes
+# about 15 minutes.
+ACTIV_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_ActGatP.lym
+
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.sha256
-	$(KLAYOUT) -zz -rd def_file=$(FLOW_OUT)/final.def -rd gds_file=$@ \
+	$(KLAYOUT) -zz -rd def_file=$(FLOW_OUT)/final.def -rd gds_file=$(FLOW_OUT)/stream.gds \
 	    -rd lyt_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd lef_files="$(LAYOUT_LEFS)" -rd cell_files="$(CELL_GDS)" -rd top=$(TOP) \
 	    -r scripts/stream_gds.py 2>&1 | tee $(FLOW_OUT)/gds.log
+	$(KLAYOUT) -zz -e -rd gds_file=$@ -rd top=$(TOP) -rd filler=$(ACTIV_FILLER) \
+	    $(FLOW_OUT)/stream.gds -r scripts/fill_gds.py 2>&1 | tee -a $(FLOW_OUT)/gds.log
 
 place-picture: $(FLOW_OUT)/place.png
 
