@@ -177,6 +177,21 @@ while {[gets $def line] >= 0} {
 close $def
 
 # ------------------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------------------
+
+set fills     [$block getFills]
+set on_layer  0
+foreach fill $fills {
+    if {[$fill getTechLayer] eq $layer} {
+        incr on_layer
+        set rect [$fill getRect]
+        check_shape fill - [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]
+    }
+}
+puts "reserved: [llength $fills] fill shapes read, $on_layer on $rule_reserved_layer"
+
+# ------------------------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------------------------
 

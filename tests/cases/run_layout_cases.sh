@@ -28,6 +28,10 @@ expect_fail() {
 expect_fail reserved_track_shapes scripts/check_reserved_tracks.tcl \
     "$cases/reserved_track_shapes.def" "reserved: FAIL"
 
+# Fill on a reserved track, beside fill that keeps its spacing
+expect_fail reserved_track_fill scripts/check_reserved_tracks.tcl \
+    "$cases/reserved_track_fill.def" "reserved: fill "
+
 expect_fail padding_abutted scripts/check_padding.tcl \
     "$cases/padding_abutted.def" "padding: FAIL"
 
