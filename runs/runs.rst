@@ -44,6 +44,8 @@ standard-cell area without macros.
                                                                                               recorded
    F5      a5b8885   sign-off     +0.908    0         +0.137    0         0      869,956      SIGNOFF PASS with the early vin_eol
                                                                                               test, recorded
+   D1      dafc730   DRC, LVS,                                                                metal, Activ and GatPoly fill; four
+                     routing                                                                  density rules still fail
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
