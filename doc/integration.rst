@@ -186,6 +186,17 @@ sign-off pending list. Those that touch the top are:
 - The IR-drop figure is an estimate fed at every supply pin (section 4).
 - Antenna areas: the abstract carries the block's pin antenna areas, but a
   top's own antenna check over the block's edge is not run here.
-- Fill: the block has no metal or Activ fill, and the kit's density rules
-  fail on the block alone (run F2). The top's fill must cover the block's
-  area on every layer from Activ to Metal5, and TopMetal2 over it.
+- Fill: the block carries its own fill (run D1), metal fill on Metal1 to
+  Metal4 and TopMetal1 in the database, so that its extraction and timing
+  include it, and Activ and GatPoly fill in the GDS. The top must add no fill
+  inside the block's outline except on TopMetal2, which is the top's layer
+  and which TM2.c needs filled to 25%. Metal5 carries no fill, because none
+  fits between two reserved tracks under the kit's fill rules (1.68 um, less
+  a 0.2 um chip wire and twice the 0.42 um of MFil.c, leaves 0.64 um against
+  the 1.0 um minimum width of MFil.a1). The block's Metal5 density is 5.7%,
+  and the top's wires on the reserved tracks add at most 12%, so M5.j and
+  the 800 um windows of M5Fil.h fail over the block at any level and must be
+  settled at the top. Activ reaches 33.2% against the 35% of AFil.g, because
+  the kit's Activ fill does not fit into the rows of cells. The sign-off's
+  extraction does not read the fill. The flow's extraction does, and puts the
+  worst setup slack 0.047 ns lower with fill and hold where it was.
