@@ -139,4 +139,11 @@ room, so Activ fill lands only around the memories and in the core margin
 tried. M5.j and M5Fil.h cannot be met at block level while every fourth
 Metal5 track is reserved, and the chip's own wires on those tracks add at
 most 12% (0.2 of 1.68 um). TM2.c cannot be met while the block draws nothing
-on TopMetal2. Each of these must be settled at the chip's top level.
+on TopMetal2. These three must be settled at the chip's top level, while
+AFil.g stays open at the block until a smaller Activ pattern is tried.
+
+Not run here: the whole sign-off, ``make ci`` and ``make views``, so the
+hand-off views and timing models still hold the unfilled layout. The layout
+case runner was run and every case, the new fill case included, failed as
+expected. The kit's filler adds about 15 minutes to ``make gds``, on one
+core.
