@@ -22,7 +22,8 @@ own (``density``), after antenna repair and the filler cells, so that the
 final stage's router check, extraction and timing all see the fill. The stage
 writes the fill command's rules from the fill settings of the flow, which
 name the kit's rule behind each value. Fill over a memory and its 1 um halo
-is taken out again, since the memories carry their own. Activ and GatPoly
+is taken out again, so that nothing is added inside the kit's memory layout,
+which the database knows only by its abstract. Activ and GatPoly
 have no layer in the database, and the kit's filler adds them to the streamed
 GDS, flattened into the top cell.
 

@@ -220,7 +220,9 @@ set fill_metal {
     TopMetal1  {{10.0 5.0} {5.0 5.0}}           5.00  3.00  {TM1Fil.a TM1Fil.a1 TM1Fil.b TM1Fil.c}
 }
 
-# The memories carry their own fill, so none is added over them
+# Fill is kept off the memories and their halo, so that nothing is added
+# inside the kit's memory layout, whose Metal2 to Metal4 the abstract gives
+# only as obstructions
 set fill_macro_halo 1.0
 
 # Tap balance on extraction. A tap gets a pad once it lies more than 0.7 of a
