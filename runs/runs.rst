@@ -46,6 +46,8 @@ standard-cell area without macros.
                                                                                               test, recorded
    T1      9ab43bd   GDS          +0.918    0         +0.138    0         0      869,370      scan_en timed in shift mode, its tree
                                                                                               sized by the repair stage
+   D1      dafc730   DRC, LVS,                                                                metal, Activ and GatPoly fill; four
+                     routing                                                                  density rules still fail
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
