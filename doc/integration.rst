@@ -30,7 +30,34 @@ the following table.
 
 .. table:: Hand-off views
 
-   ==========================================  ======================================  ===================================
+   ==========================================  ======================================  ==========================================
+   File                                        Content                                 Check
+   ==========================================  ======================================  ==========================================
+   ``mayapple_cac.gds``                        layout with the kit's cell and SRAM     the final GDS of sign-off run F5, DRC and
+                                               layouts merged                          LVS clean there
+   ``mayapple_cac.lef``                        abstract: pins with antenna areas,      abstract check, routing trial and
+                                               obstructions that leave the reserved    top-level trial (sections 3.2 and 9)
+                                               tracks open (section 3.1)
+   ``mayapple_cac.v``                          routed netlist                          the same file as the final netlist of
+                                                                                       run F5 (V1)
+   ``mayapple_cac_pg.v``                       routed netlist with supply connections  none in run V1
+   ``mayapple_cac_slow_1p08V_125C.spef``       parasitics at 1.12 times the            the same as sign-off's file of run F5
+                                               extraction rules' capacitance           past its header (V1)
+   ``mayapple_cac_typ_1p20V_25C.spef``         parasitics at the rules' capacitance    the same, as above (V1)
+   ``mayapple_cac_fast_1p32V_m40C.spef``       parasitics at 0.88 times the rules'     the same, as above (V1)
+                                               capacitance
+   ``mayapple_cac_func.sdc``                   hand-off constraints, functional mode   read without a warning with the model
+                                                                                       alone and with the routed block, by the
+                                                                                       model check (V1)
+   ``mayapple_cac_shift.sdc``                  hand-off constraints, scan shift        as above (V1)
+   ``mayapple_cac_func_slow_1p08V_125C.lib``   timing model, functional, slow corner   model check, section 5.4 (V1)
+   ``mayapple_cac_func_typ_1p20V_25C.lib``     timing model, functional, typical       model check (V1)
+   ``mayapple_cac_func_fast_1p32V_m40C.lib``   timing model, functional, fast          model check (V1)
+   ``mayapple_cac_shift_slow_1p08V_125C.lib``  timing model, scan shift, slow          model check (V1)
+   ``mayapple_cac_shift_typ_1p20V_25C.lib``    timing model, scan shift, typical       model check (V1)
+   ``mayapple_cac_shift_fast_1p32V_m40C.lib``  timing model, scan shift, fast          model check (V1)
+   ==========================================  ======================================  ==========================================
+
 The fast models take the SRAM's view at -55 C, the nearest that the kit has
 to -40 C. Each model is written in a session that has only its own mode and
 corner loaded, from its own corner's SPEF file, so the fast model carries the
