@@ -93,8 +93,9 @@ item of the solver's state case, which no state code reaches.
 3. Project checks
 =================
 
-Each project check is run by make and is seen to fail on a bad input in
-``make ci``:
+Each project check is run by make and is seen to fail on its bad inputs, in
+``make ci`` or, for the views, in ``make views``. The checks and their bad
+cases are listed in the following table.
 
 .. table:: Project checks and their bad cases
 
@@ -107,17 +108,30 @@ Each project check is run by make and is seen to fail on a bad input in
                                                                   without reset
    Scan shift           ``scan-shift``                            ``scan-shift-cases``: three netlists with a
                                                                   broken chain
-   Layout               ``check-layout``, ``check-final``         ``check-cases``: shapes on reserved tracks,
-                                                                  abutted padding, straight rail stacks, a
-                                                                  turned bank, a moved pin, a moved macro, a
-                                                                  cut macro grid, an unmatched or missing
-                                                                  constraint
+   Layout               ``check-layout``, ``check-final``         ``check-cases``: shapes and fill on reserved
+                                                                  tracks, abutted padding, straight rail stacks,
+                                                                  a turned bank, a moved pin, two swapped video
+                                                                  pins, a pin order row missing, unknown or
+                                                                  unreadable, a moved macro, a cut macro grid,
+                                                                  an unmatched or missing constraint
    Clock                ``check-clock``                           ``check-clock-cases``: a late sink, a late root,
-                                                                  trunk on Metal2
+                                                                  trunk on Metal2 (run by hand, not in CI)
+   Feed points          ``check-feed``                            ``feed-cases``: a short stripe, no VSS stripe,
+                                                                  no supply nets; a changed committed point
+   Abstract             ``check-abstract``                        ``check-abstract-cases``: the writer's own
+                                                                  abstract, a closed track, a shape on
+                                                                  TopMetal2, a buried stripe, an opening on
+                                                                  Metal4, a moved pin, no pin order
+   Timing models        ``check-models``                          ``check-model-cases``: one setup arc 50 ps
+                                                                  easier
+   Trial top            ``top-trial``, ``top-route-trial``        ``check-trial-cases``: a moved pin, a cut
+                                                                  model, unconstrained video outputs, sourcing
+                                                                  constraints, the writer's own abstract
    ===================  ========================================  ==============================================
 
 The equivalence checker proves the placed netlist (in ``make ci``) and the
-final routed netlist (run F3) equal to the RTL with ``scan_en`` held low.
+final routed netlist (in ``make signoff``) equal to the RTL with ``scan_en``
+held low.
 
 4. Known weaknesses
 ===================
@@ -134,3 +148,14 @@ The following weaknesses are known and are not covered by any test:
 - The sign-off command's own RTL comparison rests a few hundred compare points
   of the coordinate generator on random cycles. The equivalence checker's
   proof covers them.
+- The same comparison pairs some correlator registers with the wrong netlist
+  registers: it names the sample registers by the top-level nets that they
+  drive, and reads element 0 of the one-bit arrays ``div_zero`` and
+  ``slope_neg`` at index 1. These registers and the least-squares unit's
+  sample registers behind them are listed as moved in the sign-off
+  configuration, so what they feed rests on random cycles there, and
+  ``make signoff`` proves the whole final netlist with the equivalence
+  checker instead.
+- In shift mode the functional crossings between ``pix_clk`` and
+  ``reg_clk`` have no hold check. A capture cycle across the two clocks must
+  be masked by the test patterns, and nothing here checks that.
