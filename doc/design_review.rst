@@ -76,7 +76,49 @@ argument. DR-12 to DR-15 come from a second reading of the plan.
                     two flops could disagree and hang the port.   has no reset (interface section 4).
    =====  ========  ============================================  ==============================================  ==========================================
 
-2. Open points
+2. Findings on the implementation
+=================================
+
+A reading of the implemented scripts after the first sign-off found the
+faults in the following table. Each was shown by the check or run in the
+last column, and each is fixed at its cause except where the row says
+otherwise.
+
+.. table:: Implementation findings
+
+   =====  ========  ============================================  ==============================================  ==========================================
+   Id     Severity  Failing case                                  Fix                                             Cover
+   =====  ========  ============================================  ==============================================  ==========================================
+   IR-1   serious   With no feed points, sign-off feeds every     Feed points where an assumed chip TopMetal2     run I1, ``check-feed``; the drop along
+                    TopMetal1 stripe over its whole length, so    grid (10 um straps at 80 um) crosses the        the stripes adds 3 to 4 uV, and the block
+                    the drop along the 1.7 mm stripes is never    stripes, and a 1% goal for the block's share    keeps about 0.1% against its 1%
+                    seen.                                         (plan 10.5).
+   IR-2   serious   Both modes held ``scan_en`` constant, so its  ``scan_en`` is free in shift mode under the     run T1: the repair stage sized the tree,
+                    tree of about 6,700 pins, the clock gates'    10 ns shift budget against both clocks.         setup on ``scan_en`` +19.4 ns before and
+                    test enables and the SRAM enables were never                                                  +24.3 ns after at the slow corner
+                    timed.
+   IR-3   serious   The block had no fill, while the chip was     Metal fill on Metal1 to Metal4 and TopMetal1    run D1 and sign-off with the density
+                    asked to fill inside a block whose timing     in the database, Activ and GatPoly fill in the  rules; four rules stay open (sign-off
+                    was signed off without it.                    GDS, density rules in sign-off.                 pending list)
+   IR-4   minor     Pins were placed by the pin placer within     A committed pin order file, each pin placed     ``check-floorplan`` with a swapped-pin case
+                    edge ranges, so their order could change      from it and held to it by the floorplan
+                    from run to run.                              check.
+   IR-5   serious   The abstract obstructed every layer over the  Metal5 obstructed only between the reserved    ``check-abstract`` and the routing trial,
+                    die, so no chip net could use a reserved      tracks, TopMetal1 open over the supply          which routes a chip net across the block on
+                    track, and the supply pins lay inside an      stripes.                                        a reserved track
+                    obstruction.
+   IR-6   serious   One nominal SPEF fed every model, and the     A SPEF and a model per corner with sign-off's   ``check-models`` at every mode and corner,
+                    models were written from the functional       RC, models for both modes.                      within 10 ps
+                    constraints alone, so the slow model was
+                    0.22 ns kinder than sign-off and the top
+                    could not time shift.
+   IR-7   serious   The hand-off constraints named internal       Port-only hand-off constraints with each        ``top-trial`` from the views alone, both
+                    register pins as the port budgets'            corner's mean latency as numbers.               modes, every corner, R0 and MY
+                    reference, which a top reading the abstract
+                    and model does not have.
+   =====  ========  ============================================  ==============================================  ==========================================
+
+3. Open points
 ==============
 
 Every row above is covered by the run named in it. Results are recorded in
