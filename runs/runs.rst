@@ -48,6 +48,12 @@ standard-cell area without macros.
                                                                                               sized by the repair stage
    D1      dafc730   DRC, LVS,                                                                metal, Activ and GatPoly fill; four
                      routing                                                                  density rules still fail
+   R4      c4bfb0f   GDS          +0.81     0         +0.14     0         0                   pins placed from the pin order file;
+                                                                                              clock skew 0.578 ns after the tree
+   I1      82984fe   power, IR                                                                feed points at an assumed chip
+                                                                                              TopMetal2 grid, 0.112% worst drop
+   V1      c113c4b   views                                                                    models by mode and corner on each
+                                                                                              corner's parasitics, within 10 ps
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
