@@ -215,10 +215,16 @@ alternating ``VDD`` and ``VSS``, across the placed block. This gave 2365 vias
 on ``VDD`` and 2464 on ``VSS``, with every one of the 111 stripes joined, in
 both R0 and MY.
 
-The static IR drop that the sign-off command reported (0.09% on VDD and 0.11%
-on VSS, run F5) feeds each rail at every TopMetal1 pin, which the top's grid
-does not give. It is an estimate until the bump or pad positions are known:
-the drop from the top's supply to the block's stripes comes on top of it.
+The sign-off command feeds each rail at the points where a chip TopMetal2
+grid of 10 um straps at an 80 um pitch for each net (``VDD`` at y = 40 + 80k
+um, ``VSS`` at y = 80 + 80k um, in the block's coordinates) would via onto
+the stripes, 1,210 points on ``VDD`` and 1,176 on ``VSS``. The feed points
+are committed in the sign-off configuration and held to the final layout by
+``make signoff``. The block's share of the specification's 3% static drop is
+1%, and 2% is left for the chip's supply, ring, TopMetal2 grid and TopVia2
+cuts, since the two drops add. The block's drop at these points is given in
+the README's results (run F6). A chip grid of another pitch or offset moves
+the feed points, and the block's figure must then be rerun.
 
 5. Clocks and timing budgets
 ============================
@@ -308,8 +314,9 @@ following table.
    ``reg_*`` inputs, ``scan_in[7]``  input delay 0 to 10 ns      ``reg_clk``
    ``reg_ack``, ``reg_rdata``,       output delay 0 to 10 ns     ``reg_clk``
    ``scan_out[7]``
-   ``scan_mode``, ``scan_en``,       held at 1
-   ``pix_rst_n``, ``reg_rst_n``
+   ``scan_en``                       input delay 0 to 10 ns      both clocks
+   ``scan_mode``, ``pix_rst_n``,     held at 1
+   ``reg_rst_n``
    ================================  ==========================  =============
 
 5.3 Hand-off constraints and models
