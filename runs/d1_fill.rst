@@ -130,18 +130,64 @@ The estimate takes the flow's change and rounds it up, because the
 sign-off's slow corner scales capacitance by 1.12. Setup and hold both keep
 their margin with fill.
 
-4. Open
+4. Smaller Activ fill
+=====================
+
+A second attempt at AFil.g looked for room for Activ fill smaller than the
+kit's squares, down to the 1.0 um of AFil.a1, beside the kit's fill. Sign-off
+reported 33.17% against the 35% of AFil.g, so 1.83% of the block's
+3,896,159 um2, about 71,300 um2, is missing.
+
+The rows have no room. The kit's filler cells (``sg13g2_fill_1`` to
+``sg13g2_fill_8``) are not empty: each carries Activ of its own from 0.15 um
+below its VSS edge to 1.03 um above it, a 0.3 um Activ strip under VDD, and
+GatPoly from 1.23 to 2.75 um. Where two flipped rows share a VSS rail, the
+p-wells that face each other are therefore Activ already across 2.06 um. AFil.d
+keeps fill 1.0 um from the n-well, which starts 1.75 um from the rail, so the
+only band left (within 0.75 um of the rail) lies inside that Activ. Any shape
+there would also be a device layer over a cell.
+
+Outside the rows, the region free for new Activ fill was measured on the GDS
+with the kit's fill. It is the die, 1.1 um inside its edge, less each of the
+following, grown by the rule distance given: NWell and nBuLay by 1.0 um
+(AFil.d), TRANS by 1.0 um (AFil.e), Activ and the kit's Activ fill by 0.42 um
+(AFil.c1, AFil.b), Cont, GatPoly and the kit's GatPoly fill by 1.1 um (AFil.c),
+and the box of every instance, cells and memories, by 1.0 um. The figures are
+compared in the following table.
+
+.. table:: Activ fill needed and room for it
+
+   ===================================  ============  ==============
+   Quantity                             Area (um2)    Of the block
+   ===================================  ============  ==============
+   Missing to AFil.g                    71,300        1.83%
+   The kit's Activ fill                 26,357        0.68%
+   Free region for new fill             18,974        0.49%
+   Placed by the trial pass             2,002         0.05%
+   ===================================  ============  ==============
+
+Even a free region filled solid would raise Activ to at most 33.66%, so AFil.g
+cannot be met with fill in this layout, and no second fill pass was added to
+the GDS rule. The free region lies in slivers. A trial pass that tiled it with
+squares of 4.6, 3.0, 2.0 and 1.2 um, largest first and 0.42 um apart, placed
+no square of 4.6 or 3.0 um, 498 of 2.0 um and 7 of 1.2 um, 2,002 um2 in all,
+which would raise Activ by about 0.05% to about 33.22%. The pass took about
+10 minutes in KLayout. A bound without the instance keep-out was tried and
+ran out of memory. No DRC, density or LVS run was made on the smaller fill,
+which stays out of the GDS.
+
+5. Open
 =======
 
-AFil.g cannot be met with the kit's filler: its 3.4 um Activ squares keep
+AFil.g cannot be met with Activ fill: the kit's 3.4 um Activ squares keep
 1 um from every n-well edge, and no row of standard cells or fillers has that
 room, so Activ fill lands only around the memories and in the core margin
-(0.7% of the block). A smaller Activ pattern inside the filler cells was not
-tried. M5.j and M5Fil.h cannot be met at block level while every fourth
-Metal5 track is reserved, and the chip's own wires on those tracks add at
-most 12% (0.2 of 1.68 um). TM2.c cannot be met while the block draws nothing
-on TopMetal2. These three must be settled at the chip's top level, while
-AFil.g stays open at the block until a smaller Activ pattern is tried.
+(0.7% of the block), and smaller squares have less than a third of the
+missing area to stand in (section 4). M5.j and M5Fil.h cannot be met at block
+level while every fourth Metal5 track is reserved, and the chip's own wires
+on those tracks add at most 12% (0.2 of 1.68 um). TM2.c cannot be met while
+the block draws nothing on TopMetal2. All four must be settled at the chip's
+top level, or for AFil.g by more Activ in the rows themselves.
 
 Not run here: the whole sign-off, ``make ci`` and ``make views``, so the
 hand-off views and timing models still hold the unfilled layout. The layout
