@@ -498,9 +498,8 @@ The block is not signed off. The items that are still open, with their
 figures and runs, are listed in the README's status section and in the
 sign-off pending list. Those that touch the top are:
 
-- The placed cell count (49,088 at ``CORR_WIN = 6``) is above the planned
-  32,000, and the area with it (run S1).
-- The IR-drop figure is an estimate fed at every supply pin (section 4).
+- The IR-drop figure assumes the chip's TopMetal2 grid of section 4.1. A
+  grid of another pitch or offset must be fed to the block's analysis again.
 - Antenna areas: the abstract carries the block's pin antenna areas, but a
   top's own antenna check over the block's edge is not run here.
 - The models read the resets' setup kinder than the block's bound by the
