@@ -24,8 +24,7 @@ that made them; the runs are listed in the runs table.
 
 ``make views`` builds the views from the final database into
 ``build/views``. None of them is committed, and each is rebuilt from the
-repository. The views of run V1 took 4.3 minutes, most of it in the model
-check of section 5.4. The views and the check that each has had are listed in
+repository. The views of run V2 took 4.7 minutes. The views and the check that each has had are listed in
 the following table.
 
 .. table:: Hand-off views
@@ -33,29 +32,30 @@ the following table.
    ==========================================  ======================================  ==========================================
    File                                        Content                                 Check
    ==========================================  ======================================  ==========================================
-   ``mayapple_cac.gds``                        layout with the kit's cell and SRAM     the final GDS of sign-off run F5, DRC and
-                                               layouts merged                          LVS clean there
+   ``mayapple_cac.gds``                        layout with the kit's cell and SRAM     the final GDS of sign-off run F6, LVS
+                                               layouts merged, and fill                clean, DRC clean but for four density
+                                                                                       rules (section 10)
    ``mayapple_cac.lef``                        abstract: pins with antenna areas,      abstract check, routing trial and
                                                obstructions that leave the reserved    top-level trial (sections 3.2 and 9)
                                                tracks open (section 3.1)
    ``mayapple_cac.v``                          routed netlist                          the same file as the final netlist of
-                                                                                       run F5 (V1)
-   ``mayapple_cac_pg.v``                       routed netlist with supply connections  none in run V1
-   ``mayapple_cac_slow_1p08V_125C.spef``       parasitics at 1.12 times the            the same as sign-off's file of run F5
-                                               extraction rules' capacitance           past its header (V1)
-   ``mayapple_cac_typ_1p20V_25C.spef``         parasitics at the rules' capacitance    the same, as above (V1)
-   ``mayapple_cac_fast_1p32V_m40C.spef``       parasitics at 0.88 times the rules'     the same, as above (V1)
+                                                                                       run F6 (V2)
+   ``mayapple_cac_pg.v``                       routed netlist with supply connections  none
+   ``mayapple_cac_slow_1p08V_125C.spef``       parasitics at 1.12 times the            made as sign-off makes its own, the
+                                               extraction rules' capacitance           same file past its header in run V1
+   ``mayapple_cac_typ_1p20V_25C.spef``         parasitics at the rules' capacitance    as above
+   ``mayapple_cac_fast_1p32V_m40C.spef``       parasitics at 0.88 times the rules'     as above
                                                capacitance
    ``mayapple_cac_func.sdc``                   hand-off constraints, functional mode   read without a warning with the model
                                                                                        alone and with the routed block, by the
-                                                                                       model check (V1)
-   ``mayapple_cac_shift.sdc``                  hand-off constraints, scan shift        as above (V1)
-   ``mayapple_cac_func_slow_1p08V_125C.lib``   timing model, functional, slow corner   model check, section 5.4 (V1)
-   ``mayapple_cac_func_typ_1p20V_25C.lib``     timing model, functional, typical       model check (V1)
-   ``mayapple_cac_func_fast_1p32V_m40C.lib``   timing model, functional, fast          model check (V1)
-   ``mayapple_cac_shift_slow_1p08V_125C.lib``  timing model, scan shift, slow          model check (V1)
-   ``mayapple_cac_shift_typ_1p20V_25C.lib``    timing model, scan shift, typical       model check (V1)
-   ``mayapple_cac_shift_fast_1p32V_m40C.lib``  timing model, scan shift, fast          model check (V1)
+                                                                                       model check (V2)
+   ``mayapple_cac_shift.sdc``                  hand-off constraints, scan shift        as above (V2)
+   ``mayapple_cac_func_slow_1p08V_125C.lib``   timing model, functional, slow corner   model check, section 5.4 (V2)
+   ``mayapple_cac_func_typ_1p20V_25C.lib``     timing model, functional, typical       model check (V2)
+   ``mayapple_cac_func_fast_1p32V_m40C.lib``   timing model, functional, fast          model check (V2)
+   ``mayapple_cac_shift_slow_1p08V_125C.lib``  timing model, scan shift, slow          model check (V2)
+   ``mayapple_cac_shift_typ_1p20V_25C.lib``    timing model, scan shift, typical       model check (V2)
+   ``mayapple_cac_shift_fast_1p32V_m40C.lib``  timing model, scan shift, fast          model check (V2)
    ==========================================  ======================================  ==========================================
 
 The fast models take the SRAM's view at -55 C, the nearest that the kit has
@@ -232,8 +232,8 @@ the feed points, and the block's figure must then be rerun.
 ``pix_clk`` (8.658 ns) and ``reg_clk`` (20 ns) are asynchronous to each
 other. In scan shift both ports carry the tester clock (40 ns). The block's
 trees are built and balanced inside it: the pixel-clock insertion delay is
-2.301 ns at the slow corner and the skew 0.440 ns over every sink, the
-macros' clock pins included (run R3, routed).
+2.475 ns at the slow corner and the skew 0.492 ns over every sink, the
+macros' clock pins included (run F6, routed).
 
 5.1 Clock latency
 -----------------
@@ -247,15 +247,15 @@ rising-edge flops that clock nothing, as sign-off takes it. The earliest and
 latest arrivals are without derates, over every register and macro, and are
 the models' clock tree paths.
 
-.. table:: Clock latency after the clock pin (run V1)
+.. table:: Clock latency after the clock pin (run V2)
 
    ======  ============  ==================  ============  ==================
    Corner  ``pix_clk``   ``pix_clk``         ``reg_clk``   ``reg_clk``
            mean (ns)     earliest, latest    mean (ns)     earliest, latest
    ======  ============  ==================  ============  ==================
-   slow    2.095         1.964, 2.206        0.349         0.342, 0.356
-   typ     1.353         1.249, 1.442        0.224         0.219, 0.230
-   fast    0.945         0.865, 1.027        0.157         0.153, 0.162
+   slow    2.283         2.088, 2.379        0.383         0.373, 0.395
+   typ     1.470         1.328, 1.557        0.248         0.240, 0.257
+   fast    1.022         0.925, 1.107        0.173         0.167, 0.181
    ======  ============  ==================  ============  ==================
 
 Sign-off's figures of run F5 (2.127, 1.372 and 0.955 ns for ``pix_clk``) are
@@ -271,8 +271,8 @@ The port budgets of the block's constraints count from the block's mean
 clock arrival at its registers, not from its clock pin. Referred to the clock
 pin, an input delay is the budget plus the mean latency of the corner
 (section 5.1), and an output delay is the budget minus it. At the slow
-corner the latest input delay of ``vin_*`` is thus 3.5 + 2.095 = 5.595 ns
-after the edge at ``pix_clk``, and the earliest 2.095 ns. The hand-off
+corner the latest input delay of ``vin_*`` is thus 3.5 + 2.283 = 5.783 ns
+after the edge at ``pix_clk``, and the earliest 2.283 ns. The hand-off
 constraints of section 5.3 give the budgets in this form. The budgets of the
 functional mode are listed in the following table.
 
@@ -375,31 +375,32 @@ exceptions are made, which are listed in the following table.
                                                      sign-off's timer, with 27 ns of slack left
    ===========================  ===================  ==================================================
 
-The results of run V1 are listed in the following table, as the model's
+The results of run V2 are listed in the following table, as the model's
 slack less the block's, worst at any port.
 
-.. table:: Model check (run V1)
+.. table:: Model check (run V2)
 
    ======  ======  =============  ==========  ==========  ==========  ======
    Mode    Corner  Figures timed  Setup (ns)  Hold (ns)   Latency     Result
                                                           (ns)
    ======  ======  =============  ==========  ==========  ==========  ======
-   func    slow    280            -0.0013     -0.0073     -0.0007     pass
-   func    typ     280            -0.0010     -0.0031     -0.0005     pass
-   func    fast    280            -0.0013     -0.0017     -0.0003     pass
-   shift   slow    310            +0.0620     -0.0073     -0.0007     pass
-   shift   typ     310            +0.0262     -0.0031     -0.0005     pass
-   shift   fast    310            +0.0137     -0.0017     -0.0003     pass
+   func    slow    280            -0.0009     -0.0061     -0.0004     pass
+   func    typ     280            -0.0009     -0.0028     +0.0002     pass
+   func    fast    280            -0.0011     -0.0014     +0.0003     pass
+   shift   slow    312            +0.0018     -0.0061     -0.0004     pass
+   shift   typ     312            -0.0010     -0.0028     +0.0002     pass
+   shift   fast    312            -0.0012     +0.0025     +0.0003     pass
    ======  ======  =============  ==========  ==========  ==========  ======
 
-The worst setup of the shift mode is at ``scan_out[2]`` and ``scan_out[1]``,
-under their exception, and that of every other port in shift mode is within
-10 ps. The clock tree paths agree with the block's arrivals within 0.3 ps.
-Every figure is at the first slew of the model's tables and at the loads of
-the constraints. The check fails on a model whose setup of ``vin_valid`` is
-made 50 ps easier (``make check-model-cases``). Sign-off reads the flow
-platform's copies of the cells' Liberty, whose tables differ from the kit's,
-which the flow and the check read, in the fifth digit.
+Every figure of run V2 is within 10 ps, the setup of ``scan_out[0]`` to
+``scan_out[6]`` in shift mode included, which in run V1 had needed its
+exception (62 ps at the slow corner). The clock tree paths agree with the
+block's arrivals within 0.5 ps. Every figure is at the first slew of the
+model's tables and at the loads of the constraints. The check fails on a
+model whose setup of ``vin_valid`` is made 50 ps easier
+(``make check-model-cases``). Sign-off reads the flow platform's copies of
+the cells' Liberty, whose tables differ from the kit's, which the flow and
+the check read, in the fifth digit.
 
 6. Resets
 =========
@@ -418,7 +419,7 @@ and video output resumes with the first frame that starts after the release.
 =======
 
 Every flip-flop is a scan flop, in eight chains: seven on ``pix_clk``
-(943 or 944 flops each) and one on ``reg_clk`` (76 flops), run R3. Chain
+(943 or 944 flops each) and one on ``reg_clk`` (76 flops), run F6. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In scan mode
 ``scan_mode`` is high, which bypasses both reset synchronizers so that the
 tester drives the resets, and ``scan_en`` selects shift. The chains cross no
