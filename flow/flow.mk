@@ -214,7 +214,7 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	done
 	tclsh scripts/write_handoff_sdc.tcl func $(FUNC_SDC) $(VIEWS_OUT) $(VIEWS_OUT)/$(TOP)_func.sdc
 	tclsh scripts/write_handoff_sdc.tcl shift $(SHIFT_SDC) $(VIEWS_OUT) $(VIEWS_OUT)/$(TOP)_shift.sdc
-	$(MAKE) --no-print-directory abstract check-models check-abstract check-abstract-cases check-trial-cases \
+	$(MAKE) --no-print-directory abstract check-models check-model-cases check-abstract check-abstract-cases check-trial-cases \
 	    top-route-trial top-trial handoff
 	ls -l $(VIEWS_OUT)
 
