@@ -42,8 +42,9 @@ outputs by pattern, and now removes every video output delay.
                                  and +0.131 ns in shift; pass at every corner
    Routing trial                 164 nets, 0 open, 0 router violations, the
                                  crossing net on one reserved track; pass
-   Bad cases                     7 abstracts, 1 model, 5 trial cases, each failed
-                                 as expected
+   Bad cases                     7 abstracts and 5 trial cases in the run, and the
+                                 model case by ``make check-model-cases`` on the
+                                 same views, each failed as expected
    ============================  ==================================================
 
 Not checked: the supply-connected netlist, and the top's own antenna check
