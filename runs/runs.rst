@@ -54,6 +54,10 @@ standard-cell area without macros.
                                                                                               TopMetal2 grid, 0.112% worst drop
    V1      c113c4b   views                                                                    models by mode and corner on each
                                                                                               corner's parasitics, within 10 ps
+   F6      9cf8d9c   sign-off     +0.845    0         +0.143    0         0      873,409      SIGNOFF OPEN from a clean checkout,
+                                                                                              four density rules open, recorded
+   V2      c1cb86a   views                                                                    views of the F6 layout, every check
+                                                                                              and both trial tops pass
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
