@@ -78,7 +78,7 @@ Resistance is the same at every corner.
 3. Outline and pins
 ===================
 
-.. table:: Outline (run R3)
+.. table:: Outline (run F6)
 
    ====================  ====================================================
    Item                  Value
@@ -86,8 +86,8 @@ Resistance is the same at every corner.
    Die                   2248.32 x 1732.92 um, origin at (0, 0)
    Core                  2228.16 x 1712.34 um, 10.08 um in x and 10.29 um in
                          y inside the die
-   Utilization           0.531 of the core after placement (cells and
-                         macros), 0.54 after routing
+   Utilization           0.544 of the core in the final layout (cells and
+                         macros, fill cells left out)
    Macros                eight RM_IHPSG13_1P_512x64_c2_bm_bist, in four line
                          buffer pairs along the north and south edges
    ====================  ====================================================
@@ -258,8 +258,8 @@ the models' clock tree paths.
    fast    1.022         0.925, 1.107        0.173         0.167, 0.181
    ======  ============  ==================  ============  ==================
 
-Sign-off's figures of run F5 (2.127, 1.372 and 0.955 ns for ``pix_clk``) are
-up to 32 ps larger, because they count the ``sg13g2_buf_8`` that the block's
+Sign-off's figure of run F6 (2.314 ns for ``pix_clk`` at the slow corner) is
+31 ps larger, because it counts the ``sg13g2_buf_8`` that the block's
 constraints put on the clock port. A slower edge at the pin than an ideal one
 adds to the latency, and the models' clock tree paths give it by the slew at
 the pin. Both modes have the same latency.
@@ -506,7 +506,7 @@ sign-off pending list. Those that touch the top are:
 - The models read the resets' setup kinder than the block's bound by the
   capture clock's latency, and the shift-mode setup of ``scan_out[0]`` to
   ``scan_out[6]`` up to 62 ps kinder than sign-off (section 5.4).
-- Fill: the block carries its own fill (run D1), metal fill on Metal1 to
+- Fill: the block carries its own fill (runs D1 and F6), metal fill on Metal1 to
   Metal4 and TopMetal1 in the database, so that its extraction and timing
   include it, and Activ and GatPoly fill in the GDS. The top must add no fill
   inside the block's outline except on TopMetal2, which is the top's layer
