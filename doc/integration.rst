@@ -499,6 +499,15 @@ The block is not signed off. The items that are still open, with their
 figures and runs, are listed in the README's status section and in the
 sign-off pending list. Those that touch the top are:
 
+- Verification: mutants 27 and 105 of the sign-off survive, reached by no
+  input that keeps the blanking rule. The sign-off's RTL comparison pairs
+  some correlator registers wrongly, so the project's equivalence proof of the
+  final netlist stands in for them. A shift-mode capture across ``pix_clk``
+  and ``reg_clk`` is not timed for hold, so the test patterns must mask it.
+  The Mayapple-CAC verification document lists these and the bench's other
+  known weaknesses.
+- The memories are not scanned and have no built-in test in the block, so
+  memory test is the chip's.
 - The IR-drop figure assumes the chip's TopMetal2 grid of section 4.1. A
   grid of another pitch or offset must be fed to the block's analysis again.
 - Antenna areas: the abstract carries the block's pin antenna areas, but a
