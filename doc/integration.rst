@@ -506,8 +506,8 @@ sign-off pending list. Those that touch the top are:
   and ``reg_clk`` is not timed for hold, so the test patterns must mask it.
   The Mayapple-CAC verification document lists these and the bench's other
   known weaknesses.
-- The memories are not scanned and have no built-in test in the block, so
-  memory test is the chip's.
+- The memories are not scanned, and their wrappers tie the macros' own test
+  inputs low, so the memories can't be tested through the block's ports.
 - The IR-drop figure assumes the chip's TopMetal2 grid of section 4.1. A
   grid of another pitch or offset must be fed to the block's analysis again.
 - Antenna areas: the abstract carries the block's pin antenna areas, but a
