@@ -58,6 +58,8 @@ standard-cell area without macros.
                                                                                               four density rules open, recorded
    V2      c1cb86a   views                                                                    views of the F6 layout, every check
                                                                                               and both trial tops pass
+   F7      9cf8d9c   release      +0.845    0         +0.143    0         0      873,409      release bars fail on the four open
+                                                                                              density rules only
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
