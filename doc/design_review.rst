@@ -19,9 +19,9 @@ argument. DR-12 to DR-15 come from a second reading of the plan.
 
 .. table:: Review findings
 
-   =====  ========  ============================================  ==============================================  ==========================================
+   =====  ========  ============================================  ==============================================  ============================================
    Id     Severity  Failing case                                  Fix                                             Cover
-   =====  ========  ============================================  ==============================================  ==========================================
+   =====  ========  ============================================  ==============================================  ============================================
    DR-1   serious   A horizontal match on an edge whose normal    Sites need ``8·|Gy| ≤ |Gx|`` (specification     ``rings``: rings and edges at 5° with a
                     is at an angle reads the vertical shift too.  5.1), which bounds the error on a ring target   known model, solved displacement at the
                     With a ±45° gate a ring target gives k1 and   to 1/64 of the shift, 0.023 pixel at 1.5        largest sample radius held to 3/32 pixel
@@ -74,7 +74,7 @@ argument. DR-12 to DR-15 come from a second reading of the plan.
    DR-15  serious   The front end used an asynchronously          The pixel reset passes two ``reg_clk`` flops    ``reset_pix``: pixel reset swept over an
                     asserted copy of the pixel reset as data, so  for both edges, and the pixel-side read data    access, with one ``reg_ack`` per request
                     two flops could disagree and hang the port.   has no reset (interface section 4).
-   =====  ========  ============================================  ==============================================  ==========================================
+   =====  ========  ============================================  ==============================================  ============================================
 
 2. Findings on the implementation
 =================================
@@ -86,9 +86,9 @@ otherwise.
 
 .. table:: Implementation findings
 
-   =====  ========  ============================================  ==============================================  ==========================================
+   =====  ========  ============================================  ==============================================  ============================================
    Id     Severity  Failing case                                  Fix                                             Cover
-   =====  ========  ============================================  ==============================================  ==========================================
+   =====  ========  ============================================  ==============================================  ============================================
    IR-1   serious   With no feed points, sign-off feeds every     Feed points where an assumed chip TopMetal2     run I1, ``check-feed``; the drop along
                     TopMetal1 stripe over its whole length, so    grid (10 um straps at 80 um) crosses the        the stripes adds 3 to 4 uV, and the block
                     the drop along the 1.7 mm stripes is never    stripes, and a 1% goal for the block's share    keeps about 0.1% against its 1%
@@ -103,7 +103,7 @@ otherwise.
    IR-4   minor     Pins were placed by the pin placer within     A committed pin order file, each pin placed     ``check-floorplan`` with a swapped-pin case
                     edge ranges, so their order could change      from it and held to it by the floorplan
                     from run to run.                              check.
-   IR-5   serious   The abstract obstructed every layer over the  Metal5 obstructed only between the reserved    ``check-abstract`` and the routing trial,
+   IR-5   serious   The abstract obstructed every layer over the  Metal5 obstructed only between the reserved     ``check-abstract`` and the routing trial,
                     die, so no chip net could use a reserved      tracks, TopMetal1 open over the supply          which routes a chip net across the block on
                     track, and the supply pins lay inside an      stripes.                                        a reserved track
                     obstruction.
@@ -116,7 +116,7 @@ otherwise.
                     register pins as the port budgets'            corner's mean latency as numbers.               modes, every corner, R0 and MY
                     reference, which a top reading the abstract
                     and model does not have.
-   =====  ========  ============================================  ==============================================  ==========================================
+   =====  ========  ============================================  ==============================================  ============================================
 
 3. Open points
 ==============

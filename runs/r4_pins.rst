@@ -4,9 +4,9 @@
    Run R4, pins placed from the pin order file
    ----------------------------------------------------------------------------
 
-==========================================
+===========================================
 Run R4: pins placed from the pin order file
-==========================================
+===========================================
 
 The pins had been placed by the pin placer within edge ranges, so their order
 could change from run to run. Run R4 places every pin from the committed pin
