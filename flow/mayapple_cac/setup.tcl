@@ -49,7 +49,7 @@ set flow_mode_sdcs [dict create \
     shift [flow_env FLOW_SHIFT_SDC $flow_root/constraints/mayapple_cac_shift.sdc]]
 
 source $flow_rules
-foreach part {setup floorplan pdn place scan clock} {
+foreach part {setup floorplan pdn place scan clock strips} {
     source $flow_root/flow/lib/$part.tcl
 }
 source [flow_env FLOW_HOOKS $flow_root/tools/pnr_hooks.tcl]
@@ -208,8 +208,13 @@ set route_antenna_margin 30
 # Fill
 # ------------------------------------------------------------------------------
 
-# Plain fillers only, because the decap cells break the kit's rule M1.b
+# Fillers, then decap cells in place of the larger ones, each with the
+# filler that makes up its width
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set fill_decaps {
+    sg13g2_fill_8 {sg13g2_decap_8 sg13g2_fill_1}
+    sg13g2_fill_4 {sg13g2_decap_4 {}}
+}
 
 # Metal fill by layer, in um: shapes tried in turn (width height), space
 # between fill shapes, space to other metal, and the kit's rules that the
@@ -223,6 +228,19 @@ set fill_metal {
     Metal4     {{5.0 2.0} {2.0 1.0} {1.0 1.0}}  0.60  0.60  {MFil.a1 MFil.a2 MFil.b MFil.c}
     TopMetal1  {{10.0 5.0} {5.0 5.0}}           5.00  3.00  {TM1Fil.a TM1Fil.a1 TM1Fil.b TM1Fil.c}
 }
+
+# Metal5 takes no fill, so the supplies get strips in the free stretches
+# between reserved tracks instead, tied to the TopMetal1 stripes. The space
+# covers the layer's 0.24 um for wide metal and the extra half width of a
+# clock wire's non-default rule.
+set strip_nets  {VDD VSS}
+set strip_space 0.40
+set strip_inset 0.50
+
+# Strips stand clear of the clock wires on Metal4, so that the tree keeps
+# the delay that it was balanced with.
+set strip_clock_layer Metal4
+set strip_clock_space 1.00
 
 # Fill is kept off the memories and their halo, so that nothing is added
 # inside the kit's memory layout, whose Metal2 to Metal4 the abstract gives
