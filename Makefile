@@ -171,7 +171,7 @@ CI_FUNCTION_DIR := $(BUILD)/signoff/$(TOP).ci-function
 
 .PHONY: ci ci-function
 ci: ci-function bench-sim bench-sim-faults ci-flow check-cases fourstate fourstate-faults scan-shift scan-shift-cases \
-    feed-cases
+    feed-cases check-chip-layer-cases
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_FUNCTION_DIR)
@@ -186,7 +186,7 @@ SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
 SIGNOFF_ARGS ?= -j 8
 
 .PHONY: signoff
-signoff: gds check-layout check-clock check-final check-feed fourstate bench-sim scan-shift
+signoff: gds check-layout check-clock check-final check-feed check-chip-layers fourstate bench-sim scan-shift
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final.v SCAN_REPORT=$(FLOW_OUT)/place.log
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_OUT)/final.v
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)

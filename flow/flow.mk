@@ -40,7 +40,7 @@ CELL_GDS   = $(KIT_LIB_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 
 .PHONY: rules floorplan pdn place clock repair groute route antenna fill density final gds place-picture \
         check-layout check-reserved check-padding check-floorplan check-cases early-place ci-flow \
-        check-clock check-final check-clock-cases
+        check-clock check-final check-clock-cases check-chip-layers check-chip-layer-cases
 
 # ------------------------------------------------------------------------------
 # Rules
@@ -149,6 +149,21 @@ check-final: $(FLOW_OUT)/final.odb
 	    2>&1 | tee $(FLOW_OUT)/check_reserved_final.log
 	$(CHECK_ENV) CHECK_DEF=$(FLOW_OUT)/final.def $(OPENROAD) -no_splash -exit scripts/check_padding.tcl \
 	    2>&1 | tee $(FLOW_OUT)/check_padding_final.log
+
+# Nothing of the block on the chip's layers, checked in the final GDS. This
+# stands in for the kit's TopMetal2 density rule, which the chip's grid and
+# fill meet over the block.
+CHIP_LAYERS := TopVia2 TopMetal2
+LAYER_MAP    = $(PLATFORM_DIR)/sg13g2.map
+
+check-chip-layers: $(FLOW_OUT)/final.gds
+	$(KLAYOUT) -zz -rd gds_file=$< -rd top=$(TOP) -rd map_file=$(LAYER_MAP) -rd layers="$(CHIP_LAYERS)" \
+	    -r scripts/check_chip_layers.py 2>&1 | tee $(FLOW_OUT)/check_chip_layers.log
+
+# The chip-layer check must pass a clean layout and fail on a TopMetal2 shape
+# and on a TopVia2 cut
+check-chip-layer-cases:
+	CASES_OUT=$(BUILD)/chip_layer_cases KLAYOUT=$(KLAYOUT) MAP_FILE=$(LAYER_MAP) tests/cases/run_chip_layer_cases.sh
 
 # The clock check must fail on a late sink, a late root and trunk on Metal2
 check-clock-cases: $(FLOW_OUT)/final.odb
