@@ -634,6 +634,19 @@ landing lies within 0.22 um of a midpoint between reserved tracks. The core
 origin is placed at 0.21 um modulo 1.68 um in y, which makes that one-track
 jog serve all four phases.
 
+After routing, Metal5 also carries supply strips between the reserved
+tracks. Each stretch of the 1.0 um band between two reserved tracks that
+keeps 0.4 um from all other metal, and 1.0 um from clock wires on Metal4
+below it, takes a strip of VDD or VSS, whichever gives the band the longer
+strips. A strip is kept only where it joins a TopMetal1 stripe of its net,
+through a rail stack's landing or through a 9-cut TopVia1 array. The kit's
+Metal5 fill can't serve, because its 1.0 um minimum width and 0.42 um to
+other metal (MFil.a1, MFil.c) leave no room between two reserved tracks,
+while the strips are drawn metal and keep only the layer's 0.24 um from a
+chip wire on a reserved track. They bring Metal5 to the kit's 35% density.
+Decap cells take the place of the 4- and 8-site fillers, which brings Activ
+to the kit's 35% density as well.
+
 The chip feeds the stripes from a TopMetal2 grid that crosses the block from
 east to west, through TopVia2 arrays where a strap meets a stripe of its own
 net. The block's IR-drop analysis feeds each rail at those crossings only, for
