@@ -41,7 +41,7 @@ report_tns
 # ------------------------------------------------------------------------------
 
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites

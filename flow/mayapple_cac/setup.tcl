@@ -184,6 +184,12 @@ set clock_split_buffer  sg13g2_buf_8
 
 set repair_setup_margin 0.0
 set repair_hold_margin  0.1
+
+# Fill and the Metal5 strips add capacitance after the last electrical
+# repair, on the global routes, so that repair keeps a margin (percent) below
+# the Liberty limits
+set repair_slew_margin  20
+set repair_cap_margin   20
 set repair_port_buffer  sg13g2_buf_4
 
 # ------------------------------------------------------------------------------
