@@ -60,6 +60,10 @@ standard-cell area without macros.
                                                                                               and both trial tops pass
    F7      9cf8d9c   release      +0.845    0         +0.143    0         0      873,409      release bars fail on the four open
                                                                                               density rules only
+   D2      f468b74   DRC                                                                      Metal5 supply strips and decap cells;
+                                                                                              only TM2.c fails
+   F8      e3b00fa   sign-off     +0.831    0         +0.143    0         1      873,409      SIGNOFF FAIL on five scan_mode slew
+                                                                                              pins; only TM2.c open in DRC
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
