@@ -40,7 +40,7 @@ added after it can't carry a net over. On the rebuilt layout it inserted 223
 buffers and resized 80 cells, and the sign-off's electrical check alone
 (``--only electrical``) passed all 19 items. The flow's figures at the final
 stage stayed at +0.73 ns of setup and +0.14 ns of hold, and the clock check
-gave 2.498 ns of insertion delay and 0.505 ns of skew. Run F10 repeats the
+gave 2.498 ns of insertion delay and 0.505 ns of skew. Run F12 repeats the
 whole sign-off on that commit.
 
 The figures of run F8 against run F6 are given in the following table.

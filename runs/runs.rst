@@ -64,6 +64,12 @@ standard-cell area without macros.
                                                                                               only TM2.c fails
    F8      e3b00fa   sign-off     +0.831    0         +0.143    0         1      873,409      SIGNOFF FAIL on five scan_mode slew
                                                                                               pins; only TM2.c open in DRC
+   F10     1b75893   sign-off                                                                 build and project checks passed; the
+                                                                                              sign-off command was cut off with its
+                                                                                              machine
+   V3      1b75893   views                                                                    views of the F10 layout, every check
+                                                                                              and both trial tops pass
+   F11     1b75893   release                                                                  cut off with its machine, no report
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
