@@ -24,22 +24,22 @@ that made them; the runs are listed in the runs table.
 
 ``make views`` builds the views from the final database into
 ``build/views``. None of them is committed, and each is rebuilt from the
-repository. The views of run V2 took 4.7 minutes. The views and the check that each has had are listed in
-the following table.
+repository. The views of run V4 took 6.7 minutes. The views and the check
+that each has had are listed in the following table.
 
 .. table:: Hand-off views
 
    ==========================================  ======================================  ==========================================
    File                                        Content                                 Check
    ==========================================  ======================================  ==========================================
-   ``mayapple_cac.gds``                        layout with the kit's cell and SRAM     the final GDS of sign-off run F6, LVS
-                                               layouts merged, and fill                clean, DRC clean but for four density
-                                                                                       rules (section 10)
+   ``mayapple_cac.gds``                        layout with the kit's cell and SRAM     the final GDS of sign-off run F12, LVS
+                                               layouts merged, and fill                clean, DRC clean but for TM2.c, the
+                                                                                       chip's layer (section 10)
    ``mayapple_cac.lef``                        abstract: pins with antenna areas,      abstract check, routing trial and
                                                obstructions that leave the reserved    top-level trial (sections 3.2 and 9)
                                                tracks open (section 3.1)
    ``mayapple_cac.v``                          routed netlist                          the same file as the final netlist of
-                                                                                       run F6 (V2)
+                                                                                       run F12 (V4)
    ``mayapple_cac_pg.v``                       routed netlist with supply connections  none
    ``mayapple_cac_slow_1p08V_125C.spef``       parasitics at 1.12 times the            made as sign-off makes its own, the
                                                extraction rules' capacitance           same file past its header in run V1
@@ -48,14 +48,14 @@ the following table.
                                                capacitance
    ``mayapple_cac_func.sdc``                   hand-off constraints, functional mode   read without a warning with the model
                                                                                        alone and with the routed block, by the
-                                                                                       model check (V2)
-   ``mayapple_cac_shift.sdc``                  hand-off constraints, scan shift        as above (V2)
-   ``mayapple_cac_func_slow_1p08V_125C.lib``   timing model, functional, slow corner   model check, section 5.4 (V2)
-   ``mayapple_cac_func_typ_1p20V_25C.lib``     timing model, functional, typical       model check (V2)
-   ``mayapple_cac_func_fast_1p32V_m40C.lib``   timing model, functional, fast          model check (V2)
-   ``mayapple_cac_shift_slow_1p08V_125C.lib``  timing model, scan shift, slow          model check (V2)
-   ``mayapple_cac_shift_typ_1p20V_25C.lib``    timing model, scan shift, typical       model check (V2)
-   ``mayapple_cac_shift_fast_1p32V_m40C.lib``  timing model, scan shift, fast          model check (V2)
+                                                                                       model check (V4)
+   ``mayapple_cac_shift.sdc``                  hand-off constraints, scan shift        as above (V4)
+   ``mayapple_cac_func_slow_1p08V_125C.lib``   timing model, functional, slow corner   model check, section 5.4 (V4)
+   ``mayapple_cac_func_typ_1p20V_25C.lib``     timing model, functional, typical       model check (V4)
+   ``mayapple_cac_func_fast_1p32V_m40C.lib``   timing model, functional, fast          model check (V4)
+   ``mayapple_cac_shift_slow_1p08V_125C.lib``  timing model, scan shift, slow          model check (V4)
+   ``mayapple_cac_shift_typ_1p20V_25C.lib``    timing model, scan shift, typical       model check (V4)
+   ``mayapple_cac_shift_fast_1p32V_m40C.lib``  timing model, scan shift, fast          model check (V4)
    ==========================================  ======================================  ==========================================
 
 The fast models take the SRAM's view at -55 C, the nearest that the kit has
@@ -78,7 +78,7 @@ Resistance is the same at every corner.
 3. Outline and pins
 ===================
 
-.. table:: Outline (run F6)
+.. table:: Outline (run F12)
 
    ====================  ====================================================
    Item                  Value
@@ -223,7 +223,7 @@ are committed in the sign-off configuration and held to the final layout by
 ``make signoff``. The block's share of the specification's 3% static drop is
 1%, and 2% is left for the chip's supply, ring, TopMetal2 grid and TopVia2
 cuts, since the two drops add. The block's drop at these points is given in
-the README's results (run F6). A chip grid of another pitch or offset moves
+the README's results (run F12). A chip grid of another pitch or offset moves
 the feed points, and the block's figure must then be rerun.
 
 5. Clocks and timing budgets
@@ -232,8 +232,8 @@ the feed points, and the block's figure must then be rerun.
 ``pix_clk`` (8.658 ns) and ``reg_clk`` (20 ns) are asynchronous to each
 other. In scan shift both ports carry the tester clock (40 ns). The block's
 trees are built and balanced inside it: the pixel-clock insertion delay is
-2.475 ns at the slow corner and the skew 0.492 ns over every sink, the
-macros' clock pins included (run F6, routed).
+2.498 ns at the slow corner and the skew 0.505 ns over every sink, the
+macros' clock pins included (run F12, routed).
 
 5.1 Clock latency
 -----------------
@@ -247,19 +247,19 @@ rising-edge flops that clock nothing, as sign-off takes it. The earliest and
 latest arrivals are without derates, over every register and macro, and are
 the models' clock tree paths.
 
-.. table:: Clock latency after the clock pin (run V2)
+.. table:: Clock latency after the clock pin (run V4)
 
    ======  ============  ==================  ============  ==================
    Corner  ``pix_clk``   ``pix_clk``         ``reg_clk``   ``reg_clk``
            mean (ns)     earliest, latest    mean (ns)     earliest, latest
    ======  ============  ==================  ============  ==================
-   slow    2.283         2.088, 2.379        0.383         0.373, 0.395
-   typ     1.470         1.328, 1.557        0.248         0.240, 0.257
-   fast    1.022         0.925, 1.107        0.173         0.167, 0.181
+   slow    2.308         2.099, 2.403        0.387         0.376, 0.398
+   typ     1.485         1.335, 1.572        0.250         0.242, 0.259
+   fast    1.031         0.929, 1.118        0.174         0.168, 0.182
    ======  ============  ==================  ============  ==================
 
-Sign-off's figure of run F6 (2.314 ns for ``pix_clk`` at the slow corner) is
-31 ps larger, because it counts the ``sg13g2_buf_8`` that the block's
+Sign-off's figure of run F12 (2.340 ns for ``pix_clk`` at the slow corner) is
+32 ps larger, because it counts the ``sg13g2_buf_8`` that the block's
 constraints put on the clock port. A slower edge at the pin than an ideal one
 adds to the latency, and the models' clock tree paths give it by the slew at
 the pin. Both modes have the same latency.
@@ -271,8 +271,8 @@ The port budgets of the block's constraints count from the block's mean
 clock arrival at its registers, not from its clock pin. Referred to the clock
 pin, an input delay is the budget plus the mean latency of the corner
 (section 5.1), and an output delay is the budget minus it. At the slow
-corner the latest input delay of ``vin_*`` is thus 3.5 + 2.283 = 5.783 ns
-after the edge at ``pix_clk``, and the earliest 2.283 ns. The hand-off
+corner the latest input delay of ``vin_*`` is thus 3.5 + 2.308 = 5.808 ns
+after the edge at ``pix_clk``, and the earliest 2.308 ns. The hand-off
 constraints of section 5.3 give the budgets in this form. The budgets of the
 functional mode are listed in the following table.
 
@@ -375,24 +375,24 @@ exceptions are made, which are listed in the following table.
                                                      sign-off's timer, with 27 ns of slack left
    ===========================  ===================  ==================================================
 
-The results of run V2 are listed in the following table, as the model's
+The results of run V4 are listed in the following table, as the model's
 slack less the block's, worst at any port.
 
-.. table:: Model check (run V2)
+.. table:: Model check (run V4)
 
    ======  ======  =============  ==========  ==========  ==========  ======
    Mode    Corner  Figures timed  Setup (ns)  Hold (ns)   Latency     Result
                                                           (ns)
    ======  ======  =============  ==========  ==========  ==========  ======
-   func    slow    280            -0.0009     -0.0061     -0.0004     pass
-   func    typ     280            -0.0009     -0.0028     +0.0002     pass
-   func    fast    280            -0.0011     -0.0014     +0.0003     pass
-   shift   slow    312            +0.0018     -0.0061     -0.0004     pass
-   shift   typ     312            -0.0010     -0.0028     +0.0002     pass
-   shift   fast    312            -0.0012     +0.0025     +0.0003     pass
+   func    slow    280            -0.0009     -0.0062     -0.0007     pass
+   func    typ     280            -0.0010     -0.0028     +0.0005     pass
+   func    fast    280            -0.0013     -0.0014     -0.0003     pass
+   shift   slow    312            -0.0011     -0.0062     -0.0007     pass
+   shift   typ     312            -0.0012     -0.0028     +0.0005     pass
+   shift   fast    312            -0.0013     +0.0022     -0.0003     pass
    ======  ======  =============  ==========  ==========  ==========  ======
 
-Every figure of run V2 is within 10 ps, the setup of ``scan_out[0]`` to
+Every figure of run V4 is within 10 ps, the setup of ``scan_out[0]`` to
 ``scan_out[6]`` in shift mode included, which in run V1 had needed its
 exception (62 ps at the slow corner). The clock tree paths agree with the
 block's arrivals within 0.5 ps. Every figure is at the first slew of the
@@ -419,7 +419,7 @@ and video output resumes with the first frame that starts after the release.
 =======
 
 Every flip-flop is a scan flop, in eight chains: seven on ``pix_clk``
-(943 or 944 flops each) and one on ``reg_clk`` (76 flops), run F6. Chain
+(943 or 944 flops each) and one on ``reg_clk`` (76 flops), run F12. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In scan mode
 ``scan_mode`` is high, which bypasses both reset synchronizers so that the
 tester drives the resets, and ``scan_en`` selects shift. The chains cross no
@@ -515,17 +515,19 @@ sign-off pending list. Those that touch the top are:
 - The models read the resets' setup kinder than the block's bound by the
   capture clock's latency, and the shift-mode setup of ``scan_out[0]`` to
   ``scan_out[6]`` up to 62 ps kinder than sign-off (section 5.4).
-- Fill: the block carries its own fill (runs D1 and F6), metal fill on Metal1 to
-  Metal4 and TopMetal1 in the database, so that its extraction and timing
-  include it, and Activ and GatPoly fill in the GDS. The top must add no fill
-  inside the block's outline except on TopMetal2, which is the top's layer
-  and which TM2.c needs filled to 25%. Metal5 carries no fill, because none
-  fits between two reserved tracks under the kit's fill rules (1.68 um, less
-  a 0.2 um chip wire and twice the 0.42 um of MFil.c, leaves 0.64 um against
-  the 1.0 um minimum width of MFil.a1). The block's Metal5 density is 5.7%,
-  and the top's wires on the reserved tracks add at most 12%, so M5.j and
-  the 800 um windows of M5Fil.h fail over the block at any level and must be
-  settled at the top. Activ reaches 33.2% against the 35% of AFil.g, because
-  the kit's Activ fill does not fit into the rows of cells. The sign-off's
-  extraction does not read the fill. The flow's extraction does, and puts the
-  worst setup slack 0.047 ns lower with fill and hold where it was.
+- Fill: the block carries its own fill (runs D1, D2 and F12), metal fill on
+  Metal1 to Metal4 and TopMetal1 in the database, so that its extraction and
+  timing include it, and Activ and GatPoly fill in the GDS. Metal5 takes no
+  fill, since none fits between two reserved tracks under the kit's fill
+  rules. Instead, supply strips of VDD and VSS fill the 1.0 um bands between
+  the reserved tracks wherever the block's own wires leave room, and decap
+  cells stand in the rows in place of the larger fillers. Every density rule
+  of the kit then passes on the block alone but TM2.c, since TopMetal2 is the
+  top's layer (run D2). The top must add no fill inside the block's outline
+  except on TopMetal2, and its grid of section 4.1 with its fill must bring
+  TopMetal2 over the block to 25%. The strips are drawn metal, not fill, so
+  a chip wire on a reserved track needs only the layer's 0.24 um to them,
+  which the 0.34 um from each track's centre to its band gives. The
+  sign-off's extraction reads the strips, which are supply wires, but not
+  the fill. The flow's extraction reads both and put the worst setup slack
+  0.047 ns lower with fill (run D1).

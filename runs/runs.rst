@@ -72,6 +72,8 @@ standard-cell area without macros.
    F11     1b75893   release                                                                  cut off with its machine, no report
    F12     1b75893   sign-off     +0.831    0         +0.143    0         0      873,162      SIGNOFF OPEN from a clean checkout, only
                                                                                               TM2.c open (tool), recorded
+   V4      1b75893   views                                                                    views of the F12 layout, the figures
+                                                                                              of V3 again
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
