@@ -97,7 +97,7 @@ otherwise.
                     tree of about 6,700 pins, the clock gates'    10 ns shift budget against both clocks.         setup on ``scan_en`` +19.4 ns before and
                     test enables and the SRAM enables were never                                                  +24.3 ns after at the slow corner
                     timed.
-   IR-3   serious   The block had no fill, while the chip was     Metal fill on Metal1 to Metal4 and TopMetal1    runs D1 and D2 and sign-off with the
+   IR-3   serious   The block had no fill, while the chip was     Metal fill on Metal1 to Metal4 and TopMetal1    runs D1, D2, F12; sign-off with the
                     asked to fill inside a block whose timing     in the database, Activ and GatPoly fill in the  density rules; all pass but TM2.c, a
                     was signed off without it.                    GDS, density rules in sign-off; Metal5 supply   fault of the command on the pending list,
                                                                   strips between the reserved tracks and decap    for which ``check-chip-layers`` stands in

@@ -56,7 +56,7 @@ Mayapple-CAC design review.
 =======================
 
 The figures of the sign-off command's coverage and mutation checks are given
-in the following table (run F5).
+in the following table (run F5, and the same in run F12).
 
 .. table:: Coverage and mutants
 
@@ -118,6 +118,8 @@ cases are listed in the following table.
                                                                   trunk on Metal2 (run by hand, not in CI)
    Feed points          ``check-feed``                            ``feed-cases``: a short stripe, no VSS stripe,
                                                                   no supply nets; a changed committed point
+   Chip layers          ``check-chip-layers``                     ``check-chip-layer-cases``: a shape on
+                                                                  TopMetal2, a shape on TopVia2
    Abstract             ``check-abstract``                        ``check-abstract-cases``: the writer's own
                                                                   abstract, a closed track, a shape on
                                                                   TopMetal2, a buried stripe, an opening on
