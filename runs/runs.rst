@@ -74,6 +74,8 @@ standard-cell area without macros.
                                                                                               TM2.c open (tool), recorded
    V4      1b75893   views                                                                    views of the F12 layout, the figures
                                                                                               of V3 again
+   F13     1b75893   release      +0.831    0         +0.143    0         0      873,162      release bars fail on TM2.c alone, the
+                                                                                              command's fault; release 1.0 made
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
