@@ -76,6 +76,8 @@ standard-cell area without macros.
                                                                                               of V3 again
    F13     1b75893   release      +0.831    0         +0.143    0         0      873,162      release bars fail on TM2.c alone, the
                                                                                               command's fault; release 1.0 made
+   V5      bb4cdf6   views                                                                    views from a clean checkout of v1.0,
+                                                                                              the layout of F12 again
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
