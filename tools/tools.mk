@@ -19,6 +19,8 @@ EQUIV := eqcheck
 SYNTH_SCRIPT := tools/synth.tcl
 SYNTH_RUN     = $(SYNTH) $(SYNTH_SCRIPT)
 
+CASE_SYNTH_RUN = $(SYNTH) tools/synth_case.tcl
+
 # ------------------------------------------------------------------------------
 # Equivalence
 # ------------------------------------------------------------------------------
