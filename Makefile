@@ -162,6 +162,18 @@ check-feed: $(FLOW_OUT)/final.odb
 	cmp $(FEED_TOML) $(BUILD)/feed/$(TOP).feed.toml
 
 # ------------------------------------------------------------------------------
+# Register names in the RTL comparison
+# ------------------------------------------------------------------------------
+
+# A small design whose one-bit arrays are declared [2], [1:0] and packed, each
+# synthesized, placed and compared with its RTL by the sign-off command. The
+# case writes to build/pairing_cases, because the configuration's paths start
+# at the project's root.
+.PHONY: pairing-cases
+pairing-cases:
+	CASE_SYNTH_RUN="$(CASE_SYNTH_RUN)" OPENROAD=$(OPENROAD) tests/cases/run_pairing_cases.sh
+
+# ------------------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------------------
 
@@ -171,7 +183,7 @@ CI_FUNCTION_DIR := $(BUILD)/signoff/$(TOP).ci-function
 
 .PHONY: ci ci-function
 ci: ci-function bench-sim bench-sim-faults ci-flow check-cases fourstate fourstate-faults scan-shift scan-shift-cases \
-    feed-cases check-chip-layer-cases
+    feed-cases check-chip-layer-cases pairing-cases
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_FUNCTION_DIR)

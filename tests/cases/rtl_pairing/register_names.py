@@ -1,0 +1,79 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# register_names.py
+# Names of one-bit array registers on both sides
+# ------------------------------------------------------------------------------
+
+import json
+import re
+import sys
+
+DRIVER = re.compile(r"^(?:\$flatten\\(.+)\.)?\$driver\$(.+)\[(\d+)\]$")
+FLOP = re.compile(r"^\s*sg13g2_\w*df\w*\s+\\?(\S+?)\$_\w+\s*\(")
+
+
+def rtl_bit_names(module):
+    names = {}
+    for name, net in module["netnames"].items():
+        for index, bit in enumerate(net["bits"]):
+            names.setdefault(bit, []).append(f"{name}[{index}]")
+    return names
+
+
+def misnumbered(module):
+    names = rtl_bit_names(module)
+    found = []
+    for cell_name, cell in module["cells"].items():
+        if "dff" not in cell["type"]:
+            continue
+        match = DRIVER.search(cell_name)
+        if not match or len(cell["connections"]["Q"]) != 1:
+            continue
+        scope, array, element = match.group(1), match.group(2), int(match.group(3))
+        if scope:
+            array = f"{scope}.{array}"
+        wanted = f"{array}[{element}]"
+        given = [n for n in names[cell["connections"]["Q"][0]] if n.startswith(array + "[")]
+        if given and wanted not in given:
+            found.append((wanted, given[0]))
+    return sorted(found)
+
+
+def netlist_registers(path):
+    with open(path) as netlist:
+        return [m.group(1) for m in (FLOP.match(line) for line in netlist) if m]
+
+
+def compared(report):
+    for item in report["checks"]["rtl"]["items"]:
+        if item["name"] == "registers":
+            match = re.match(r"(\d+) of (\d+) registers", item["text"])
+            if match:
+                return int(match.group(2)), item["text"]
+    raise SystemExit("register_names.py: the report has no rtl registers item")
+
+
+def main():
+    if len(sys.argv) != 5:
+        raise SystemExit("usage: register_names.py RTL_JSON TOP FINAL_NETLIST REPORT_JSON")
+    with open(sys.argv[1]) as source:
+        module = json.load(source)["modules"][sys.argv[2]]
+    flops = netlist_registers(sys.argv[3])
+    with open(sys.argv[4]) as source:
+        count, text = compared(json.load(source))
+    if not flops:
+        raise SystemExit(f"register_names.py: no flip-flop found in {sys.argv[3]}")
+
+    print(f"final netlist: {len(flops)} registers")
+    print(f"rtl check: {text}")
+    wrong = misnumbered(module)
+    if wrong:
+        print(f"{'name':<24} {'RTL element':<24} netlist element")
+    for element, name in wrong:
+        held = name if name in flops else "none"
+        print(f"{name:<24} {element:<24} {held}")
+    return 1 if wrong or count != len(flops) else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
