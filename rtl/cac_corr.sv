@@ -437,7 +437,7 @@ module cac_corr #(
   logic          high_left   [2];
   logic [CW-1:0] slope       [2];
   logic [CW-1:0] depth       [2];
-  logic          slope_neg   [2];
+  logic          slope_neg   [1:0];
   logic [2:0]    fit_centre  [2];
 
   always_comb begin
@@ -495,7 +495,7 @@ module cac_corr #(
   logic [RW-1:0] div_rem     [2];
   logic [RW-1:0] div_step    [2];
   logic [3:0]    div_quot    [2];
-  logic          div_zero    [2];
+  logic          div_zero    [1:0];
   logic          div_neg     [2];
   logic [2:0]    div_centre  [2];
   logic [10:0]   div_x;
