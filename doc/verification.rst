@@ -129,6 +129,8 @@ cases are listed in the following table.
    Trial top            ``top-trial``, ``top-route-trial``        ``check-trial-cases``: a moved pin, a cut
                                                                   model, unconstrained video outputs, sourcing
                                                                   constraints, the writer's own abstract
+   Register names       ``pairing-cases``                         ``pairing-cases``: one-bit arrays declared
+                                                                  ``[2]``, against ``[1:0]`` and packed
    ===================  ========================================  ==============================================
 
 The equivalence checker proves the placed netlist (in ``make ci``) and the
@@ -150,14 +152,13 @@ The following weaknesses are known and are not covered by any test:
 - The sign-off command's own RTL comparison rests a few hundred compare points
   of the coordinate generator on random cycles. The equivalence checker's
   proof covers them.
-- The same comparison pairs some correlator registers with the wrong netlist
-  registers: it names the sample registers by the top-level nets that they
-  drive, and reads element 0 of the one-bit arrays ``div_zero`` and
-  ``slope_neg`` at index 1. These registers and the least-squares unit's
-  sample registers behind them are listed as moved in the sign-off
-  configuration, so what they feed rests on random cycles there, and
-  ``make signoff`` proves the whole final netlist with the equivalence
-  checker instead.
+- The same comparison reads element 0 of a one-bit array declared ``[2]``
+  at index 1, while synthesis names it by its element, so the two sides
+  pair such registers the wrong way round. ``div_zero`` and ``slope_neg``
+  of the correlator are declared ``[1:0]`` for that reason, and
+  ``pairing-cases`` shows the numbering. The other one-bit arrays are
+  still declared ``[2]``, because the RTL is frozen, and the comparison
+  pairs them all the same.
 - In shift mode the functional crossings between ``pix_clk`` and
   ``reg_clk`` have no hold check. A capture cycle across the two clocks must
   be masked by the test patterns, and nothing here checks that.

@@ -88,18 +88,6 @@ reason    = "bit 2 of each color's divider centre tells centre 0 from 4, which t
 registers = ["u_corr.fit_centre[2]", "u_corr.fit_centre[5]"]
 reason    = "bit 2 of each color's fit centre feeds only bit 2 of the divider centre, so synthesis removes it with that bit"
 
-# Synthesis moved none of these. The sign-off's RTL comparison names the
-# correlator's sample registers by the top-level nets that they drive and
-# reads element 0 of the one-bit arrays div_zero and slope_neg at index 1, so
-# it pairs them, and the least-squares unit's sample registers behind them,
-# with the wrong netlist registers. Listing them puts what they feed on the
-# random runs. make signoff also proves the final netlist equal to the RTL
-# with the project's equivalence job.
-[[retimed]]
-registers = ["u_corr.div_zero*", "u_corr.slope_neg*", "u_corr.smp_red_u*", "u_corr.smp_blue_u*",
-             "smp_red_u*", "smp_blue_u*", "u_lsq.u_red*", "u_lsq.u_blue*"]
-reason    = "the RTL comparison pairs these registers wrongly by name and index, so what they feed rests on random cycles; the equivalence job proves them"
-
 # ------------------------------------------------------------------------------
 # Goals
 # ------------------------------------------------------------------------------
