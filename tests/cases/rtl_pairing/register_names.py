@@ -50,19 +50,17 @@ def compared(report):
             match = re.match(r"(\d+) of (\d+) registers", item["text"])
             if match:
                 return int(match.group(2)), item["text"]
-    raise SystemExit("register_names.py: the report has no rtl registers item")
+    raise ValueError("the report has no rtl registers item")
 
 
-def main():
-    if len(sys.argv) != 5:
-        raise SystemExit("usage: register_names.py RTL_JSON TOP FINAL_NETLIST REPORT_JSON")
+def compare():
     with open(sys.argv[1]) as source:
         module = json.load(source)["modules"][sys.argv[2]]
     flops = netlist_registers(sys.argv[3])
     with open(sys.argv[4]) as source:
         count, text = compared(json.load(source))
     if not flops:
-        raise SystemExit(f"register_names.py: no flip-flop found in {sys.argv[3]}")
+        raise ValueError(f"no flip-flop found in {sys.argv[3]}")
 
     print(f"final netlist: {len(flops)} registers")
     print(f"rtl check: {text}")
@@ -73,6 +71,18 @@ def main():
         held = name if name in flops else "none"
         print(f"{name:<24} {element:<24} {held}")
     return 1 if wrong or count != len(flops) else 0
+
+
+# Exit 1 only for a wrong pairing, so that a case that can't be read is no catch
+def main():
+    if len(sys.argv) != 5:
+        print("usage: register_names.py RTL_JSON TOP FINAL_NETLIST REPORT_JSON", file=sys.stderr)
+        return 2
+    try:
+        return compare()
+    except (OSError, KeyError, ValueError) as error:
+        print(f"register_names.py: {error}", file=sys.stderr)
+        return 2
 
 
 if __name__ == "__main__":
