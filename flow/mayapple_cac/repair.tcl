@@ -62,8 +62,9 @@ flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse
 # Hold repair
 # ------------------------------------------------------------------------------
 
-# Hold is mended in both modes at both corners at once. The margin covers the
-# SRAM inputs, whose hold at the slow corner is up to 1.05 ns.
+# Hold is mended in both modes at both corners at once. The SRAM inputs' own
+# hold times, over 1 ns at the slow corner, are already part of each check,
+# and the 0.1 ns margin comes on top of them for the wires still to be routed.
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $repair_hold_margin
 flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
