@@ -86,8 +86,9 @@ set_input_delay  {*}$reg_edge -min 0.0     -add_delay [get_ports scan_en]
 
 # The functional crossings are live in a capture cycle, when scan_en is low.
 # They keep a bound of one shift period and get no hold check, because the two
-# trees are not balanced against each other, so a capture across them must be
-# masked by the patterns.
+# trees are not balanced against each other. A capture cycle must therefore
+# pulse one clock only, or mask the capture points of these paths
+# (Mayapple-CAC integration notes, section 7.1).
 set_max_delay -ignore_clock_latency $shift_period -from [get_clocks reg_clk] -to [get_clocks pix_clk]
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks pix_clk]
 set_max_delay -ignore_clock_latency $shift_period -from [get_clocks pix_clk] -to [get_clocks reg_clk]

@@ -427,8 +427,50 @@ clock, so the block needs no lockup latch. In shift mode both clock ports
 carry the one tester clock, and the shift constraints time the scan ports
 against it, ``scan_en`` included. ``scan_en`` may change between shift and
 capture, so the top must deliver it, as the other scan inputs, within 10 ns
-of the tester clock at the block's registers. ``scan_out`` is low in functional mode. The SRAMs are not scanned, and memory test is not
-in the block.
+of the tester clock at the block's registers. ``scan_out`` is low in
+functional mode. The SRAMs are not scanned, and memory test is not in the
+block.
+
+7.1 Capture across the clocks
+-----------------------------
+
+In a capture cycle (``scan_en`` low) the functional paths between the two
+clocks are live. The shift constraints bound them by one tester period and
+give them no hold check, because the two trees are not balanced against each
+other: at the slow corner the pixel-clock registers are clocked about 1.9 ns
+after the register-clock ones (section 5.1). A register-clock flop that
+launches on a capture pulse can therefore change a pixel-clock capture flop's
+input before that flop has sampled it, and the reverse holds for data that
+reaches the register-clock side. The capture flops of these paths, as
+sign-off's crossing search of run F12 lists them in shift mode, are given in
+the following table.
+
+.. table:: Capture points of the paths between the clocks, shift mode (run F12)
+
+   ============  =====================================================  =====
+   Captured by   Capture points                                         Count
+   ============  =====================================================  =====
+   ``pix_clk``   ``u_regif.u_request_sync.meta``, first stage of the        1
+                 request synchronizer
+   ``pix_clk``   ``u_regif.read_data[*]``, the read data of a request      32
+   ``pix_clk``   ``u_regs``: the configuration registers                  143
+                 (``centre_x``, ``centre_y``, ``manual_k1_red``,
+                 ``manual_k1_blue``, ``manual_k2_red``,
+                 ``manual_k2_blue``, ``mode``, ``next_height_m1``,
+                 ``next_period``, ``next_width_m1``, ``threshold``)
+   ``pix_clk``   ``u_regs.status[*]``                                       6
+   ``pix_clk``   enable of the clock gate ``u_regs.u_config_gate``          1
+   ``reg_clk``   ``u_regif.u_ack_sync.meta``, first stage of the            1
+                 acknowledge synchronizer
+   ``reg_clk``   ``u_regif.reg_rdata[*]``                                  32
+   ============  =====================================================  =====
+
+A test pattern must keep to one of two rules in each capture cycle. Either
+it pulses one clock only, so that nothing launched in that cycle is captured
+by the other clock, or it pulses both and masks the 216 capture points of the
+table, which then unload as unknown. The shift itself is not affected, since
+no chain crosses a clock. The block does not check that its patterns keep to
+this rule, which is left to the pattern generation at the chip.
 
 8. Manufacturability rules
 ==========================

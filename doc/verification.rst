@@ -159,6 +159,15 @@ The following weaknesses are known and are not covered by any test:
   ``pairing-cases`` shows the numbering. The other one-bit arrays are
   still declared ``[2]``, because the RTL is frozen, and the comparison
   pairs them all the same.
-- In shift mode the functional crossings between ``pix_clk`` and
-  ``reg_clk`` have no hold check. A capture cycle across the two clocks must
-  be masked by the test patterns, and nothing here checks that.
+
+5. Rules that are not checked
+=============================
+
+The following rule binds the block's users and is checked by no test,
+bench or sign-off run of the project:
+
+- Shift-mode capture across the clocks. In a capture cycle the paths between
+  ``pix_clk`` and ``reg_clk`` have no hold check, so a test pattern must
+  pulse one clock only in that cycle, or mask the 216 capture points that
+  the Mayapple-CAC integration notes, section 7.1, list. The patterns are
+  generated at the chip, and nothing here reads them.
