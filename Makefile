@@ -83,6 +83,49 @@ FORCE:
 include flow/flow.mk
 
 # ------------------------------------------------------------------------------
+# Timing exceptions
+# ------------------------------------------------------------------------------
+
+# Each mode is timed once as it stands, once without each exception and once
+# with each path exception alone, on the final netlist at the slow corner. No
+# parasitics are read, because which checks an exception touches does not
+# depend on them. Every record is a session of one thread, four at a time.
+EXCEPTION_DIR       ?= $(BUILD)/exceptions
+EXCEPTION_NETLIST   ?= $(FLOW_OUT)/final.v
+EXCEPTION_MODES     ?= func shift
+EXCEPTION_SDC_func  ?= $(FUNC_SDC)
+EXCEPTION_SDC_shift ?= $(SHIFT_SDC)
+EXCEPTION_JOBS      ?= 4
+EXCEPTION_ENV        = COVER_LEFS="$(LAYOUT_LEFS)" COVER_LIBS="$(SLOW_LIBS)" COVER_NETLIST=$(EXCEPTION_NETLIST)
+EXCEPTION_RECORDS    = $(patsubst %.sdc,%.tsv,$(wildcard $(addprefix $(EXCEPTION_DIR)/,$(addsuffix /*.sdc,$(EXCEPTION_MODES)))))
+
+.PHONY: exception-cover exception-records exception-cover-cases
+exception-cover: $(EXCEPTION_NETLIST)
+	$(foreach mode,$(EXCEPTION_MODES),tclsh scripts/exception_cover.tcl variants $(mode) $(EXCEPTION_SDC_$(mode)) \
+	    $(EXCEPTION_DIR)/$(mode) &&) true
+	$(MAKE) --no-print-directory -j $(EXCEPTION_JOBS) exception-records EXCEPTION_DIR=$(EXCEPTION_DIR) \
+	    EXCEPTION_NETLIST=$(EXCEPTION_NETLIST) EXCEPTION_MODES="$(EXCEPTION_MODES)"
+	status=0; \
+	for mode in $(EXCEPTION_MODES); do \
+	    tclsh scripts/exception_cover.tcl compare $$mode $(EXCEPTION_DIR)/$$mode $(EXCEPTION_DIR)/cover_$$mode.txt || status=1; \
+	done; \
+	exit $$status
+
+exception-records: $(EXCEPTION_RECORDS)
+
+$(EXCEPTION_DIR)/%.tsv: $(EXCEPTION_DIR)/%.sdc $(EXCEPTION_NETLIST) scripts/exception_record.tcl
+	@echo "exception-records: $@"
+	@$(EXCEPTION_ENV) COVER_SDC=$< COVER_OUT=$@ $(OPENROAD) -no_splash -exit -threads 1 scripts/exception_record.tcl \
+	    >$(@:.tsv=.log) 2>&1
+
+# The cover check must pass the functional constraints and fail on a copy
+# whose crossing bound starts at every input, and on one whose crossing false
+# path has lost -hold
+exception-cover-cases: $(EXCEPTION_NETLIST)
+	EXCEPTION_NETLIST=$(EXCEPTION_NETLIST) CASES_OUT=$(EXCEPTION_DIR)/cases FUNC_SDC=$(FUNC_SDC) \
+	    tests/cases/run_exception_cases.sh
+
+# ------------------------------------------------------------------------------
 # Four-state simulation
 # ------------------------------------------------------------------------------
 
