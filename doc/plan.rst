@@ -476,6 +476,94 @@ reset that load only when a request starts.
 The crossings, the front end's request state machine and the outcome of each
 reset during an access are given in the interface document, section 4.
 
+8.3 Timing exceptions
+---------------------
+
+Each mode has its own exceptions, and the endpoints that each one covers are
+counted on the final netlist by ``make exception-cover``. An endpoint is a
+timing check pin (a flop's D, SCD, SCE or RESET_B, a clock gate's GATE or SCE,
+an SRAM input) or an output port. Each mode is timed as it stands, once
+without each exception and once with each path exception alone, and the
+endpoints whose checks change are counted. An endpoint is bounded when a
+max delay sets its setup or recovery bound, has no hold when a hold or
+removal check is removed, is cut when a constant removes some of its paths
+but not its check, and is untimed when a constant holds it. Run F12 gave the
+counts in the following table.
+
+.. table:: Timing exceptions (run F12)
+
+   =====  ==================================  =========  ==========  ==========================================
+   Mode   Exception                           Endpoints  Kind        Why
+   =====  ==================================  =========  ==========  ==========================================
+   func   case ``scan_mode`` 0                6,618      cut,        the reset pins take the synchronizers'
+                                                         untimed     release, not the port through the bypass
+                                                                     (6,608 reset pins and the 2 bypass
+                                                                     inputs), and the 8 scan outputs are low
+   func   case ``scan_en`` 0                  6,713      untimed     scan enables of 6,680 flops and 33 clock
+                                                                     gates
+   func   case ``scan_in[*]`` 0               8          untimed     scan data pins of the chain heads
+   func   max delay from ``pix_rst_n``        4          bounded     the two flops and the bypass of the pixel
+                                                                     reset synchronizer, and the first stage
+                                                                     of the front end's pixel reset
+                                                                     synchronizer
+   func   no hold from ``pix_rst_n``          3          no hold     the same, less the bypass, which has no
+                                                                     hold check
+   func   max delay from ``reg_rst_n``        3          bounded     the two flops and the bypass of the
+                                                                     register reset synchronizer
+   func   no hold from ``reg_rst_n``          2          no hold     the same, less the bypass
+   func   max delay ``reg_clk`` to            183        bounded     first stage of the request synchronizer,
+          ``pix_clk``                                                149 register file flops and its clock
+                                                                     gate, and the 32 pixel-side read data
+                                                                     flops, all loaded from the held access
+   func   no hold ``reg_clk`` to ``pix_clk``  183        no hold     the same
+   func   max delay ``pix_clk`` to            34         bounded     first stage of the acknowledge
+          ``reg_clk``                                                synchronizer, the 32 host read data flops
+                                                                     and the front end's pixel reset stage,
+                                                                     where the reset bound takes precedence
+   func   no hold ``pix_clk`` to ``reg_clk``  34         no hold     the same
+   shift  case ``scan_mode`` 1                6,608      untimed     every reset pin behind a bypass
+   shift  case ``pix_rst_n`` 1                6,573      untimed     the pixel domain's 6,572 reset pins and
+                                                                     the front end's pixel reset stage
+   shift  case ``reg_rst_n`` 1                40         untimed     the register domain's reset pins
+   shift  max delay ``reg_clk`` to            6,828      bounded     the 183 endpoints of mode func, and 6,645
+          ``pix_clk``                                                scan enables of pixel-clock flops, clock
+                                                                     gates and SRAMs
+   shift  no hold ``reg_clk`` to ``pix_clk``  6,828      no hold     the same
+   shift  max delay ``pix_clk`` to            109        bounded     the 33 crossing endpoints of mode func,
+          ``reg_clk``                                                and 76 scan enables of register-clock
+                                                                     flops
+   shift  no hold ``pix_clk`` to ``reg_clk``  109        no hold     the same
+   =====  ==================================  =========  ==========  ==========================================
+
+The endpoints counted for a path exception are those it covers when it is the
+only path exception of its mode. Where two exceptions cover one check, the one
+that the timer applies is named in the Why column.
+
+Each exception must cover only the endpoints of its own groups, and the make
+target fails where one does not. The four crossing exceptions of mode shift
+fail this at run F12. Their ``-from [get_clocks ...]`` also matches
+``scan_en``, because that port has an input delay against each clock, so the
+copy timed against the other clock is bounded and loses its hold check at
+every scan enable. The copy against the pin's own clock is still timed. The
+correction is to start these four exceptions at ``[all_registers -clock
+reg_clk]`` and ``[all_registers -clock pix_clk]``. On a corrected copy of
+the constraints the make target passes, with the 183 and 33 endpoints of mode
+func. The
+copies of ``scan_en`` against the other clock are then timed as ordinary paths
+between the two 40 ns clocks, with hold, and their slack has not yet been
+checked.
+
+In mode func, 20,667 endpoints are timed. 6,729 are untimed because scan is
+off, and 221 have their hold or removal check removed, while their setup or
+recovery is bounded. In mode shift, 20,781 endpoints are timed, 6,613 reset
+pins and synchronizer inputs are untimed because the resets are held, and
+6,937 have no hold check, of which 6,721 are the scan enables above. The
+sign-off's figures of run F12 count otherwise: its 41,448 timed endpoints
+are the sum of the two modes, and its 14,322 excepted endpoints sum each path
+exception's endpoints over the lines of both modes. That sum is 14,320 here,
+because the sign-off also counts the two bypass inputs under the reset false
+paths, which remove no check there.
+
 9. Scan and clock gating
 ========================
 
