@@ -84,12 +84,25 @@ set_input_delay  {*}$reg_edge -min 0.0     -add_delay [get_ports scan_en]
 # Register handshake (reg_clk and pix_clk)
 # ------------------------------------------------------------------------------
 
-# The functional crossings are live in a capture cycle, when scan_en is low.
-# They keep a bound of one shift period and get no hold check, because the two
-# trees are not balanced against each other. A capture cycle must therefore
-# pulse one clock only, or mask the capture points of these paths
+# The functional register crossings are live in a capture cycle, when scan_en
+# is low. They keep a bound of one shift period and get no hold check, because
+# the two trees are not balanced against each other. A capture cycle must
+# therefore pulse one clock only, or mask the capture points of these paths
 # (Mayapple-CAC integration notes, section 7.1).
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks reg_clk] -to [get_clocks pix_clk]
-set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks pix_clk]
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks pix_clk] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks pix_clk] -to [get_clocks reg_clk]
+set_max_delay -ignore_clock_latency $shift_period -from [all_registers -clock reg_clk] -to [get_clocks pix_clk]
+set_false_path -hold -from [all_registers -clock reg_clk] -to [get_clocks pix_clk]
+set_max_delay -ignore_clock_latency $shift_period -from [all_registers -clock pix_clk] -to [get_clocks reg_clk]
+set_false_path -hold -from [all_registers -clock pix_clk] -to [get_clocks reg_clk]
+
+# ------------------------------------------------------------------------------
+# Scan enable against the other clock (reg_clk and pix_clk)
+# ------------------------------------------------------------------------------
+
+# Both clock ports carry the one tester clock, so scan_en has a budget against
+# each. At every register the budget of its own clock is timed in full. The
+# copy against the other clock reaches the same pin offset by the difference
+# of the two trees, so it keeps the shift bound and gets no hold check.
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks pix_clk]
+set_false_path -hold -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks pix_clk]
+set_max_delay -ignore_clock_latency $shift_period -from [get_clocks pix_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -hold -from [get_clocks pix_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]

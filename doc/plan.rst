@@ -487,8 +487,9 @@ without each exception and once with each path exception alone, and the
 endpoints whose checks change are counted. An endpoint is bounded when a
 max delay sets its setup or recovery bound, has no hold when a hold or
 removal check is removed, is cut when a constant removes some of its paths
-but not its check, and is untimed when a constant holds it. Run F12 gave the
-counts in the following table.
+but not its check, and is untimed when a constant holds it. The final netlist
+of run F12, timed with the constraints as they stand, gave the counts in the
+following table.
 
 .. table:: Timing exceptions (run F12)
 
@@ -525,14 +526,26 @@ counts in the following table.
    shift  case ``pix_rst_n`` 1                6,573      untimed     the pixel domain's 6,572 reset pins and
                                                                      the front end's pixel reset stage
    shift  case ``reg_rst_n`` 1                40         untimed     the register domain's reset pins
-   shift  max delay ``reg_clk`` to            6,828      bounded     the 183 endpoints of mode func, and 6,645
-          ``pix_clk``                                                scan enables of pixel-clock flops, clock
-                                                                     gates and SRAMs
-   shift  no hold ``reg_clk`` to ``pix_clk``  6,828      no hold     the same
-   shift  max delay ``pix_clk`` to            109        bounded     the 33 crossing endpoints of mode func,
-          ``reg_clk``                                                and 76 scan enables of register-clock
-                                                                     flops
-   shift  no hold ``pix_clk`` to ``reg_clk``  109        no hold     the same
+   shift  max delay ``reg_clk`` to            183        bounded     the 183 crossing endpoints of mode func
+          ``pix_clk`` registers
+   shift  no hold ``reg_clk`` to ``pix_clk``  183        no hold     the same
+          registers
+   shift  max delay ``pix_clk`` to            33         bounded     the 33 crossing endpoints of mode func,
+          ``reg_clk`` registers                                      less the front end's pixel reset stage,
+                                                                     which the held reset leaves untimed
+   shift  no hold ``pix_clk`` to ``reg_clk``  33         no hold     the same
+          registers
+   shift  max delay ``scan_en`` against       6,645      bounded     scan enables of the pixel-clock flops and
+          ``reg_clk`` to ``pix_clk``                                 clock gates, and the 8 SRAM enables,
+                                                                     whose budget against ``pix_clk`` is
+                                                                     timed in full
+   shift  no hold ``scan_en`` against         6,645      no hold     the same
+          ``reg_clk`` to ``pix_clk``
+   shift  max delay ``scan_en`` against       76         bounded     scan enables of the register-clock flops,
+          ``pix_clk`` to ``reg_clk``                                 whose budget against ``reg_clk`` is timed
+                                                                     in full
+   shift  no hold ``scan_en`` against         76         no hold     the same
+          ``pix_clk`` to ``reg_clk``
    =====  ==================================  =========  ==========  ==========================================
 
 The endpoints counted for a path exception are those it covers when it is the
@@ -540,18 +553,15 @@ only path exception of its mode. Where two exceptions cover one check, the one
 that the timer applies is named in the Why column.
 
 Each exception must cover only the endpoints of its own groups, and the make
-target fails where one does not. The four crossing exceptions of mode shift
-fail this at run F12. Their ``-from [get_clocks ...]`` also matches
-``scan_en``, because that port has an input delay against each clock, so the
-copy timed against the other clock is bounded and loses its hold check at
-every scan enable. The copy against the pin's own clock is still timed. The
-correction is to start these four exceptions at ``[all_registers -clock
-reg_clk]`` and ``[all_registers -clock pix_clk]``. On a corrected copy of
-the constraints the make target passes, with the 183 and 33 endpoints of mode
-func. The
-copies of ``scan_en`` against the other clock are then timed as ordinary paths
-between the two 40 ns clocks, with hold, and their slack has not yet been
-checked.
+target fails where one does not. In mode shift both clock ports carry the one
+tester clock, so ``scan_en`` has a budget against each clock. A crossing
+exception that starts at a clock (``-from [get_clocks reg_clk]``) therefore
+also reaches every scan enable through the copy of ``scan_en`` timed against
+the other clock, 6,721 endpoints outside its groups. The crossing exceptions
+of mode shift start at the registers of each clock instead, and the copies of
+``scan_en`` against the other clock have exceptions of their own, which
+bound them by one tester period with no hold check. Their timing is the same
+as before, since the copy against each pin's own clock is timed in full.
 
 In mode func, 20,667 endpoints are timed. 6,729 are untimed because scan is
 off, and 221 have their hold or removal check removed, while their setup or
