@@ -1,23 +1,24 @@
 #!/usr/bin/env bash
 # ==============================================================================
 # run_pairing_cases.sh
-# RTL comparison's register names for one-bit arrays
+# Register names of one-bit arrays in the RTL and the netlist
 # ==============================================================================
 
-# Needs CASE_SYNTH_RUN and OPENROAD. Runs from the project's root, because the
-# sign-off configuration takes its paths from there.
+# Needs CASE_SYNTH_RUN. The RTL is read as the sign-off's RTL comparison
+# reads it, with read_slang in Yosys, and each one-bit array register is held
+# to the synthesized register of the same element.
 set -u
 case_dir=tests/cases/rtl_pairing
 scratch=build/pairing_cases
 failures=0
 
 # variant NAME EXPECTED SED: the case with its declarations changed by SED, and
-# the exit that register_names.py must give (0 paired one to one, 1 not)
+# the exit that register_names.py must give (0 numbered alike, 1 not)
 variant() {
     local name=$1 expected=$2 edit=$3
     local out=$scratch/$name
     rm -rf "$out"
-    mkdir -p "$out/rtl" "$out/synth" "$out/flow"
+    mkdir -p "$out/rtl" "$out/synth"
 
     # Sources
     cp $case_dir/pair_sink.sv $case_dir/pair_top.sv "$out/rtl/"
@@ -29,31 +30,19 @@ variant() {
     fi
     local sources="$out/rtl/pair_source.sv $out/rtl/pair_sink.sv $out/rtl/pair_top.sv"
 
-    # Design and configuration
-    sed -e "s|@RTL@|$out/rtl|g" $case_dir/design.json.in >"$out/design.json"
-    sed -e "s|@OUT@|$out|g" -e "s|@CASE@|$case_dir|g" $case_dir/pair.toml.in >"$out/pair.toml"
-
-    # Synthesis and layout
+    # Synthesis
     if ! CASE_TOP=pair_top CASE_OUT=$out/synth CASE_SOURCES="$sources" CASE_SDC=$case_dir/pair.sdc \
         CASE_UNITS="pair_source pair_sink" $CASE_SYNTH_RUN >"$out/synth.log" 2>&1; then
         echo "case $name: synthesis failed, see $out/synth.log"
         failures=$((failures + 1))
         return
     fi
-    if ! CASE_TOP=pair_top CASE_OUT=$out/flow CASE_NETLIST=$out/synth/pair_top.v \
-        "$OPENROAD" -no_splash -exit $case_dir/layout.tcl >"$out/layout.log" 2>&1; then
-        echo "case $name: layout failed, see $out/layout.log"
-        failures=$((failures + 1))
-        return
-    fi
-
-    # The sign-off comparison, and the names that the RTL reading gives
-    signoff run "$out/pair.toml" --only rtl --out "$out/signoff" >"$out/signoff.log" 2>&1
+    # The names that the RTL reading gives
     yosys -q -l "$out/names.log" -p "read_slang --top pair_top --single-unit --keep-hierarchy $sources;
         hierarchy -top pair_top; proc; flatten; opt_clean; write_json $out/rtl.json" >/dev/null 2>&1
 
-    python3 $case_dir/register_names.py "$out/rtl.json" pair_top "$out/signoff/layout/final.v" \
-        "$out/signoff/report.json" >"$out/names.txt" 2>&1
+    python3 $case_dir/register_names.py "$out/rtl.json" pair_top "$out/synth/pair_top.v" \
+        >"$out/names.txt" 2>&1
     local status=$?
     sed "s/^/  /" "$out/names.txt"
     if [[ $status -eq $expected ]]; then

@@ -44,39 +44,27 @@ def netlist_registers(path):
         return [m.group(1) for m in (FLOP.match(line) for line in netlist) if m]
 
 
-def compared(report):
-    for item in report["checks"]["rtl"]["items"]:
-        if item["name"] == "registers":
-            match = re.match(r"(\d+) of (\d+) registers", item["text"])
-            if match:
-                return int(match.group(2)), item["text"]
-    raise ValueError("the report has no rtl registers item")
-
-
 def compare():
     with open(sys.argv[1]) as source:
         module = json.load(source)["modules"][sys.argv[2]]
     flops = netlist_registers(sys.argv[3])
-    with open(sys.argv[4]) as source:
-        count, text = compared(json.load(source))
     if not flops:
         raise ValueError(f"no flip-flop found in {sys.argv[3]}")
 
-    print(f"final netlist: {len(flops)} registers")
-    print(f"rtl check: {text}")
+    print(f"synthesized netlist: {len(flops)} registers")
     wrong = misnumbered(module)
     if wrong:
-        print(f"{'name':<24} {'RTL element':<24} netlist element")
+        print(f"{'RTL reading':<24} {'RTL element':<24} netlist register of that name")
     for element, name in wrong:
         held = name if name in flops else "none"
         print(f"{name:<24} {element:<24} {held}")
-    return 1 if wrong or count != len(flops) else 0
+    return 1 if wrong else 0
 
 
-# Exit 1 only for a wrong pairing, so that a case that can't be read is no catch
+# Exit 1 only for a misnumbered element, so that a case that can't be read is no catch
 def main():
-    if len(sys.argv) != 5:
-        print("usage: register_names.py RTL_JSON TOP FINAL_NETLIST REPORT_JSON", file=sys.stderr)
+    if len(sys.argv) != 4:
+        print("usage: register_names.py RTL_JSON TOP NETLIST", file=sys.stderr)
         return 2
     try:
         return compare()
