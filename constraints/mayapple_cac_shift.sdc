@@ -73,12 +73,14 @@ set_input_delay  {*}$reg_edge -min 0.0     $reg_inputs
 set_output_delay {*}$reg_edge -max $budget $reg_outputs
 set_output_delay {*}$reg_edge -min 0.0     $reg_outputs
 
-# scan_en reaches the flops and clock gates of both clocks, so it has the
-# shift budget against each of them
-set_input_delay  {*}$pix_edge -max $budget           [get_ports scan_en]
-set_input_delay  {*}$pix_edge -min 0.0               [get_ports scan_en]
-set_input_delay  {*}$reg_edge -max $budget -add_delay [get_ports scan_en]
-set_input_delay  {*}$reg_edge -min 0.0     -add_delay [get_ports scan_en]
+# scan_en reaches the flops and clock gates of both clocks, but both ports
+# carry the one tester clock, so it has one shift budget, against pix_clk. At
+# the register-clock flops it is then timed from the pixel clock's arrival,
+# which lies later than theirs, with hold and setup checked as on any path
+# between the two clocks. A second budget against reg_clk would reach the
+# pixel-clock flops offset by the difference of the two trees.
+set_input_delay  {*}$pix_edge -max $budget [get_ports scan_en]
+set_input_delay  {*}$pix_edge -min 0.0     [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
 # Register handshake (reg_clk and pix_clk)
@@ -94,15 +96,3 @@ set_false_path -hold -from [all_registers -clock reg_clk] -to [get_clocks pix_cl
 set_max_delay -ignore_clock_latency $shift_period -from [all_registers -clock pix_clk] -to [get_clocks reg_clk]
 set_false_path -hold -from [all_registers -clock pix_clk] -to [get_clocks reg_clk]
 
-# ------------------------------------------------------------------------------
-# Scan enable against the other clock (reg_clk and pix_clk)
-# ------------------------------------------------------------------------------
-
-# Both clock ports carry the one tester clock, so scan_en has a budget against
-# each. At every register the budget of its own clock is timed in full. The
-# copy against the other clock reaches the same pin offset by the difference
-# of the two trees, so it keeps the shift bound and gets no hold check.
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks pix_clk]
-set_false_path -hold -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks pix_clk]
-set_max_delay -ignore_clock_latency $shift_period -from [get_clocks pix_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -hold -from [get_clocks pix_clk] -through [get_ports scan_en] -to [get_clocks reg_clk]

@@ -94,7 +94,7 @@ otherwise.
                     the drop along the 1.7 mm stripes is never    stripes, and a 1% goal for the block's share    keeps about 0.1% against its 1%
                     seen.                                         (plan 10.5).
    IR-2   serious   Both modes held ``scan_en`` constant, so its  ``scan_en`` is free in shift mode under the     run T1: the repair stage sized the tree,
-                    tree of about 6,700 pins, the clock gates'    10 ns shift budget against both clocks.         setup on ``scan_en`` +19.4 ns before and
+                    tree of about 6,700 pins, the clock gates'    10 ns shift budget against ``pix_clk``.         setup on ``scan_en`` +19.4 ns before and
                     test enables and the SRAM enables were never                                                  +24.3 ns after at the slow corner
                     timed.
    IR-3   serious   The block had no fill, while the chip was     Metal fill on Metal1 to Metal4 and TopMetal1    runs D1, D2, F12; sign-off with the

@@ -314,7 +314,7 @@ following table.
    ``reg_*`` inputs, ``scan_in[7]``  input delay 0 to 10 ns      ``reg_clk``
    ``reg_ack``, ``reg_rdata``,       output delay 0 to 10 ns     ``reg_clk``
    ``scan_out[7]``
-   ``scan_en``                       input delay 0 to 10 ns      both clocks
+   ``scan_en``                       input delay 0 to 10 ns      ``pix_clk``
    ``scan_mode``, ``pix_rst_n``,     held at 1
    ``reg_rst_n``
    ================================  ==========================  =============
@@ -426,8 +426,10 @@ tester drives the resets, and ``scan_en`` selects shift. The chains cross no
 clock, so the block needs no lockup latch. In shift mode both clock ports
 carry the one tester clock, and the shift constraints time the scan ports
 against it, ``scan_en`` included. ``scan_en`` may change between shift and
-capture, so the top must deliver it, as the other scan inputs, within 10 ns
-of the tester clock at the block's registers. ``scan_out`` is low in
+capture, so the top must deliver it within 0 to 10 ns of the pixel clock's
+mean arrival at the block's registers (section 5.1). It reaches the
+register-clock flops too, which are clocked earlier and are timed from that
+same budget. ``scan_out`` is low in
 functional mode. The SRAMs are not scanned, and memory test is not in the
 block.
 

@@ -448,7 +448,9 @@ In mode ``shift`` both clock ports carry the 25 MHz tester clock,
 so its change between shift and capture is timed at the scan enables, the
 clock gates' test enables and the SRAM enables, with the functional paths at
 40 ns too. Like the other shift inputs it has an input delay of 0 to 10 ns,
-a quarter of the period, against each of the two clocks.
+a quarter of the period. Both clock ports carry the one tester clock, so
+``scan_en`` has that budget against ``pix_clk`` alone and reaches the
+register-clock flops as a path between the two clocks, with setup and hold.
 
 8.2 Resets
 ----------
@@ -535,17 +537,6 @@ following table.
                                                                      which the held reset leaves untimed
    shift  no hold ``pix_clk`` to ``reg_clk``  33         no hold     the same
           registers
-   shift  max delay ``scan_en`` against       6,645      bounded     scan enables of the pixel-clock flops and
-          ``reg_clk`` to ``pix_clk``                                 clock gates, and the 8 SRAM enables,
-                                                                     whose budget against ``pix_clk`` is
-                                                                     timed in full
-   shift  no hold ``scan_en`` against         6,645      no hold     the same
-          ``reg_clk`` to ``pix_clk``
-   shift  max delay ``scan_en`` against       76         bounded     scan enables of the register-clock flops,
-          ``pix_clk`` to ``reg_clk``                                 whose budget against ``reg_clk`` is timed
-                                                                     in full
-   shift  no hold ``scan_en`` against         76         no hold     the same
-          ``pix_clk`` to ``reg_clk``
    =====  ==================================  =========  ==========  ==========================================
 
 The endpoints counted for a path exception are those it covers when it is the
@@ -553,26 +544,24 @@ only path exception of its mode. Where two exceptions cover one check, the one
 that the timer applies is named in the Why column.
 
 Each exception must cover only the endpoints of its own groups, and the make
-target fails where one does not. In mode shift both clock ports carry the one
-tester clock, so ``scan_en`` has a budget against each clock. A crossing
-exception that starts at a clock (``-from [get_clocks reg_clk]``) therefore
-also reaches every scan enable through the copy of ``scan_en`` timed against
-the other clock, 6,721 endpoints outside its groups. The crossing exceptions
-of mode shift start at the registers of each clock instead, and the copies of
-``scan_en`` against the other clock have exceptions of their own, which
-bound them by one tester period with no hold check. Their timing is the same
-as before, since the copy against each pin's own clock is timed in full.
+target fails where one does not. The crossing exceptions of mode shift start
+at the registers of each clock, and not at the clock itself, because a
+crossing exception that starts at a clock (``-from [get_clocks reg_clk]``)
+also reaches every input timed against that clock. While ``scan_en`` had a
+budget against each clock, such exceptions reached 6,721 scan enables through
+its copy against the other clock, outside their groups.
 
 In mode func, 20,667 endpoints are timed. 6,729 are untimed because scan is
 off, and 221 have their hold or removal check removed, while their setup or
 recovery is bounded. In mode shift, 20,781 endpoints are timed, 6,613 reset
 pins and synchronizer inputs are untimed because the resets are held, and
-6,937 have no hold check, of which 6,721 are the scan enables above. The
-sign-off's figures of run F12 count otherwise: its 41,448 timed endpoints
-are the sum of the two modes, and its 14,322 excepted endpoints sum each path
-exception's endpoints over the lines of both modes. That sum is 14,320 here,
-because the sign-off also counts the two bypass inputs under the reset false
-paths, which remove no check there.
+216 have no hold check. The sign-off counts otherwise: its 41,448 timed
+endpoints are the sum of the two modes, and its excepted endpoints sum each
+path exception's endpoints over the lines of both modes. That sum is 878
+here and 880 in the sign-off, which also counts the two bypass inputs under
+the reset false paths, where they remove no check. With the crossing
+exceptions of mode shift started at a clock, as in run F12, the sign-off's
+sum was 14,322.
 
 9. Scan and clock gating
 ========================

@@ -42,14 +42,6 @@ set to_reg {
     {{front end's pixel reset, stage 1}  u_regif.u_pix_reset_sync.meta*/D}
 }
 
-set scan_enable_pix {
-    {{scan enables of flops and clock gates} */SCE}
-    {{SRAM enables}                          u_linebuf.*/A_MEN}
-}
-set scan_enable_reg {
-    {{scan enables of flops}                 */SCE}
-}
-
 set expected [dict create]
 dict set expected func [list \
     [list set_case_analysis {untimed cut}         [list $reset_pins $scan_outputs $bypass]] \
@@ -72,10 +64,6 @@ dict set expected shift [list \
     [list set_false_path    {{no hold}}           $to_pix] \
     [list set_max_delay     {bounded}             $to_reg] \
     [list set_false_path    {{no hold}}           $to_reg] \
-    [list set_max_delay     {bounded}             $scan_enable_pix] \
-    [list set_false_path    {{no hold}}           $scan_enable_pix] \
-    [list set_max_delay     {bounded}             $scan_enable_reg] \
-    [list set_false_path    {{no hold}}           $scan_enable_reg] \
 ]
 
 # ------------------------------------------------------------------------------
