@@ -209,12 +209,12 @@ check-feed: $(FLOW_OUT)/final.odb
 # ------------------------------------------------------------------------------
 
 # A small design whose one-bit arrays are declared [2], [1:0] and packed, each
-# synthesized, placed and compared with its RTL by the sign-off command. The
-# case writes to build/pairing_cases, because the configuration's paths start
-# at the project's root.
+# synthesized and read as the sign-off's RTL comparison reads it. Declared
+# [2], element 0 of the RTL reading is bit 1, while synthesis names the
+# register by its element, so that case must fail.
 .PHONY: pairing-cases
 pairing-cases:
-	CASE_SYNTH_RUN="$(CASE_SYNTH_RUN)" OPENROAD=$(OPENROAD) tests/cases/run_pairing_cases.sh
+	CASE_SYNTH_RUN="$(CASE_SYNTH_RUN)" tests/cases/run_pairing_cases.sh
 
 # ------------------------------------------------------------------------------
 # Continuous integration
@@ -224,24 +224,45 @@ pairing-cases:
 # its checks, and the checks' own bad cases
 CI_FUNCTION_DIR := $(BUILD)/signoff/$(TOP).ci-function
 
-.PHONY: ci ci-function
+.PHONY: ci ci-function ci-exceptions
 ci: ci-function bench-sim bench-sim-faults ci-flow check-cases fourstate fourstate-faults scan-shift scan-shift-cases \
-    feed-cases check-chip-layer-cases pairing-cases
+    feed-cases check-chip-layer-cases pairing-cases ci-exceptions
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_FUNCTION_DIR)
+
+# The exception cover and its bad cases on the placed netlist
+ci-exceptions: $(FLOW_OUT)/place.v
+	$(MAKE) exception-cover EXCEPTION_NETLIST=$(FLOW_OUT)/place.v EXCEPTION_DIR=$(BUILD)/exceptions_place
+	$(MAKE) exception-cover-cases EXCEPTION_NETLIST=$(FLOW_OUT)/place.v EXCEPTION_DIR=$(BUILD)/exceptions_place
 
 # ------------------------------------------------------------------------------
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The whole build to GDS, the project's own checks, then the sign-off command
-SIGNOFF_DIR := $(BUILD)/signoff/$(TOP)
+# The whole build to GDS, the project's own checks, then the sign-off command.
+# The kit's density rules run beside it on the same GDS, under a configuration
+# of their own, and a density rule that fails and is not pending fails the
+# target.
+SIGNOFF_DIR    := $(BUILD)/signoff/$(TOP)
+DENSITY_CONFIG := signoff/$(TOP)_density.toml
+DENSITY_DIR    := $(BUILD)/signoff/$(TOP)_density
 
 SIGNOFF_ARGS ?= -j 8
+DENSITY_ARGS ?= -j 2
 
-.PHONY: signoff
-signoff: gds check-layout check-clock check-final check-feed check-chip-layers fourstate bench-sim scan-shift
+.PHONY: signoff density-drc
+signoff: gds check-layout check-clock check-final check-feed check-chip-layers fourstate bench-sim scan-shift \
+    exception-cover
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW_OUT)/final.v SCAN_REPORT=$(FLOW_OUT)/place.log
 	$(MAKE) equiv EQUIV_NETLIST=$(FLOW_OUT)/final.v
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)
+	mkdir -p $(dir $(DENSITY_DIR))
+	signoff run $(DENSITY_CONFIG) --only drc $(DENSITY_ARGS) --out $(DENSITY_DIR) >$(DENSITY_DIR).log 2>&1 & \
+	density=$$!; \
+	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || status=$$?; \
+	wait $$density || { echo "signoff: the density run failed ($(DENSITY_DIR).log)"; status=1; }; \
+	tail -n 12 $(DENSITY_DIR).log; \
+	exit $$status
+
+density-drc: $(FLOW_OUT)/final.gds
+	signoff run $(DENSITY_CONFIG) --only drc $(DENSITY_ARGS) --out $(DENSITY_DIR)

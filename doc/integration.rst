@@ -504,6 +504,32 @@ Where the top meets the block's edge, the following also holds:
 - The TopMetal1 stripes run to the north and south edges, so the top's
   TopMetal1 keeps 1.64 um from the die's edge across each stripe's end.
 
+8.1 Density
+-----------
+
+The block carries its own fill: metal fill on Metal1 to Metal4 and
+TopMetal1, Activ and GatPoly fill in the GDS, supply strips on Metal5 between
+the reserved tracks, and decap cells in place of the larger fillers. The
+block's DRC is signed off without the kit's density deck, because the global
+TopMetal2 density (TM2.c, at least 25%) belongs to the chip, whose grid and
+fill are the only TopMetal2 over the block. The kit's density rules are run
+on the same GDS by a second sign-off configuration,
+``signoff/mayapple_cac_density.toml``, which ``make signoff`` runs beside the
+block's sign-off. Every density rule passes there but TM2.c, at 0% on the
+block alone (run D3). Over the block the chip must:
+
+- bring TopMetal2 to the kit's global density of at least 25%. The grid of
+  section 4.1, 10 um straps at 80 um for each net, places 43 straps over the
+  block's 1732.92 um height, which cover 24.8% of the block's area, so the
+  chip's own TopMetal2 fill or wider straps must make up the rest on the die;
+- add fill inside the block's outline on TopMetal2 only, since every lower
+  layer is filled by the block and the Metal5 bands between the reserved
+  tracks are taken by the supply strips;
+- place TopVia2 only where a strap crosses a stripe of its own net.
+
+``make check-chip-layers`` holds the final GDS free of TopVia2 and TopMetal2
+shapes, so that the chip finds those layers empty over the block.
+
 9. Trial top and hand-off folder
 ================================
 

@@ -150,9 +150,8 @@ check-final: $(FLOW_OUT)/final.odb
 	$(CHECK_ENV) CHECK_DEF=$(FLOW_OUT)/final.def $(OPENROAD) -no_splash -exit scripts/check_padding.tcl \
 	    2>&1 | tee $(FLOW_OUT)/check_padding_final.log
 
-# Nothing of the block on the chip's layers, checked in the final GDS. This
-# stands in for the kit's TopMetal2 density rule, which the chip's grid and
-# fill meet over the block.
+# Nothing of the block on the chip's layers, checked in the final GDS, since
+# TopVia2 and TopMetal2 over the block are left to the chip
 CHIP_LAYERS := TopVia2 TopMetal2
 LAYER_MAP    = $(PLATFORM_DIR)/sg13g2.map
 

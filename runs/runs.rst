@@ -78,6 +78,8 @@ standard-cell area without macros.
                                                                                               command's fault; release 1.0 made
    V5      bb4cdf6   views                                                                    views from a clean checkout of v1.0,
                                                                                               the layout of F12 again
+   D3      1b75893   DRC                                                                      block DRC without the density deck
+                                                                                              passes; density run open on TM2.c alone
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their

@@ -31,13 +31,6 @@ sdc  = ["constraints/mayapple_cac_shift.sdc"]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 # ------------------------------------------------------------------------------
-# Decks
-# ------------------------------------------------------------------------------
-
-[decks]
-density = true
-
-# ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
 
