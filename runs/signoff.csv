@@ -5,7 +5,7 @@ mayapple_cac,bench_pixel_rate_pct,100
 mayapple_cac,cell_area_um2,873162
 mayapple_cac,core_area_um2,3.81537e+06
 mayapple_cac,die_area_um2,3.89616e+06
-mayapple_cac,excepted_endpoints,14322
+mayapple_cac,excepted_endpoints,880
 mayapple_cac,exceptions,18
 mayapple_cac,hold_slack_ns,0.14317
 mayapple_cac,max_delays_ns,68.658
