@@ -82,7 +82,7 @@ argument. DR-12 to DR-15 come from a second reading of the plan.
 A reading of the implemented scripts after the first sign-off found the
 faults in the following table. Each was shown by the check or run in the
 last column, and each is fixed at its cause except where the row says
-otherwise.
+otherwise. IR-8 to IR-14 come from a reading of the repository after run F12.
 
 .. table:: Implementation findings
 
@@ -97,11 +97,10 @@ otherwise.
                     tree of about 6,700 pins, the clock gates'    10 ns shift budget against ``pix_clk``.         setup on ``scan_en`` +19.4 ns before and
                     test enables and the SRAM enables were never                                                  +24.3 ns after at the slow corner
                     timed.
-   IR-3   serious   The block had no fill, while the chip was     Metal fill on Metal1 to Metal4 and TopMetal1    runs D1, D2, F12; sign-off with the
-                    asked to fill inside a block whose timing     in the database, Activ and GatPoly fill in the  density rules; all pass but TM2.c, a
-                    was signed off without it.                    GDS, density rules in sign-off; Metal5 supply   fault of the command on the pending list,
-                                                                  strips between the reserved tracks and decap    for which ``check-chip-layers`` stands in
-                                                                  cells in the rows (run D2).
+   IR-3   serious   The block had no fill, while the chip was     Metal fill on Metal1 to Metal4 and TopMetal1    runs D1, D2, D3; the density
+                    asked to fill inside a block whose timing     in the database, Activ and GatPoly fill in the  configuration passes every rule
+                    was signed off without it.                    GDS; Metal5 supply strips between the reserved  but TM2.c, the chip's
+                                                                  tracks and decap cells in the rows (run D2).
    IR-4   minor     Pins were placed by the pin placer within     A committed pin order file, each pin placed     ``check-floorplan`` with a swapped-pin case
                     edge ranges, so their order could change      from it and held to it by the floorplan
                     from run to run.                              check.
@@ -118,6 +117,29 @@ otherwise.
                     register pins as the port budgets'            corner's mean latency as numbers.               modes, every corner, R0 and MY
                     reference, which a top reading the abstract
                     and model does not have.
+   IR-8   serious   The block's configuration turned the kit's    The block's DRC without the density deck; the   run D3, and run F14 from a clean
+                    density deck on, so its DRC failed on TM2.c,  deck in a configuration of its own, run by      checkout
+                    the chip's TopMetal2 density, which was then  ``make signoff``, with TM2.c pending there for
+                    listed as a fault of the sign-off command.    the chip's grid and fill.
+   IR-9   serious   A moved-register entry of the sign-off        ``div_zero`` and ``slope_neg`` declared         run F14's RTL comparison with the
+                    configuration named registers that synthesis  ``[1:0]``, so that the RTL comparison numbers   entry gone; ``pairing-cases``
+                    did not move, because the RTL comparison      each element by its index; the entry removed.
+                    numbered two one-bit arrays the other way.
+   IR-10  moderate  The hand-off parasitics and timing models     Each corner's hand-off SPEF from an extraction  ``check-models`` on the SPEF with
+                    left out the metal fill, so the chip would    that reads the fill, and the models built and   the fill (run V6)
+                    get models kinder than the layout.            checked from it.
+   IR-11  moderate  The hand-off constraints were Tcl programs    One plain SDC file for each mode and corner,    ``top-trial`` and
+                    that guessed the corner from the loaded       every number written in, read by the trial top  ``check-trial-cases`` (run V6)
+                    libraries.                                    and the model check.
+   IR-12  moderate  The crossing exceptions of mode shift,        Those exceptions start at the registers of      ``exception-cover`` and its cases,
+                    written from a clock, also covered 6,721      each clock, and ``scan_en`` has one shift       run F14
+                    scan enables through ``scan_en``'s budget     budget, against ``pix_clk``.
+                    against the other clock.
+   IR-13  minor     The rule for a shift-mode capture across the  The capture points and the rule for patterns    none; a rule for the chip, listed
+                    clocks was left to the patterns unstated.     in the integration notes, section 7.1.          as not checked
+   IR-14  minor     A flow script for ECOs was run by no target,  The script removed and the comment corrected.   run F14 builds without it
+                    and the hold repair's comment said that its
+                    margin covered the SRAM's input hold.
    =====  ========  ============================================  ==============================================  ============================================
 
 3. Open points

@@ -131,6 +131,9 @@ cases are listed in the following table.
                                                                   constraints, the writer's own abstract
    Register names       ``pairing-cases``                         ``pairing-cases``: one-bit arrays declared
                                                                   ``[2]``, against ``[1:0]`` and packed
+   Exception cover      ``exception-cover``                       ``exception-cover-cases``: a crossing bound
+                                                                  from every input, a crossing false path
+                                                                  without ``-hold``
    ===================  ========================================  ==============================================
 
 The equivalence checker proves the placed netlist (in ``make ci``) and the
