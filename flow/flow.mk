@@ -214,7 +214,7 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	mkdir -p $(VIEWS_OUT)
 	cp $(FLOW_OUT)/final.gds $(VIEWS_OUT)/$(TOP).gds
 	$(VIEWS_ENV) VIEWS_PART=common $(PNR_RUN) $(BLOCK_DIR)/views.tcl 2>&1 | tee $(VIEWS_OUT)/common.log
-	$(EXTRACT_ENV) $(OPENROAD) -no_splash -exit scripts/extract_corners.tcl 2>&1 | tee $(VIEWS_OUT)/extract.log
+	$(EXTRACT_ENV) $(PNR_RUN) scripts/extract_corners.tcl 2>&1 | tee $(VIEWS_OUT)/extract.log
 	mv $(VIEWS_OUT)/parasitics/slow.spef $(VIEWS_OUT)/$(TOP)_slow_1p08V_125C.spef
 	mv $(VIEWS_OUT)/parasitics/typ.spef $(VIEWS_OUT)/$(TOP)_typ_1p20V_25C.spef
 	mv $(VIEWS_OUT)/parasitics/fast.spef $(VIEWS_OUT)/$(TOP)_fast_1p32V_m40C.spef

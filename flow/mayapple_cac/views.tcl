@@ -82,9 +82,9 @@ if {$views_part eq "common"} {
     }
     read_db $flow_out/final.odb
 
-    # The corner's own parasitics, as sign-off scales them. They are read
-    # again after the constraints, because a load set after the first reading
-    # is not seen until then.
+    # The corner's own parasitics with the fill, scaled as sign-off scales
+    # them. They are read again after the constraints, because a load set
+    # after the first reading is not seen until then.
     set spef $views_out/${flow_top}_$name.spef
     if {![file exists $spef]} {
         error "views: $spef is missing, extract the corners first"
