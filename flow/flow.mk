@@ -194,11 +194,13 @@ ci-flow: check-layout early-place
 # ------------------------------------------------------------------------------
 
 # GDS, LEF abstract and netlists from one session, the parasitics of each
-# corner, then a Liberty timing model for each mode and corner in a session
-# of its own. The models read each mode's constraints without their
-# set_driving_cell lines. The hand-off constraints are written from the
-# modes' constraints and the models' clock arrivals, and every model is
-# checked against the routed block.
+# corner with the metal fill, then a Liberty timing model for each mode and
+# corner in a session of its own. The parasitics come from the router's
+# extraction, which reads the fill, where OpenROAD's leaves it out. The
+# models read each mode's constraints without their set_driving_cell lines.
+# The hand-off constraints, plain SDC for each mode and corner, are written
+# from the modes' constraints and the models' clock arrivals, and every model
+# is checked against the routed block.
 VIEWS_OUT     := $(BUILD)/views
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES   := func shift
@@ -227,13 +229,14 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	            $(PNR_RUN) $(BLOCK_DIR)/views.tcl 2>&1 | tee $(VIEWS_OUT)/model_$${mode}_$$corner.log || exit 1; \
 	    done; \
 	done
-	tclsh scripts/write_handoff_sdc.tcl func $(FUNC_SDC) $(VIEWS_OUT) $(VIEWS_OUT)/$(TOP)_func.sdc
-	tclsh scripts/write_handoff_sdc.tcl shift $(SHIFT_SDC) $(VIEWS_OUT) $(VIEWS_OUT)/$(TOP)_shift.sdc
+	tclsh scripts/write_handoff_sdc.tcl func $(FUNC_SDC) $(VIEWS_OUT) $(VIEWS_OUT)
+	tclsh scripts/write_handoff_sdc.tcl shift $(SHIFT_SDC) $(VIEWS_OUT) $(VIEWS_OUT)
 	$(MAKE) --no-print-directory abstract check-models check-model-cases check-abstract check-abstract-cases check-trial-cases \
 	    top-route-trial top-trial handoff
 	ls -l $(VIEWS_OUT)
 
-# Each model against the routed block, at its mode and corner
+# Each model against the routed block, at its mode and corner, and the
+# block's worst slack of each with the fill
 check-models:
 	for mode in $(VIEWS_MODES); do \
 	    for corner in $(VIEWS_CORNERS); do \
@@ -242,6 +245,8 @@ check-models:
 	            | tee $(VIEWS_OUT)/check_model_$${mode}_$$corner.log || exit 1; \
 	    done; \
 	done
+	scripts/slack_table.sh $(VIEWS_OUT)/check $(VIEWS_MODES) >$(VIEWS_OUT)/slack_with_fill.txt
+	cat $(VIEWS_OUT)/slack_with_fill.txt
 
 # The model check must fail on a model with one arc edited
 check-model-cases:
@@ -281,22 +286,24 @@ check-abstract-cases:
 	$(ABSTRACT_CHECK_ENV) VIEWS_OUT=$(VIEWS_OUT) OPENROAD=$(OPENROAD) tests/cases/run_abstract_cases.sh
 
 # The trial top must fail on a pin off its place, a model cut short, a port
-# left unconstrained and constraints that source a file, and the routing
-# trial on an abstract that blocks every layer
+# left unconstrained, constraints that source a file, set a variable or
+# bracket an expression, and the routing trial on an abstract that blocks
+# every layer
 check-trial-cases:
-	mode=func; corner=slow_1p08V_125C; $(TRIAL_ENV) TRIAL_ORIENT=R0 TRIAL_MODE=func TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_func.sdc \
+	mode=func; corner=slow_1p08V_125C; $(TRIAL_ENV) TRIAL_ORIENT=R0 TRIAL_MODE=func \
+	    TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_func_slow_1p08V_125C.sdc \
 	    TRIAL_MODELS="$(TRIAL_MODELS)" VIEWS_OUT=$(VIEWS_OUT) OPENROAD=$(OPENROAD) PNR_RUN="$(PNR_RUN)" \
 	    tests/cases/run_trial_cases.sh
 
 # Both modes at each corner in each allowed orientation, one corner a session
-# as the hand-off constraints give one corner's clock latency, and every
-# session run before the target fails
+# with that corner's hand-off constraints, and every session run before the
+# target fails
 top-trial:
 	status=0; \
 	for orient in $(TRIAL_ORIENTS); do \
 	    for mode in $(TRIAL_MODES); do \
 	        for corner in $(TRIAL_CORNERS); do \
-	            $(TRIAL_ENV) TRIAL_ORIENT=$$orient TRIAL_MODE=$$mode TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_$$mode.sdc \
+	            $(TRIAL_ENV) TRIAL_ORIENT=$$orient TRIAL_MODE=$$mode TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_$${mode}_$$corner.sdc \
 	                TRIAL_MODELS="$(TRIAL_MODELS)" TRIAL_OUT=$(VIEWS_OUT)/trial/$$orient/$$corner \
 	                $(OPENROAD) -no_splash -exit scripts/top_trial.tcl 2>&1 \
 	                | tee $(VIEWS_OUT)/trial_$${orient}_$${mode}_$$corner.log || status=1; \
@@ -316,6 +323,8 @@ top-route-trial:
 
 handoff:
 	scripts/gather_handoff.sh $(HANDOFF_OUT) \
-	    $(addprefix $(VIEWS_OUT)/$(TOP),.gds .lef .v _pg.v _func.sdc _shift.sdc) \
-	    $(wildcard $(VIEWS_OUT)/$(TOP)*.spef) $(wildcard $(VIEWS_OUT)/$(TOP)_*.lib) \
+	    $(addprefix $(VIEWS_OUT)/$(TOP),.gds .lef .v _pg.v) \
+	    $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(mode)_$(corner).sdc)) \
+	    $(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).spef) \
+	    $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(mode)_$(corner).lib)) \
 	    $(PINS_FILE) $(RULES_DIR)/rules.tcl $(RULES_DIR)/rules.rst doc/integration.rst

@@ -10,12 +10,27 @@
 # cannot be measured.
 
 # The tolerance is 10 ps. The block and its model are timed in two sessions
-# that read the same netlist, wires, derates and hand-off constraints, and
-# the model's tables hold the block's arcs at their first slew, so only
-# rounding (1 ps in the Liberty file) and the model writer's own delay
+# that read the same netlist, wires, derates and hand-off constraints, so
+# only rounding (1 ps in the Liberty file) and the model writer's own delay
 # calculation stand between them. The error that the check is for is far
 # larger: a slow model on nominal wires was 0.22 ns kind at vout_data[1].
 set tolerance_ns 0.010
+
+# Both sessions are timed at each corner of the range that the top may
+# present. Every input, the clock ports included, is timed at a transition of
+# 0 and at the max_transition of its pin in the model, which is also the last
+# slew of its tables. Every output is timed at a load of 0 and at the load
+# that the constraints give it, to which the port budgets hold. At the
+# model's max_capacitance of 0.3 pF the model reads the outputs up to 27 ps
+# slower than the block (slow corner), so CHECK_LOAD_END=max_capacitance
+# times that end instead and fails.
+set load_end [expr {[info exists ::env(CHECK_LOAD_END)] ? $::env(CHECK_LOAD_END) : "constraint"}]
+set points {
+    min_slew,min_load
+    min_slew,max_load
+    max_slew,min_load
+    max_slew,max_load
+}
 
 # The resets' bound ignores clock latency, while a model folds the capture
 # clock's latency into its checks. The model reads their setup later by that
@@ -31,6 +46,10 @@ set wider_tolerances {
     shift,setup,scan_out* 0.075
 }
 
+# The earliest budget of these inputs is 0, so their earliest arrival in the
+# model's session is the mean latency that the hand-off constraints carry
+set latency_ports {pix_clk vin_valid reg_clk reg_req}
+
 set mode   $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set views  $::env(CHECK_VIEWS)
@@ -44,9 +63,13 @@ if {![dict exists $corner_names $corner]} {
     puts "models: CHECK_CORNER is '$corner', not slow, typ or fast FAIL"
     exit 1
 }
+if {$load_end ni {constraint max_capacitance}} {
+    puts "models: CHECK_LOAD_END is '$load_end', not constraint or max_capacitance FAIL"
+    exit 1
+}
 set name  [dict get $corner_names $corner]
 set model [expr {[info exists ::env(CHECK_MODEL)] ? $::env(CHECK_MODEL) : "$views/${top}_${mode}_$name.lib"}]
-set sdc   $views/${top}_$mode.sdc
+set sdc   $views/${top}_${mode}_$name.sdc
 set figures $out/${part}_${mode}_$corner.tsv
 
 # The SRAM has no view at -40 C, so the fast corner takes its -55 C view
@@ -56,9 +79,11 @@ set block_libs [list \
     $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$name.lib \
     $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_corner.lib]
 
-# Any warning while the constraints are read means a line matched nothing.
-# The constraints find the corner from the libraries loaded.
+# Any warning while the constraints are read means a line matched nothing
 proc read_constraints {file} {
+    if {![file exists $file]} {
+        error "$file is missing"
+    }
     utl::teeStringBegin
     read_sdc $file
     set messages [utl::teeStringEnd]
@@ -71,6 +96,117 @@ proc read_constraints {file} {
 proc ns {seconds} {
     return [format %.4f [expr {$seconds * 1e9}]]
 }
+
+# ------------------------------------------------------------------------------
+# Model file
+# ------------------------------------------------------------------------------
+
+if {![file exists $model]} {
+    puts "models: $mode $corner could not be checked: $model is missing FAIL"
+    exit 1
+}
+set handle [open $model]
+set model_text [read $handle]
+close $handle
+
+# Each pin's group of the model, by name
+set pin_groups {}
+set pin_starts [regexp -all -indices -inline {\n    pin\("[^"]+"\) \{} $model_text]
+lappend pin_starts [list [string length $model_text] 0]
+for {set i 0} {$i < [llength $pin_starts] - 1} {incr i} {
+    set from [lindex $pin_starts $i 0]
+    set to   [lindex $pin_starts [expr {$i + 1}] 0]
+    set group [string range $model_text $from $to]
+    regexp {pin\("([^"]+)"\)} $group -> pin
+    dict set pin_groups $pin $group
+}
+
+# Transition or load of a port at the low or high end of its range
+proc port_limit {port end} {
+    global pin_groups
+    if {![dict exists $pin_groups $port]} {
+        error "no pin $port in the model"
+    }
+    set group [dict get $pin_groups $port]
+    if {![regexp {direction : (\w+);} $group -> direction]} {
+        error "pin $port of the model has no direction"
+    }
+    if {$end eq "min"} {
+        return 0
+    }
+    if {$direction eq "output" && $::load_end eq "constraint"} {
+        if {![dict exists $::constraint_loads $port]} {
+            error "the constraints set no load on $port"
+        }
+        return [dict get $::constraint_loads $port]
+    }
+    set attribute [expr {$direction eq "input" ? "max_transition" : "max_capacitance"}]
+    if {![regexp "$attribute : (\[0-9.eE+-\]+);" $group -> limit]} {
+        error "pin $port of the model has no $attribute"
+    }
+    return $limit
+}
+
+# Load of each output as the constraints set it, the last line winning
+proc constraint_loads {file} {
+    set loads {}
+    set handle [open $file]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^set_load\s+(\S+)\s+\[get_ports\s+(.+)\]$} $line -> load patterns]} {
+            foreach port [get_ports [lindex $patterns 0]] {
+                dict set loads [get_full_name $port] $load
+            }
+        }
+    }
+    close $handle
+    return $loads
+}
+
+# Input transition and output load of every port at one corner of the range
+proc apply_point {point} {
+    lassign [split $point ,] slew load
+    set slew [lindex [split $slew _] 0]
+    set load [lindex [split $load _] 0]
+    foreach port [get_ports *] {
+        set name [get_full_name $port]
+        switch [get_property $port direction] {
+            input  { set_input_transition [port_limit $name $slew] $port }
+            output { set_load [port_limit $name $load] $port }
+        }
+    }
+}
+
+# Clock tree path of the model at a slew of its clock pin, by its table
+proc tree_path {clock side slew} {
+    global pin_groups model_text
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"} $side]
+    if {![regexp $pattern [dict get $pin_groups $clock] -> template values]} {
+        error "no ${side}_clock_tree_path of $clock in the model"
+    }
+    set template_pattern [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]*)"} $template]
+    if {![regexp $template_pattern $model_text -> index]} {
+        error "no index of the model's template $template"
+    }
+    set index  [split $index ,]
+    set values [split $values ,]
+    if {[llength $index] != [llength $values] || [llength $index] < 2} {
+        error "the ${side}_clock_tree_path table of $clock does not match its index"
+    }
+    set tolerance 1e-6
+    if {$slew < [lindex $index 0] - $tolerance || $slew > [lindex $index end] + $tolerance} {
+        error "slew $slew at $clock is outside the model's table"
+    }
+    for {set i 1} {$i < [llength $index] - 1 && $slew > [lindex $index $i]} {incr i} {}
+    set x0 [lindex $index $i-1]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values $i-1]
+    set y1 [lindex $values $i]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# ------------------------------------------------------------------------------
+# Port figures
+# ------------------------------------------------------------------------------
 
 # Worst slack of the paths from an input or to an output, or "none"
 proc port_slack {port side} {
@@ -85,15 +221,15 @@ proc port_slack {port side} {
     return [expr {$worst eq "" ? "none" : [ns $worst]}]
 }
 
-proc port_figures {handle} {
+proc port_figures {handle point} {
     foreach port [lsort -command {apply {{a b} {string compare [get_full_name $a] [get_full_name $b]}}} \
                       [get_ports *]] {
         if {[get_property $port direction] ni {input output}} {
             continue
         }
         set label [get_full_name $port]
-        puts $handle "setup\t$label\t[port_slack $port max]"
-        puts $handle "hold\t$label\t[port_slack $port min]"
+        puts $handle "setup\t$label\t$point\t[port_slack $port max]"
+        puts $handle "hold\t$label\t$point\t[port_slack $port min]"
     }
 }
 
@@ -112,12 +248,32 @@ if {[catch {
         read_def $::env(CHECK_DEF)
         read_constraints $sdc
         read_spef $views/${top}_$name.spef
+        set constraint_loads [constraint_loads $sdc]
+
+        # Worst slack of the block under the constraints as they are read,
+        # with ideal edges at the inputs
+        set slacks {}
+        foreach side {max min} {
+            set slack [ns [sta::worst_slack_cmd $side]]
+            if {abs($slack) > 1e6} {
+                error "no $side path of the block is timed"
+            }
+            lappend slacks $slack
+        }
+        set handle [open $out/slack_${mode}_$corner.txt w]
+        puts $handle [join [list $mode $name {*}$slacks] \t]
+        close $handle
 
         set handle [open $figures w]
-        port_figures $handle
+        foreach point $points {
+            apply_point $point
+            port_figures $handle $point
+        }
 
         # Mean register arrival as sign-off takes it, midway between early
-        # and late, over the rising-edge flops that clock nothing
+        # and late, over the rising-edge flops that clock nothing, after an
+        # ideal edge at the clock pin
+        apply_point [lindex $points 0]
         foreach clock [lmap one [all_clocks] { get_name $one }] {
             set arrivals {}
             foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -132,7 +288,7 @@ if {[catch {
             if {![llength $arrivals]} {
                 error "no register of $clock has a clock arrival"
             }
-            puts $handle [format "mean_latency\t%s\t%.4f" $clock \
+            puts $handle [format "mean_latency\t%s\t%s\t%.4f" $clock [lindex $points 0] \
                 [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
         }
 
@@ -140,15 +296,18 @@ if {[catch {
         # derates, which the model's clock tree paths leave out
         set_timing_derate -early 1.0
         set_timing_derate -late 1.0
-        foreach clock [lmap one [all_clocks] { get_name $one }] {
-            set early {}
-            set late  {}
-            foreach pin [all_registers -rise_clock $clock -clock_pins] {
-                lappend early [get_property $pin arrival_min_rise]
-                lappend late  [get_property $pin arrival_max_rise]
+        foreach point $points {
+            apply_point $point
+            foreach clock [lmap one [all_clocks] { get_name $one }] {
+                set early {}
+                set late  {}
+                foreach pin [all_registers -rise_clock $clock -clock_pins] {
+                    lappend early [get_property $pin arrival_min_rise]
+                    lappend late  [get_property $pin arrival_max_rise]
+                }
+                puts $handle [format "min_latency\t%s\t%s\t%.4f" $clock $point [tcl::mathfunc::min {*}$early]]
+                puts $handle [format "max_latency\t%s\t%s\t%.4f" $clock $point [tcl::mathfunc::max {*}$late]]
             }
-            puts $handle [format "min_latency\t%s\t%.4f" $clock [tcl::mathfunc::min {*}$early]]
-            puts $handle [format "max_latency\t%s\t%.4f" $clock [tcl::mathfunc::max {*}$late]]
         }
         close $handle
 
@@ -194,9 +353,6 @@ if {[catch {
         # Model
         # ----------------------------------------------------------------------
 
-        if {![file exists $model]} {
-            error "$model is missing"
-        }
         # The technology and the block's abstract, which the netlist's
         # instance needs
         read_lef [lindex $::env(CHECK_LEFS) 0]
@@ -205,26 +361,28 @@ if {[catch {
         read_verilog $out/${top}_wrapper.v
         link_design ${top}_wrapper
         read_constraints $sdc
+        set constraint_loads [constraint_loads $sdc]
 
         set handle [open $figures w]
-        port_figures $handle
+        foreach point $points {
+            apply_point $point
+            port_figures $handle $point
+        }
 
-        # Clock tree paths at the first slew of their tables
-        set text [read [set library [open $model]]]
-        close $library
-        foreach clock [lmap one [all_clocks] { get_name $one }] {
-            foreach side {min max} {
-                set pattern [format {pin\("%s"\).*?timing_type : %s_clock_tree_path;\s*cell_rise\(\w+\) \{\s*values\("([^"]*)"} \
-                                 $clock $side]
-                if {![regexp $pattern $text -> value]} {
-                    error "no ${side}_clock_tree_path of $clock in $model"
+        foreach {clock port} $latency_ports {
+            set arrival [get_property [sta::get_port_pin [get_ports $port]] arrival_min_rise]
+            puts $handle [format "mean_latency\t%s\t%s\t%.4f" $clock [lindex $points 0] $arrival]
+        }
+
+        foreach point $points {
+            lassign [split $point ,] slew
+            foreach clock [lmap one [all_clocks] { get_name $one }] {
+                set pin_slew [port_limit $clock [lindex [split $slew _] 0]]
+                foreach side {min max} {
+                    puts $handle [format "${side}_latency\t%s\t%s\t%.4f" $clock $point \
+                        [tree_path $clock $side $pin_slew]]
                 }
-                puts $handle [format "${side}_latency\t%s\t%.4f" $clock [lindex [split $value ,] 0]]
             }
-            if {$::mayapple_cac_corner ne $corner} {
-                error "the constraints took the corner $::mayapple_cac_corner for $corner"
-            }
-            puts $handle [format "mean_latency\t%s\t%.4f" $clock $::mayapple_cac_latency($clock)]
         }
         close $handle
         exit 0
@@ -244,15 +402,24 @@ proc load_figures {file} {
     set found {}
     set handle [open $file]
     foreach line [split [string trim [read $handle]] \n] {
-        lassign [split $line \t] kind item value
-        dict set found [list $kind $item] $value
+        set fields [split $line \t]
+        if {[llength $fields] != 4} {
+            error "unreadable line '$line' in $file"
+        }
+        lassign $fields kind item point value
+        dict set found [list $kind $item $point] $value
     }
     close $handle
     return $found
 }
 
-set block_figures [load_figures $figures]
-set model_figures [load_figures $out/model_${mode}_$corner.tsv]
+if {[catch {
+    set block_figures [load_figures $figures]
+    set model_figures [load_figures $out/model_${mode}_$corner.tsv]
+} message]} {
+    puts "models: $mode $corner could not be compared: $message FAIL"
+    exit 1
+}
 if {[dict size $block_figures] != [dict size $model_figures]} {
     puts "models: $mode $corner: [dict size $block_figures] figures of the block, [dict size $model_figures] of the model FAIL"
     exit 1
@@ -261,28 +428,31 @@ if {[dict size $block_figures] != [dict size $model_figures]} {
 set failures 0
 set worst {}
 dict for {key block_value} $block_figures {
-    lassign $key kind item
+    lassign $key kind item point
+    set where "$kind of $item at $point"
     if {![dict exists $model_figures $key]} {
-        puts "models: $mode $corner: $kind of $item missing in the model FAIL"
+        puts "models: $mode $corner: $where missing in the model FAIL"
         incr failures
         continue
     }
     set model_value [dict get $model_figures $key]
     if {$block_value eq "none" || $model_value eq "none"} {
         if {$block_value ne $model_value} {
-            puts "models: $mode $corner: $kind of $item is $block_value in the block, $model_value in the model FAIL"
+            puts "models: $mode $corner: $where is $block_value in the block, $model_value in the model FAIL"
             incr failures
         }
         continue
     }
     set difference [expr {$model_value - $block_value}]
     if {$kind eq "setup" && $item in $waived_setup} {
-        puts [format "models: %s %s: setup of %s waived, %.4f ns in the block, %.4f in the model" \
-                  $mode $corner $item $block_value $model_value]
+        puts [format "models: %s %s: %s waived, %.4f ns in the block, %.4f in the model" \
+                  $mode $corner $where $block_value $model_value]
         continue
     }
-    if {![dict exists $worst $kind] || abs($difference) > abs([lindex [dict get $worst $kind] 0])} {
-        dict set worst $kind [list $difference $item $block_value $model_value]
+    foreach group [list $kind [list $kind $point]] {
+        if {![dict exists $worst $group] || abs($difference) > abs([lindex [dict get $worst $group] 0])} {
+            dict set worst $group [list $difference $item $block_value $model_value]
+        }
     }
     set allowed $tolerance_ns
     foreach {pattern wider} $wider_tolerances {
@@ -291,20 +461,22 @@ dict for {key block_value} $block_figures {
         }
     }
     if {abs($difference) > $allowed} {
-        puts [format "models: %s %s: %s of %s is %.4f ns in the block, %.4f in the model FAIL" \
-                  $mode $corner $kind $item $block_value $model_value]
+        puts [format "models: %s %s: %s is %.4f ns in the block, %.4f in the model FAIL" \
+                  $mode $corner $where $block_value $model_value]
         incr failures
     }
 }
 
-foreach kind {setup hold min_latency max_latency mean_latency} {
-    if {![dict exists $worst $kind]} {
-        puts "models: $mode $corner: $kind none timed"
-        continue
+foreach point [concat $points all] {
+    foreach kind {setup hold min_latency max_latency mean_latency} {
+        set group [expr {$point eq "all" ? $kind : [list $kind $point]}]
+        if {![dict exists $worst $group]} {
+            continue
+        }
+        lassign [dict get $worst $group] difference item block_value model_value
+        puts [format "models: %s %s: %-17s %-12s worst %+.4f ns at %s (block %.4f, model %.4f)" \
+                  $mode $corner $point $kind $difference $item $block_value $model_value]
     }
-    lassign [dict get $worst $kind] difference item block_value model_value
-    puts [format "models: %s %s: %-12s worst %+.4f ns at %s (block %.4f, model %.4f)" \
-              $mode $corner $kind $difference $item $block_value $model_value]
 }
 set timed [llength [lsearch -all -not -exact [dict values $block_figures] none]]
 if {$timed == 0} {
@@ -315,4 +487,5 @@ if {$failures} {
     puts "models: $mode $corner: $failures of [dict size $block_figures] figures off by more than $tolerance_ns ns FAIL"
     exit 1
 }
-puts "models: $mode $corner: $timed figures timed, [dict size $block_figures] compared, all within tolerance PASS"
+puts "models: $mode $corner: $timed figures timed at [llength $points] points, [dict size $block_figures] compared,\
+    all within tolerance PASS"

@@ -16,14 +16,24 @@ if [[ $# -eq 0 ]]; then
     exit 1
 fi
 
-# Every kind of view must be there
-for kind in .gds .lef .v _pg.v .spef .lib _func.sdc _shift.sdc .pins rules.tcl integration.rst; do
+# Every kind of view must be there, the parasitics for each corner, and the
+# models and constraints for each mode and corner
+for kind in .gds:1 .lef:1 .v:1 _pg.v:1 .spef:3 .lib:6 .sdc:6 .pins:1 rules.tcl:1 integration.rst:1; do
+    ending=${kind%:*}
+    wanted=${kind##*:}
     found=0
     for file in "$@"; do
-        [[ $file == *"$kind" ]] && found=1
+        [[ $file == *"$ending" && $file != *_pg.v ]] && found=$((found + 1))
+        [[ $ending == _pg.v && $file == *_pg.v ]] && found=$((found + 1))
     done
-    if [[ $found -eq 0 ]]; then
-        echo "handoff: no *$kind file among the views" >&2
+    if [[ $found -ne $wanted ]]; then
+        echo "handoff: $found *$ending files among the views, not $wanted" >&2
+        exit 1
+    fi
+done
+for file in "$@"; do
+    if [[ ! -s $file ]]; then
+        echo "handoff: $file is missing or empty" >&2
         exit 1
     fi
 done

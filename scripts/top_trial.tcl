@@ -4,7 +4,8 @@
 # ==============================================================================
 
 # Usage: openroad -exit scripts/top_trial.tcl with TRIAL_TECH_LEF, TRIAL_ABSTRACT,
-# TRIAL_MODELS (one Liberty model a corner), TRIAL_SDC, TRIAL_MODE,
+# TRIAL_MODELS (one Liberty model a corner), TRIAL_SDC (the hand-off
+# constraints of TRIAL_MODE at the models' corner), TRIAL_MODE,
 # TRIAL_PINS, TRIAL_RULES and TRIAL_OUT set; TRIAL_ORIENT is R0 or MY.
 # Exits 1 on a view that can't be read, a pin off its place, an unconstrained
 # port or any error.
@@ -323,15 +324,45 @@ foreach net {VDD VSS} {
 # Timing
 # ------------------------------------------------------------------------------
 
-# The hand-off constraints must stand alone, so a line that sources a file
-# fails before they are read
+# The hand-off constraints must stand alone as plain SDC, so a line that
+# sources a file, is no SDC command, names a variable or brackets anything
+# but an object query fails before they are read
+set sdc_commands {
+    create_clock create_generated_clock current_design group_path set_case_analysis
+    set_clock_groups set_clock_latency set_clock_transition set_clock_uncertainty
+    set_disable_timing set_driving_cell set_false_path set_input_delay
+    set_input_transition set_load set_max_capacitance set_max_delay set_max_fanout
+    set_max_transition set_min_delay set_multicycle_path set_output_delay
+    set_propagated_clock set_timing_derate set_units
+}
+set sdc_queries {get_ports get_clocks all_inputs all_outputs all_clocks}
 set handle [open $::env(TRIAL_SDC)]
 set sdc_text [read $handle]
 close $handle
-foreach line [regexp -all -line -inline {^\s*source\s.*$} $sdc_text] {
-    fail "$mode constraints source a file: [string trim $line]"
+set plain 0
+foreach line [split [string map [list "\\\n" " "] $sdc_text] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+        continue
+    }
+    if {[regexp {^source\s} $line]} {
+        fail "$mode constraints source a file: $line"
+        continue
+    }
+    set others {}
+    foreach query [regexp -all -inline {\[[A-Za-z_]\w*} $line] {
+        if {[string range $query 1 end] ni $sdc_queries} {
+            lappend others $query
+        }
+    }
+    regexp {^(\S+)} $line -> command
+    if {$command ni $sdc_commands || [string first "\$" $line] >= 0 || [llength $others]} {
+        fail "$mode constraints are not plain SDC: $line"
+        continue
+    }
+    incr plain
 }
-set ::clock_tree_built 1
+puts "trial: $plain plain SDC lines in [file tail $::env(TRIAL_SDC)]"
 read_view "$mode constraints" read_sdc $::env(TRIAL_SDC)
 
 # Every input is a clock, has an input delay or is held constant, and every

@@ -50,6 +50,14 @@ TRIAL_SDC=$scratch/no_vout_eol.sdc expect_fail trial_unconstrained "port vout_eo
 { echo "source /dev/null"; cat "$TRIAL_SDC"; } >"$scratch/sourcing.sdc"
 TRIAL_SDC=$scratch/sourcing.sdc expect_fail trial_sourcing "constraints source a file"
 
+# Constraints with a load given by a variable
+{ cat "$TRIAL_SDC"; echo "set reg_load 0.010"; echo 'set_load $reg_load [get_ports reg_ack]'; } >"$scratch/variable.sdc"
+TRIAL_SDC=$scratch/variable.sdc expect_fail trial_variable "not plain SDC: set_load \$reg_load"
+
+# Constraints with a load given by an expression
+{ cat "$TRIAL_SDC"; echo 'set_load [expr {2 * 0.010}] [get_ports reg_ack]'; } >"$scratch/expression.sdc"
+TRIAL_SDC=$scratch/expression.sdc expect_fail trial_expression "not plain SDC: set_load \[expr"
+
 # The routing trial on the writer's own abstract, which blocks every layer
 log=$scratch/route_bloated.log
 TRIAL_ABSTRACT=$VIEWS_OUT/mayapple_cac_raw.lef TRIAL_OUT=$scratch/route_bloated \
