@@ -19,16 +19,14 @@ set tolerance_ns 0.010
 # Both sessions are timed at each corner of the range that the top may
 # present. Every input, the clock ports included, is timed at a transition of
 # 0 and at the max_transition of its pin in the model, which is also the last
-# slew of its tables. Every output is timed at a load of 0 and at the load
-# that the constraints give it, to which the port budgets hold. At the
-# model's max_capacitance of 0.3 pF the model reads the outputs up to 27 ps
-# slower than the block (slow corner), so CHECK_LOAD_END=max_capacitance
-# times that end instead and fails.
-set load_end [expr {[info exists ::env(CHECK_LOAD_END)] ? $::env(CHECK_LOAD_END) : "constraint"}]
+# slew of its tables. Every output is timed at a load of 0 and at the
+# max_capacitance of its pin in the model (0.3 pF). CHECK_LOAD_END=constraint
+# times the outputs up to the loads of the constraints instead.
+set load_end [expr {[info exists ::env(CHECK_LOAD_END)] ? $::env(CHECK_LOAD_END) : "max_capacitance"}]
 set points {
     min_slew,min_load
-    min_slew,max_load
     max_slew,min_load
+    min_slew,max_load
     max_slew,max_load
 }
 
@@ -162,7 +160,11 @@ proc constraint_loads {file} {
     return $loads
 }
 
-# Input transition and output load of every port at one corner of the range
+# Input transition and output load of every port at one corner of the range.
+# The timer sees a new load on a port of a net with parasitics only once the
+# parasitics are read again, so the block's SPEF file is read after each
+# change of load.
+set applied_load ""
 proc apply_point {point} {
     lassign [split $point ,] slew load
     set slew [lindex [split $slew _] 0]
@@ -174,6 +176,10 @@ proc apply_point {point} {
             output { set_load [port_limit $name $load] $port }
         }
     }
+    if {$::part eq "block" && $load ne $::applied_load} {
+        read_spef $::spef
+    }
+    set ::applied_load $load
 }
 
 # Clock tree path of the model at a slew of its clock pin, by its table
@@ -247,7 +253,8 @@ if {[catch {
         }
         read_def $::env(CHECK_DEF)
         read_constraints $sdc
-        read_spef $views/${top}_$name.spef
+        set spef $views/${top}_$name.spef
+        read_spef $spef
         set constraint_loads [constraint_loads $sdc]
 
         # Worst slack of the block under the constraints as they are read,
