@@ -206,8 +206,11 @@ VIEWS_MODES   := func shift
 VIEWS_ENV      = $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT)
 EXTRACT_ENV    = EXTRACT_DEF=$(FLOW_OUT)/final.def EXTRACT_LEFS="$(LAYOUT_LEFS)" \
                  EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_OUT=$(VIEWS_OUT)/parasitics
+# The largest load that the top may put on an output, in pF, to which the
+# model check times the models
+VIEWS_MAX_LOAD  := 0.1
 MODEL_CHECK_ENV = CHECK_DEF=$(FLOW_OUT)/final.def CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_VIEWS=$(VIEWS_OUT) \
-                  CHECK_KIT=$(KIT_LIB_DIR)
+                  CHECK_KIT=$(KIT_LIB_DIR) CHECK_LOAD_END=$(VIEWS_MAX_LOAD)
 
 .PHONY: views check-models check-model-cases
 views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
@@ -230,21 +233,48 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	done
 	tclsh scripts/write_handoff_sdc.tcl func $(FUNC_SDC) $(VIEWS_OUT) $(VIEWS_OUT)
 	tclsh scripts/write_handoff_sdc.tcl shift $(SHIFT_SDC) $(VIEWS_OUT) $(VIEWS_OUT)
-	$(MAKE) --no-print-directory abstract check-models check-model-cases check-abstract check-abstract-cases check-trial-cases \
-	    top-route-trial top-trial handoff
+	$(MAKE) --no-print-directory abstract check-models fill-slack check-model-cases check-abstract check-abstract-cases \
+	    check-trial-cases top-route-trial top-trial handoff
 	ls -l $(VIEWS_OUT)
 
 # Each model against the routed block, at its mode and corner, and the
-# block's worst slack of each with the fill
+# block's worst slack of each with the fill. The six sessions run side by
+# side, and any that fails fails the target.
 check-models:
+	status=0; pids=""; \
 	for mode in $(VIEWS_MODES); do \
 	    for corner in $(VIEWS_CORNERS); do \
 	        $(MODEL_CHECK_ENV) CHECK_MODE=$$mode CHECK_CORNER=$$corner \
-	            $(OPENROAD) -no_splash -exit scripts/check_models.tcl 2>&1 \
-	            | tee $(VIEWS_OUT)/check_model_$${mode}_$$corner.log || exit 1; \
+	            $(OPENROAD) -no_splash -exit scripts/check_models.tcl \
+	            >$(VIEWS_OUT)/check_model_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	    done; \
-	done
-	scripts/slack_table.sh $(VIEWS_OUT)/check $(VIEWS_MODES) >$(VIEWS_OUT)/slack_with_fill.txt
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -n 4 $(VIEWS_OUT)/check_model_*.log; \
+	test $$status -eq 0
+
+# The block's worst slack with the fill, on the views' parasitics and with
+# its own constraints of each mode, six sessions side by side
+SLACK_ENV = SLACK_DEF=$(FLOW_OUT)/final.def SLACK_LEFS="$(LAYOUT_LEFS)" SLACK_KIT=$(KIT_LIB_DIR)
+
+.PHONY: fill-slack
+fill-slack:
+	mkdir -p $(VIEWS_OUT)/slack
+	status=0; pids=""; \
+	for mode in $(VIEWS_MODES); do \
+	    sdc=$(FUNC_SDC); [[ $$mode == shift ]] && sdc=$(SHIFT_SDC); \
+	    for corner in $(VIEWS_CORNERS); do \
+	        case $$corner in slow) name=slow_1p08V_125C ;; typ) name=typ_1p20V_25C ;; fast) name=fast_1p32V_m40C ;; esac; \
+	        $(SLACK_ENV) SLACK_SDC=$$sdc SLACK_SPEF=$(VIEWS_OUT)/$(TOP)_$$name.spef SLACK_MODE=$$mode \
+	            SLACK_CORNER=$$corner SLACK_OUT=$(VIEWS_OUT)/slack/slack_$${mode}_$$corner.txt \
+	            $(OPENROAD) -no_splash -exit scripts/fill_slack.tcl >$(VIEWS_OUT)/slack/$${mode}_$$corner.log 2>&1 & \
+	        pids="$$pids $$!"; \
+	    done; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	tail -q -n 1 $(VIEWS_OUT)/slack/*.log; \
+	test $$status -eq 0
+	scripts/slack_table.sh $(VIEWS_OUT)/slack $(VIEWS_MODES) >$(VIEWS_OUT)/slack_with_fill.txt
 	cat $(VIEWS_OUT)/slack_with_fill.txt
 
 # The model check must fail on a model with one arc edited

@@ -19,9 +19,10 @@ set tolerance_ns 0.010
 # Both sessions are timed at each corner of the range that the top may
 # present. Every input, the clock ports included, is timed at a transition of
 # 0 and at the max_transition of its pin in the model, which is also the last
-# slew of its tables. Every output is timed at a load of 0 and at the
-# max_capacitance of its pin in the model (0.3 pF). CHECK_LOAD_END=constraint
-# times the outputs up to the loads of the constraints instead.
+# slew of its tables. Every output is timed at a load of 0 and at
+# CHECK_LOAD_END: a load in pF, the block's stated maximum output load, or
+# max_capacitance for that of its pin in the model (0.3 pF), or constraint for
+# the loads of the constraints.
 set load_end [expr {[info exists ::env(CHECK_LOAD_END)] ? $::env(CHECK_LOAD_END) : "max_capacitance"}]
 set points {
     min_slew,min_load
@@ -61,8 +62,8 @@ if {![dict exists $corner_names $corner]} {
     puts "models: CHECK_CORNER is '$corner', not slow, typ or fast FAIL"
     exit 1
 }
-if {$load_end ni {constraint max_capacitance}} {
-    puts "models: CHECK_LOAD_END is '$load_end', not constraint or max_capacitance FAIL"
+if {$load_end ni {constraint max_capacitance} && !([string is double -strict $load_end] && $load_end > 0)} {
+    puts "models: CHECK_LOAD_END is '$load_end', not a load in pF, constraint or max_capacitance FAIL"
     exit 1
 }
 set name  [dict get $corner_names $corner]
@@ -131,6 +132,9 @@ proc port_limit {port end} {
     }
     if {$end eq "min"} {
         return 0
+    }
+    if {$direction eq "output" && [string is double -strict $::load_end]} {
+        return $::load_end
     }
     if {$direction eq "output" && $::load_end eq "constraint"} {
         if {![dict exists $::constraint_loads $port]} {
@@ -257,20 +261,6 @@ if {[catch {
         read_spef $spef
         set constraint_loads [constraint_loads $sdc]
 
-        # Worst slack of the block under the constraints as they are read,
-        # with ideal edges at the inputs
-        set slacks {}
-        foreach side {max min} {
-            set slack [ns [sta::worst_slack_cmd $side]]
-            if {abs($slack) > 1e6} {
-                error "no $side path of the block is timed"
-            }
-            lappend slacks $slack
-        }
-        set handle [open $out/slack_${mode}_$corner.txt w]
-        puts $handle [join [list $mode $name {*}$slacks] \t]
-        close $handle
-
         set handle [open $figures w]
         foreach point $points {
             apply_point $point
@@ -333,7 +323,7 @@ if {[catch {
                 dict set ports [$bterm getName] $direction
             }
         }
-        set wrapper $out/${top}_wrapper.v
+        set wrapper $out/${top}_wrapper_${mode}_$corner.v
         set handle [open $wrapper w]
         puts $handle "module ${top}_wrapper ([join [dict keys $ports] {, }]);"
         dict for {port direction} $ports {
@@ -365,7 +355,7 @@ if {[catch {
         read_lef [lindex $::env(CHECK_LEFS) 0]
         read_lef $views/$top.lef
         read_liberty $model
-        read_verilog $out/${top}_wrapper.v
+        read_verilog $out/${top}_wrapper_${mode}_$corner.v
         link_design ${top}_wrapper
         read_constraints $sdc
         set constraint_loads [constraint_loads $sdc]

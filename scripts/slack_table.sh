@@ -5,7 +5,7 @@
 # ==============================================================================
 
 # Usage: scripts/slack_table.sh CHECK_DIR MODE...
-# Reads CHECK_DIR/slack_MODE_CORNER.txt, which the model check writes for
+# Reads CHECK_DIR/slack_MODE_CORNER.txt, which fill_slack.tcl writes for
 # slow, typ and fast, and prints them as one table.
 set -euo pipefail
 
@@ -17,8 +17,8 @@ if [[ $# -eq 0 ]]; then
 fi
 
 echo "# Worst slack of mayapple_cac on the hand-off parasitics, which hold the"
-echo "# metal fill, under the hand-off constraints with ideal edges at the inputs."
-echo "# Written by scripts/slack_table.sh from the model check."
+echo "# metal fill, under the block's own constraints of each mode."
+echo "# Written by scripts/slack_table.sh from scripts/fill_slack.tcl."
 printf "%-6s %-16s %10s %10s\n" "# mode" corner "setup_ns" "hold_ns"
 for mode in "$@"; do
     for corner in slow typ fast; do

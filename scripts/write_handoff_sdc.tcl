@@ -63,9 +63,18 @@ foreach query {all_clocks all_inputs all_outputs} {
     $recorder alias $query apply {{query args} { return "\[[join [list $query {*}$args]]\]" }} $query
 }
 
+# An exception that starts or ends at the block's registers covers paths
+# inside the block alone, which the model does not hold, so it is left out
+set internal 0
+$recorder alias all_registers apply {{args} { return "@registers" }}
+
 # A delay that names the mean arrival stays a mark until each corner's file
 # is written
 proc record {command args} {
+    if {[lsearch -exact $args @registers] >= 0} {
+        incr ::internal
+        return
+    }
     set words [list $command]
     foreach arg $args {
         if {[regexp {^\[(get_ports|get_clocks|all_clocks|all_inputs|all_outputs)[ \]]} $arg]
@@ -165,7 +174,7 @@ $rule
     dict for {clock latency} $clocks {
         puts $handle [format "#   %-8s %.3f ns" $clock $latency]
     }
-    puts $handle "# Port delays count from the clock pins. Driving cells are left out.\n"
+    puts $handle "# Port delays count from the clock pins. Driving cells, and exceptions\n# between the block's registers, are left out.\n"
 
     foreach line $lines {
         while {[regexp {@latency (\S+) ([+-]) (\S+)} $line mark value sign clock]} {
@@ -185,5 +194,5 @@ $rule
         puts $handle "set_case_analysis 0 \[get_ports {scan_out\[*\]}\]"
     }
     close $handle
-    puts "handoff: wrote $file, [llength $lines] commands, $dropped set_driving_cell lines left out"
+    puts "handoff: wrote $file, [llength $lines] commands, $dropped set_driving_cell lines and $internal exceptions between registers left out"
 }
