@@ -24,7 +24,7 @@ that made them; the runs are listed in the runs table.
 
 ``make views`` builds the views from the final database into
 ``build/views``. None of them is committed, and each is rebuilt from the
-repository. The views of run V4 took 6.7 minutes. The views and the check
+repository. The views of run V6 took 5.8 minutes. The views and the check
 that each has had are listed in the following table.
 
 .. table:: Hand-off views
@@ -32,30 +32,38 @@ that each has had are listed in the following table.
    ==========================================  ======================================  ==========================================
    File                                        Content                                 Check
    ==========================================  ======================================  ==========================================
-   ``mayapple_cac.gds``                        layout with the kit's cell and SRAM     the final GDS of sign-off run F12, LVS
-                                               layouts merged, and fill                clean, DRC clean but for TM2.c, the
-                                                                                       chip's layer (section 10)
+   ``mayapple_cac.gds``                        layout with the kit's cell and SRAM     the final GDS of run F12, LVS and DRC
+                                               layouts merged, and fill                clean, the density rules met but TM2.c,
+                                                                                       the chip's (section 8.1, run D3)
    ``mayapple_cac.lef``                        abstract: pins with antenna areas,      abstract check, routing trial and
                                                obstructions that leave the reserved    top-level trial (sections 3.2 and 9)
                                                tracks open (section 3.1)
    ``mayapple_cac.v``                          routed netlist                          the same file as the final netlist of
-                                                                                       run F12 (V4)
+                                                                                       run F12 (V6)
    ``mayapple_cac_pg.v``                       routed netlist with supply connections  none
-   ``mayapple_cac_slow_1p08V_125C.spef``       parasitics at 1.12 times the            made as sign-off makes its own, the
-                                               extraction rules' capacitance           same file past its header in run V1
-   ``mayapple_cac_typ_1p20V_25C.spef``         parasitics at the rules' capacitance    as above
-   ``mayapple_cac_fast_1p32V_m40C.spef``       parasitics at 0.88 times the rules'     as above
+   ``mayapple_cac_slow_1p08V_125C.spef``       parasitics with the metal fill, at      the router's extraction, which reads
+                                               1.12 times the extraction rules'        the fill (V6)
                                                capacitance
-   ``mayapple_cac_func.sdc``                   hand-off constraints, functional mode   read without a warning with the model
-                                                                                       alone and with the routed block, by the
-                                                                                       model check (V4)
-   ``mayapple_cac_shift.sdc``                  hand-off constraints, scan shift        as above (V4)
-   ``mayapple_cac_func_slow_1p08V_125C.lib``   timing model, functional, slow corner   model check, section 5.4 (V4)
-   ``mayapple_cac_func_typ_1p20V_25C.lib``     timing model, functional, typical       model check (V4)
-   ``mayapple_cac_func_fast_1p32V_m40C.lib``   timing model, functional, fast          model check (V4)
-   ``mayapple_cac_shift_slow_1p08V_125C.lib``  timing model, scan shift, slow          model check (V4)
-   ``mayapple_cac_shift_typ_1p20V_25C.lib``    timing model, scan shift, typical       model check (V4)
-   ``mayapple_cac_shift_fast_1p32V_m40C.lib``  timing model, scan shift, fast          model check (V4)
+   ``mayapple_cac_typ_1p20V_25C.spef``         parasitics with the metal fill, at the  as above
+                                               rules' capacitance
+   ``mayapple_cac_fast_1p32V_m40C.spef``       parasitics with the metal fill, at      as above
+                                               0.88 times the rules' capacitance
+   ``mayapple_cac_func_slow_1p08V_125C.sdc``   hand-off constraints, functional mode,  plain SDC check and timing in the trial
+                                               slow corner                             top, model check (V6)
+   ``mayapple_cac_func_typ_1p20V_25C.sdc``     hand-off constraints, functional mode,  as above
+                                               typical corner
+   ``mayapple_cac_func_fast_1p32V_m40C.sdc``   hand-off constraints, functional mode,  as above
+                                               fast corner
+   ``mayapple_cac_shift_slow_1p08V_125C.sdc``  hand-off constraints, scan shift, slow  as above
+   ``mayapple_cac_shift_typ_1p20V_25C.sdc``    hand-off constraints, scan shift,       as above
+                                               typical
+   ``mayapple_cac_shift_fast_1p32V_m40C.sdc``  hand-off constraints, scan shift, fast  as above
+   ``mayapple_cac_func_slow_1p08V_125C.lib``   timing model, functional, slow corner   model check, section 5.4 (V6)
+   ``mayapple_cac_func_typ_1p20V_25C.lib``     timing model, functional, typical       model check (V6)
+   ``mayapple_cac_func_fast_1p32V_m40C.lib``   timing model, functional, fast          model check (V6)
+   ``mayapple_cac_shift_slow_1p08V_125C.lib``  timing model, scan shift, slow          model check (V6)
+   ``mayapple_cac_shift_typ_1p20V_25C.lib``    timing model, scan shift, typical       model check (V6)
+   ``mayapple_cac_shift_fast_1p32V_m40C.lib``  timing model, scan shift, fast          model check (V6)
    ==========================================  ======================================  ==========================================
 
 The fast models take the SRAM's view at -55 C, the nearest that the kit has
@@ -69,11 +77,47 @@ port. They leave out path exceptions that use ``-through`` or ``-to``.
 
 The kit's extraction rules hold one process corner, and sign-off times the
 slow corner at 1.12 times its capacitance and the fast corner at 0.88 times,
-by the capacitance unit of the SPEF file. The views' SPEF files are made the
-same way, with the extraction that sign-off runs. The router's own
-extraction reads 4.2% more wire capacitance from the same rules (378.3 pF
-against 363.1 pF at the typical corner), so it is not used for the views.
-Resistance is the same at every corner.
+by the capacitance unit of the SPEF file. The views' SPEF files are scaled the
+same way, but come from the router's extraction with the same rules, because
+it reads the block's metal fill and sign-off's extraction does not. The wire
+capacitance of the final layout at the rules' capacitance, summed over the
+nets, is given in the following table.
+
+.. table:: Wire capacitance of the final layout of run F12 (pF, run V6)
+
+   ======================  ============  =========
+   Extraction              Without fill  With fill
+   ======================  ============  =========
+   Sign-off's              378.14        378.14
+   The router's (views)    395.86        421.53
+   ======================  ============  =========
+
+Sign-off's extraction writes the same SPEF file with the fill and without it.
+The router's adds 25.67 pF with the fill, all of it to ground, and reads 4.7%
+more than sign-off's without it, so the views time the block more slowly than
+sign-off on both counts. Resistance is the same at every corner. The block's
+worst slack on the views' parasitics, timed with its own constraints of each
+mode (``make fill-slack``), is given in the following table.
+
+.. table:: Worst slack with the fill (run V6)
+
+   ======  ======  ==========  =========
+   Mode    Corner  Setup (ns)  Hold (ns)
+   ======  ======  ==========  =========
+   func    slow    +0.596      +0.391
+   func    typ     +3.488      +0.234
+   func    fast    +4.039      +0.125
+   shift   slow    +23.163     +0.391
+   shift   typ     +25.365     +0.234
+   shift   fast    +26.534     +0.125
+   ======  ======  ==========  =========
+
+Sign-off's figures of run F12, from its own extraction without the fill, are
++0.831 ns for setup and +0.143 ns for hold. The difference is not the
+fill's alone. The fill takes 0.053 ns of setup in the router's extraction
+(0.047 ns in run D1), the router's extraction reads about 0.10 ns more from
+the wires, and OpenROAD's timer, which the table uses, read sign-off's own
+parasitics at +0.751 ns of setup, 0.08 ns below sign-off's timer.
 
 3. Outline and pins
 ===================
@@ -247,22 +291,23 @@ rising-edge flops that clock nothing, as sign-off takes it. The earliest and
 latest arrivals are without derates, over every register and macro, and are
 the models' clock tree paths.
 
-.. table:: Clock latency after the clock pin (run V4)
+.. table:: Clock latency after the clock pin (run V6)
 
    ======  ============  ==================  ============  ==================
    Corner  ``pix_clk``   ``pix_clk``         ``reg_clk``   ``reg_clk``
            mean (ns)     earliest, latest    mean (ns)     earliest, latest
    ======  ============  ==================  ============  ==================
-   slow    2.308         2.099, 2.403        0.387         0.376, 0.398
-   typ     1.485         1.335, 1.572        0.250         0.242, 0.259
-   fast    1.031         0.929, 1.118        0.174         0.168, 0.182
+   slow    2.360         2.132, 2.455        0.392         0.382, 0.403
+   typ     1.517         1.355, 1.605        0.253         0.245, 0.262
+   fast    1.051         0.942, 1.140        0.176         0.170, 0.183
    ======  ============  ==================  ============  ==================
 
-Sign-off's figure of run F12 (2.340 ns for ``pix_clk`` at the slow corner) is
-32 ps larger, because it counts the ``sg13g2_buf_8`` that the block's
-constraints put on the clock port. A slower edge at the pin than an ideal one
-adds to the latency, and the models' clock tree paths give it by the slew at
-the pin. Both modes have the same latency.
+The latency is taken on the views' parasitics, which hold the fill (section
+2). Sign-off's figure of run F12, 2.340 ns for ``pix_clk`` at the slow
+corner, counts the ``sg13g2_buf_8`` that the block's constraints put on the
+clock port but reads less wire capacitance. A slower edge at the pin than an
+ideal one adds to the latency, and the models' clock tree paths give it by
+the slew at the pin. Both modes have the same latency.
 
 5.2 Port budgets
 ----------------
@@ -271,8 +316,8 @@ The port budgets of the block's constraints count from the block's mean
 clock arrival at its registers, not from its clock pin. Referred to the clock
 pin, an input delay is the budget plus the mean latency of the corner
 (section 5.1), and an output delay is the budget minus it. At the slow
-corner the latest input delay of ``vin_*`` is thus 3.5 + 2.308 = 5.808 ns
-after the edge at ``pix_clk``, and the earliest 2.308 ns. The hand-off
+corner the latest input delay of ``vin_*`` is thus 3.5 + 2.360 = 5.860 ns
+after the edge at ``pix_clk``, and the earliest 2.360 ns. The hand-off
 constraints of section 5.3 give the budgets in this form. The budgets of the
 functional mode are listed in the following table.
 
@@ -322,14 +367,18 @@ following table.
 5.3 Hand-off constraints and models
 -----------------------------------
 
-``mayapple_cac_func.sdc`` and ``mayapple_cac_shift.sdc`` are written by
+The hand-off constraints are one file for each mode and corner, such as
+``mayapple_cac_func_slow_1p08V_125C.sdc``. They are generated by
 ``scripts/write_handoff_sdc.tcl`` from the block's constraints of each mode
-and the latencies of section 5.1. They name only ports and clocks, source no
-other file and leave out the driving cells, so that they read into a session
-that holds the block's model or its routed netlist alone. They hold the mean
-latency of each corner as numbers and take the corner from the variable
-``mayapple_cac_corner`` (``slow``, ``typ`` or ``fast``) when the reader sets
-it, and otherwise from the one corner whose libraries are loaded.
+and the latencies of section 5.1, and say so in their first lines. They are
+plain SDC: every value is written out, and they hold no variable,
+expression, condition or ``source`` line, so that any SDC reader takes them.
+Each port delay is the budget of section 5.2 referred to the clock pin with
+that corner's mean latency. They name only ports and clocks and leave out the
+driving cells, so that they read into a session that holds the block's model
+or its routed netlist alone, and they leave out the shift-mode exceptions
+between the block's registers, which cover paths inside the block only. The
+top reads the file of the corner that it times in each session.
 
 The models' setup and hold checks at the inputs carry the 5% derates, late
 data against the early capture clock, as the block was timed. Their
@@ -347,10 +396,33 @@ section 5.4 times each model so and gets the block's own slacks.
 ``scripts/check_models.tcl``, which ``make views`` runs for each mode and
 corner, times the routed block on its corner's SPEF file and the model in a
 one-instance netlist with the block's abstract, both under the hand-off
-constraints of the mode and with ideal edges at the inputs. It compares the
-worst setup and hold slack at every port, the models' clock tree paths with
-the block's earliest and latest register arrival, and the hand-off mean
-latency with the block's mean.
+constraints of that mode and corner. It compares the worst setup and hold
+slack at every port and the models' clock tree paths with the block's
+earliest and latest register arrival at each of four points, and the
+hand-off mean latency with the block's mean at the first. The four points are
+the corners of the range that the top may present at the ports, which is
+given in the following table.
+
+.. table:: Port range of the model check
+
+   ===========  ===============  ===============================================
+   Ports        Low end          High end
+   ===========  ===============  ===============================================
+   inputs and   transition 0     the pin's max_transition in the model, 2.503 to
+   clocks                        2.507 ns, the last slew of its tables
+   outputs      load 0           0.1 pF, the largest load that the top may put
+                                 on an output
+   ===========  ===============  ===============================================
+
+The block's constraints set no transition limit of their own, so the models'
+max_transition, the cells' limit seen through the input wires, bounds the
+inputs. The top must keep the load of every output at 0.1 pF or below, which
+is five times the budget's load of ``vout_*``. The models' own
+max_capacitance of 0.3 pF is the model writer's default and is not held: at
+0.3 pF the fast models read the hold of ``reg_rdata[14]`` 10.1 ps below the
+block's, past the tolerance on the pessimistic side (run V6, trial at
+0.3 pF). The timer sees a changed load on a net with parasitics only once the
+SPEF file is read again, so the check reads it after each change of load.
 
 The tolerance is 10 ps. Both sessions read the same netlist, wires and
 derates, so only the Liberty file's rounding and the model writer's own
@@ -375,29 +447,28 @@ exceptions are made, which are listed in the following table.
                                                      sign-off's timer, with 27 ns of slack left
    ===========================  ===================  ==================================================
 
-The results of run V4 are listed in the following table, as the model's
-slack less the block's, worst at any port.
+The results of run V6 are listed in the following table, as the model's
+slack less the block's, worst at any port and point.
 
-.. table:: Model check (run V4)
+.. table:: Model check (run V6)
 
    ======  ======  =============  ==========  ==========  ==========  ======
    Mode    Corner  Figures timed  Setup (ns)  Hold (ns)   Latency     Result
                                                           (ns)
    ======  ======  =============  ==========  ==========  ==========  ======
-   func    slow    280            -0.0009     -0.0062     -0.0007     pass
-   func    typ     280            -0.0010     -0.0028     +0.0005     pass
-   func    fast    280            -0.0013     -0.0014     -0.0003     pass
-   shift   slow    312            -0.0011     -0.0062     -0.0007     pass
-   shift   typ     312            -0.0012     -0.0028     +0.0005     pass
-   shift   fast    312            -0.0013     +0.0022     -0.0003     pass
+   func    slow    1114           -0.0034     -0.0073     -0.0002     pass
+   func    typ     1114           -0.0029     -0.0035     +0.0006     pass
+   func    fast    1114           -0.0022     -0.0020     +0.0002     pass
+   shift   slow    1242           -0.0054     -0.0073     -0.0002     pass
+   shift   typ     1242           -0.0029     -0.0035     +0.0006     pass
+   shift   fast    1242           -0.0022     +0.0021     +0.0002     pass
    ======  ======  =============  ==========  ==========  ==========  ======
 
-Every figure of run V4 is within 10 ps, the setup of ``scan_out[0]`` to
+Every figure of run V6 is within 10 ps, the setup of ``scan_out[0]`` to
 ``scan_out[6]`` in shift mode included, which in run V1 had needed its
-exception (62 ps at the slow corner). The clock tree paths agree with the
-block's arrivals within 0.5 ps. Every figure is at the first slew of the
-model's tables and at the loads of the constraints. The check fails on a
-model whose setup of ``vin_valid`` is made 50 ps easier
+exception (62 ps at the slow corner). The latency column is the worst of the
+clock tree paths and the mean latency. The check fails at each of the four
+points on a model whose setup of ``vin_valid`` is made 50 ps easier
 (``make check-model-cases``). Sign-off reads the flow platform's copies of
 the cells' Liberty, whose tables differ from the kit's, which the flow and
 the check read, in the fifth digit.
@@ -540,9 +611,10 @@ else. It places the block in a die of 2568.32 x 2053.88 um, at
 (120.00, 120.96) um in R0 and in MY, and checks that every open Metal5 track
 of the block lies on the chip's reserved grid and that every pin stands where
 the pin order file puts it. It joins the supplies as section 4.1 gives, then
-times the ports in func and in shift mode at each corner. The trial fails on
-a view that can't be read, a line of the constraints that sources a file or
-warns, a pin off its place, a port that is neither constrained nor held
+times the ports in func and in shift mode at each corner, each session with
+the one hand-off file of its mode and corner. The trial fails on a view that
+can't be read, a line of the constraints that is not plain SDC, sources a
+file or warns, a pin off its place, a port that is neither constrained nor held
 constant, a corner that times no path, or a negative slack.
 
 A second trial, run by the flow's router, routes a chip net to every signal
@@ -565,17 +637,17 @@ with its size and sha256, and the commit that the views were built from
 10. Open items
 ==============
 
-The block is not signed off. The items that are still open, with their
-figures and runs, are listed in the README's status section and in the
+The block's sign-off and release, and the items that are still open with
+their figures and runs, are listed in the README's status section and in the
 sign-off pending list. Those that touch the top are:
 
+- TopMetal2 density: TM2.c is met at the chip only, by its grid and fill over
+  the block (section 8.1).
 - Verification: mutants 27 and 105 of the sign-off survive, reached by no
-  input that keeps the blanking rule. The sign-off's RTL comparison pairs
-  some correlator registers wrongly, so the project's equivalence proof of the
-  final netlist stands in for them. A shift-mode capture across ``pix_clk``
-  and ``reg_clk`` is not timed for hold, so the test patterns must mask it.
-  The Mayapple-CAC verification document lists these and the bench's other
-  known weaknesses.
+  input that keeps the blanking rule. A shift-mode capture across ``pix_clk``
+  and ``reg_clk`` is not timed for hold, so the test patterns must keep to
+  the rule of section 7.1. The Mayapple-CAC verification document lists these
+  and the bench's other known weaknesses.
 - The memories are not scanned, and their wrappers tie the macros' own test
   inputs low, so the memories can't be tested through the block's ports.
 - The IR-drop figure assumes the chip's TopMetal2 grid of section 4.1. A
@@ -584,20 +656,13 @@ sign-off pending list. Those that touch the top are:
   top's own antenna check over the block's edge is not run here.
 - The models read the resets' setup kinder than the block's bound by the
   capture clock's latency, and the shift-mode setup of ``scan_out[0]`` to
-  ``scan_out[6]`` up to 62 ps kinder than sign-off (section 5.4).
-- Fill: the block carries its own fill (runs D1, D2 and F12), metal fill on
-  Metal1 to Metal4 and TopMetal1 in the database, so that its extraction and
-  timing include it, and Activ and GatPoly fill in the GDS. Metal5 takes no
-  fill, since none fits between two reserved tracks under the kit's fill
-  rules. Instead, supply strips of VDD and VSS fill the 1.0 um bands between
-  the reserved tracks wherever the block's own wires leave room, and decap
-  cells stand in the rows in place of the larger fillers. Every density rule
-  of the kit then passes on the block alone but TM2.c, since TopMetal2 is the
-  top's layer (run D2). The top must add no fill inside the block's outline
-  except on TopMetal2, and its grid of section 4.1 with its fill must bring
-  TopMetal2 over the block to 25%. The strips are drawn metal, not fill, so
-  a chip wire on a reserved track needs only the layer's 0.24 um to them,
-  which the 0.34 um from each track's centre to its band gives. The
-  sign-off's extraction reads the strips, which are supply wires, but not
-  the fill. The flow's extraction reads both and put the worst setup slack
-  0.047 ns lower with fill (run D1).
+  ``scan_out[6]`` up to 62 ps kinder than sign-off, and they are checked up
+  to an output load of 0.1 pF only (section 5.4).
+- Fill and timing: the block's metal, Activ and GatPoly fill, Metal5 supply
+  strips and decap cells are described in section 8.1. The strips are drawn
+  metal, not fill, so a chip wire on a reserved track needs only the layer's
+  0.24 um to them, which the 0.34 um from each track's centre to its band
+  gives. Sign-off's extraction reads the strips, which are supply wires, but
+  not the fill, so the signed-off slack leaves the fill out. The hand-off
+  parasitics and models hold the fill, from the router's extraction, and the
+  block's worst slack on them is given in section 2 (run V6).

@@ -125,10 +125,11 @@ cases are listed in the following table.
                                                                   TopMetal2, a buried stripe, an opening on
                                                                   Metal4, a moved pin, no pin order
    Timing models        ``check-models``                          ``check-model-cases``: one setup arc 50 ps
-                                                                  easier
+                                                                  easier, caught at each of the four points
    Trial top            ``top-trial``, ``top-route-trial``        ``check-trial-cases``: a moved pin, a cut
                                                                   model, unconstrained video outputs, sourcing
-                                                                  constraints, the writer's own abstract
+                                                                  constraints, a variable and an expression in
+                                                                  the constraints, the writer's own abstract
    Register names       ``pairing-cases``                         ``pairing-cases``: one-bit arrays declared
                                                                   ``[2]``, against ``[1:0]`` and packed
    Exception cover      ``exception-cover``                       ``exception-cover-cases``: a crossing bound

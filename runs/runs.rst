@@ -80,6 +80,8 @@ standard-cell area without macros.
                                                                                               the layout of F12 again
    D3      1b75893   DRC                                                                      block DRC without the density deck
                                                                                               passes; density run open on TM2.c alone
+   V6      0d63b3e   views                                                                    F12 layout: SPEF with the fill, plain
+                                                                                              SDC, models checked over the port range
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
