@@ -82,6 +82,8 @@ standard-cell area without macros.
                                                                                               passes; density run open on TM2.c alone
    V6      0d63b3e   views                                                                    F12 layout: SPEF with the fill, plain
                                                                                               SDC, models checked over the port range
+   F14     afddd3e   sign-off                                                                 stopped by the exception cover on an
+                                                                                              antenna diode's pin, before sign-off
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their

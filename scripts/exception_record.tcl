@@ -20,9 +20,14 @@ link_design mayapple_cac
 # ------------------------------------------------------------------------------
 
 # Taken before the constraints are read, because the timer leaves constant pins
-# out of its endpoints once it has propagated the constants
+# out of its endpoints once it has propagated the constants. An antenna diode
+# ends its net without any check, so its pin is no endpoint here.
 set ends_at [dict create]
 foreach pin [sta::endpoints] {
+    set inst [$pin instance]
+    if {$inst ne "NULL" && [string match *antenna* [get_property $inst ref_name]]} {
+        continue
+    }
     dict set ends_at [get_full_name $pin] $pin
 }
 
