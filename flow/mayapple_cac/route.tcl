@@ -75,14 +75,11 @@ for {set round 1} {$round <= $route_balance_rounds} {incr round} {
 # ------------------------------------------------------------------------------
 
 # Extraction differs from the estimates that the earlier stages repaired on,
-# and about 90 endpoints missed the hold margin once routed. Slew and load,
-# hold and setup are therefore mended again on extracted wires, with the
-# margins of the earlier stages, and the changes routed. Without the slew
-# repair here, a buffer of scan_mode that drives the scan-out gates at the
-# block's edge came out 2% over its pins' slew limit at sign-off (run F14).
+# and about 90 endpoints missed the hold margin once routed. Hold and setup
+# are therefore mended again on extracted wires, with the margins of the
+# repair stage, and the changes routed.
 flow_hook_extract $flow_rcx
 global_route -start_incremental
-repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
 repair_timing -setup -setup_margin $repair_setup_margin
 repair_timing -hold -hold_margin $repair_hold_margin
 flow_global_connect $pdn_supply_pins
