@@ -202,7 +202,9 @@ proc tree_path {clock side slew} {
     if {[llength $index] != [llength $values] || [llength $index] < 2} {
         error "the ${side}_clock_tree_path table of $clock does not match its index"
     }
-    set tolerance 1e-6
+    # The model prints max_transition to five decimals and its index to six,
+    # so the two ends can differ by rounding alone
+    set tolerance 1e-5
     if {$slew < [lindex $index 0] - $tolerance || $slew > [lindex $index end] + $tolerance} {
         error "slew $slew at $clock is outside the model's table"
     }
