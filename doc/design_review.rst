@@ -82,7 +82,8 @@ argument. DR-12 to DR-15 come from a second reading of the plan.
 A reading of the implemented scripts after the first sign-off found the
 faults in the following table. Each was shown by the check or run in the
 last column, and each is fixed at its cause except where the row says
-otherwise. IR-8 to IR-14 come from a reading of the repository after run F12.
+otherwise. IR-8 to IR-14 come from a reading of the repository after run F12,
+and IR-15 from run F14.
 
 .. table:: Implementation findings
 
@@ -117,11 +118,11 @@ otherwise. IR-8 to IR-14 come from a reading of the repository after run F12.
                     register pins as the port budgets'            corner's mean latency as numbers.               modes, every corner, R0 and MY
                     reference, which a top reading the abstract
                     and model does not have.
-   IR-8   serious   The block's configuration turned the kit's    The block's DRC without the density deck; the   run D3, and run F15 from a clean
+   IR-8   serious   The block's configuration turned the kit's    The block's DRC without the density deck; the   run D3, and run F16 from a clean
                     density deck on, so its DRC failed on TM2.c,  deck in a configuration of its own, run by      checkout
                     the chip's TopMetal2 density, which was then  ``make signoff``, with TM2.c pending there for
                     listed as a fault of the sign-off command.    the chip's grid and fill.
-   IR-9   serious   A moved-register entry of the sign-off        ``div_zero`` and ``slope_neg`` declared         run F15's RTL comparison with the
+   IR-9   serious   A moved-register entry of the sign-off        ``div_zero`` and ``slope_neg`` declared         run F16's RTL comparison with the
                     configuration named registers that synthesis  ``[1:0]``, so that the RTL comparison numbers   entry gone; ``pairing-cases``
                     did not move, because the RTL comparison      each element by its index; the entry removed.
                     numbered two one-bit arrays the other way.
@@ -132,14 +133,19 @@ otherwise. IR-8 to IR-14 come from a reading of the repository after run F12.
                     that guessed the corner from the loaded       every number written in, read by the trial top  ``check-trial-cases`` (run V6)
                     libraries.                                    and the model check.
    IR-12  moderate  The crossing exceptions of mode shift,        Those exceptions start at the registers of      ``exception-cover`` and its cases,
-                    written from a clock, also covered 6,721      each clock, and ``scan_en`` has one shift       run F15
+                    written from a clock, also covered 6,721      each clock, and ``scan_en`` has one shift       run F16
                     scan enables through ``scan_en``'s budget     budget, against ``pix_clk``.
                     against the other clock.
    IR-13  minor     The rule for a shift-mode capture across the  The capture points and the rule for patterns    none; a rule for the chip, listed
                     clocks was left to the patterns unstated.     in the integration notes, section 7.1.          as not checked
-   IR-14  minor     A flow script for ECOs was run by no target,  The script removed and the comment corrected.   run F15 builds without it
+   IR-14  minor     A flow script for ECOs was run by no target,  The script removed and the comment corrected.   run F16 builds without it
                     and the hold repair's comment said that its
                     margin covered the SRAM's input hold.
+   IR-15  serious   ``scan_mode`` is constant in both modes, so   Every buffer of the ``scan_mode`` tree smaller  run E1 on the layout of run F14, and run
+                    the flow's timer gave its nets no slew and    than ``sg13g2_buf_4`` is sized up in the        F16
+                    never repaired them, while sign-off found     global-route stage.
+                    2.556 ns against 2.507 at four scan-out
+                    gates (run F14).
    =====  ========  ============================================  ==============================================  ============================================
 
 3. Open points

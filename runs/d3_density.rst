@@ -76,4 +76,4 @@ TM2.c stays open under the density configuration, for the chip to meet with
 its TopMetal2 grid and fill, as the integration notes, section 8.1, give.
 ``make check-chip-layers`` is a hand-off check that the block leaves TopVia2
 and TopMetal2 empty, and no stand-in for the rule. The whole sign-off with
-these configurations is run F15.
+these configurations is run F16.

@@ -84,6 +84,17 @@ standard-cell area without macros.
                                                                                               SDC, models checked over the port range
    F14     afddd3e   sign-off                                                                 stopped by the exception cover on an
                                                                                               antenna diode's pin, before sign-off
+   F15     2b87b4a   sign-off                                                                 stopped by hand during the GDS, as it
+                                                                                              would repeat F14's slew failure
+   E1      c252217   electrical   +0.835    0         +0.143    0         0                   F14 layout from global route with the
+                                                                                              scan_mode buffers sized up; passes
+   F16     c252217   sign-off     +0.835    0         +0.143    0         0      873,057      SIGNOFF PASS from a clean checkout,
+                                                                                              density run open on TM2.c alone
+   F17     c252217   release      +0.835    0         +0.143    0         0      873,057      every release bar passes, record 18 of 18
+   V7      c252217   views                                                                    F16 build: slow model check stopped on
+                                                                                              2 fs of Liberty rounding
+   V8      f386925   views                                                                    views of the F16 build with the
+                                                                                              rounding allowed
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
