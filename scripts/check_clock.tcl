@@ -3,9 +3,16 @@
 # Pixel-clock insertion delay, skew and trunk layers
 # ==============================================================================
 
-# Usage: openroad -exit scripts/check_clock.tcl
-# with CHECK_DEF, CHECK_LEFS, CHECK_LIBS, CHECK_SDC, CHECK_RULES, CHECK_RC and
-# CHECK_EXTRACTION set. Exits 1 when a target is missed.
+# Usage: router -exit scripts/check_clock.tcl
+# with CHECK_DEF, CHECK_LEFS, CHECK_LIBS, CHECK_SDC, CHECK_RULES, CHECK_RC,
+# CHECK_EXTRACTION and CHECK_C_SCALE set. Exits 1 when a target is missed.
+#
+# The figures are those of the slow corner as sign-off defines it: the slow
+# Liberty, the mode's 5% derates, and wire capacitance at CHECK_C_SCALE
+# (1.12) times the extraction rules' nominal value. A routed layout is
+# extracted by the router, whose extraction counts the metal fill, and must
+# hold that fill; an unrouted one is timed on its global routes with the
+# platform's layer values scaled alike, and has no fill yet.
 
 set clock_port       pix_clk
 set clock_gate       sg13g2_slgcp_1
@@ -143,11 +150,37 @@ proc guide_lengths {net lengths_name} {
     }
 }
 
-source $::env(CHECK_RC)
+set c_scale $::env(CHECK_C_SCALE)
+if {![string is double -strict $c_scale] || $c_scale < 1.0} {
+    error "clock: CHECK_C_SCALE '$c_scale' is not a capacitance scale of the slow corner"
+}
 if {$routed} {
-    puts "clock: routed layout, wire from the routes and parasitics extracted"
+    set fills [llength [$block getFills]]
+    if {$fills == 0} {
+        puts "clock: metal_fill       none in a routed layout FAIL"
+        puts "clock: FAIL"
+        exit 1
+    }
+    puts "clock: routed layout, wire from the routes, parasitics extracted with $fills fill shapes"
     extract_parasitics -ext_model_file $::env(CHECK_EXTRACTION)
 } else {
+    # The platform's layer values, capacitance scaled as at the slow corner
+    set handle [open $::env(CHECK_RC)]
+    set rc_lines [split [read $handle] "\n"]
+    close $handle
+    set scaled 0
+    foreach line $rc_lines {
+        if {[regexp {^\s*set_(layer|wire)_rc\s} $line]} {
+            if {[regexp {^(.*-capacitance\s+)(\S+)(.*)$} $line -> head value tail]} {
+                set line "$head[expr {$value * $c_scale}]$tail"
+                incr scaled
+            }
+            eval $line
+        }
+    }
+    if {$scaled == 0} {
+        error "clock: no capacitance to scale in $::env(CHECK_RC)"
+    }
     # No wires yet: the layout is routed globally in this session alone, with
     # clock nets held to the trunk layers, and timed on those routes
     puts "clock: unrouted layout, wire from a global route of this session"
@@ -185,6 +218,18 @@ read_sdc $::env(CHECK_SDC)
 if {$routed} {
     set spef [file join [file dirname $::env(CHECK_DEF)] [file rootname [file tail $::env(CHECK_DEF)]]_clock.spef]
     write_spef $spef
+    # The extraction writes capacitance in pF; the unit is scaled, as the
+    # sign-off does for its slow corner
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    if {[regexp -all -line {^\*C_UNIT 1 PF$} $text] != 1} {
+        error "clock: $spef has no single '*C_UNIT 1 PF' line"
+    }
+    set handle [open $spef w]
+    puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $c_scale PF"]
+    close $handle
+    puts "clock: capacitance at $c_scale times the extraction rules' value"
     read_spef $spef
 } else {
     estimate_parasitics -global_routing

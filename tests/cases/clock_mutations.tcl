@@ -1,16 +1,17 @@
 # ==============================================================================
 # clock_mutations.tcl
-# Routed layout with a late sink, a late root or trunk on Metal2
+# Routed layouts with an early sink, a late root, trunk on Metal2, no fill
 # ==============================================================================
 
 # Usage: router -exit tests/cases/clock_mutations.tcl with the flow's FLOW_
 # variables, MUTATE_OUT (a DEF) and MUTATE_MODE set. The edit is routed
 # incrementally, so the bad layout is as complete as the good one.
-# sink:  four buffers ahead of the clock pin of one resampler flop, which
-#        lies mid-tree, so that it alone is clocked late.
+# sink:  the clock pin of one resampler flop moved from its leaf onto the
+#        trunk at the middle of the spine, so that it alone is clocked early.
 # root:  eight buffers between the pix_clk pin and the trunk, which delay
 #        every sink alike.
 # metal: the nets of the trunk chain routed again on Metal2 and Metal3.
+# fill:  the metal fill left out, so that the layout is not at the slow corner.
 
 source [file join [file dirname [info script]] .. .. flow mayapple_cac setup.tcl]
 
@@ -33,6 +34,14 @@ proc place_of {inst} {
     return [list [flow_um $x] [flow_um $y]]
 }
 
+# The metal fill shuts the new buffers' pins in, so it is taken out here and
+# drawn again around the new routes with the flow's own fill rules
+set fills [llength [$block getFills]]
+foreach fill [$block getFills] {
+    odb::dbFill_destroy $fill
+}
+puts "mutate: $fills fill shapes taken out"
+
 remove_fillers
 global_route -start_incremental
 switch $mode {
@@ -42,9 +51,17 @@ switch $mode {
                 break
             }
         }
-        set pin [get_pins [get_full_name [get_cells [$inst getName]]]/CLK]
-        chain $pin 4 sg13g2_buf_2 late_sink {*}[place_of $inst]
-        puts "mutate: four buffers ahead of [$inst getName]/CLK"
+        set clock_pin [$inst findITerm CLK]
+        set leaf [$clock_pin getNet]
+        set trunk [$block findNet clock_trunk_spine_west_1]
+        foreach net [list $leaf $trunk] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        $clock_pin disconnect
+        $clock_pin connect $trunk
+        puts "mutate: [$inst getName]/CLK moved from [$leaf getName] to [$trunk getName]"
     }
     root {
         set entry [$block findInst clock_trunk_buffer_entry_0]
@@ -64,6 +81,9 @@ switch $mode {
         flow_hook_net_layers $names Metal2-Metal3
         puts "mutate: [llength $names] trunk chain nets routed again on Metal2 and Metal3"
     }
+    fill {
+        puts "mutate: the fill stays out"
+    }
 }
 flow_global_connect $pdn_supply_pins
 flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
@@ -71,5 +91,25 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer Metal2 -top_routing_layer Metal5 {*}$flow_hook_route_no_antennas -verbose 0
 filler_placement $fill_cells
 flow_global_connect $pdn_supply_pins
+
+# Fill again, off the memories as in the flow
+if {$mode ne "fill"} {
+    density_fill -rules $flow_out/fill_rules.json
+    set halo [flow_dbu $fill_macro_halo]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach fill [$block getFills] {
+            set rect [$fill getRect]
+            if {[$rect xMin] < [$box xMax] + $halo && [$rect xMax] > [$box xMin] - $halo &&
+                    [$rect yMin] < [$box yMax] + $halo && [$rect yMax] > [$box yMin] - $halo} {
+                odb::dbFill_destroy $fill
+            }
+        }
+    }
+    puts "mutate: [llength [$block getFills]] fill shapes drawn again"
+}
 
 write_def $::env(MUTATE_OUT)

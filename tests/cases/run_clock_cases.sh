@@ -25,7 +25,7 @@ expect_fail() {
         failures=$((failures + 1))
         return
     fi
-    CHECK_DEF=$def "$OPENROAD" -no_splash -exit scripts/check_clock.tcl >"$log" 2>&1
+    CHECK_DEF=$def $PNR_RUN scripts/check_clock.tcl >"$log" 2>&1
     local status=$?
     local failed
     failed=$(grep -c '^clock: .* FAIL$' "$log")
@@ -40,5 +40,6 @@ expect_fail() {
 expect_fail sink  "^clock: skew_ns .* FAIL$"
 expect_fail root  "^clock: insertion_ns .* FAIL$"
 expect_fail metal "^clock: trunk_share .* FAIL$"
+expect_fail fill  "^clock: metal_fill .* FAIL$"
 
 exit $failures
