@@ -800,9 +800,23 @@ from both: the west pairs from the west column and the middle gap, the east
 pairs from the middle gap and the east column. This keeps every sink within
 about 3.0 mm of route from the pin (DR-11). Trunk buffers (sg13g2_buf_16) stand
 at a fixed spacing of 500 um in places where cells may stand, never over a
-macro. The targets are an insertion delay of at most 2.7 ns and a skew of at
-most 0.6 ns over every pixel-clock sink, the macros' clock pins included, with
-at least 95% of the trunk wire on Metal4 and Metal5.
+macro. Logic taps stand above and below the spine at every junction and
+trunk buffer of the spine, a quarter of the logic band's height off it, so
+that no tree below a tap spans more than about 500 by 400 um. Each clock gate
+stands at the middle of its registers with a strong buffer beside it, and
+every group of sinks that one leaf driver clocks is padded up to the latest
+group, on estimates after the tree and again on extracted wires after
+detailed routing.
+
+The targets are an insertion delay of at most 2.7 ns and a skew of at most
+0.6 ns over every pixel-clock sink, the macros' clock pins included, with at
+least 95% of the trunk wire on Metal4 and Metal5. They are measured at the
+slow corner as sign-off defines it: the slow Liberty, the 5% derates of the
+functional constraints, and wire capacitance at 1.12 times the extraction
+rules' value with the metal fill in. Insertion delay is the latest late
+arrival, and skew is the latest late arrival less the earliest early one.
+The block is built to 0.1 ns inside each target (2.6 and 0.5 ns), so that a
+late change of placement or pins keeps both.
 
 11. Size
 ========

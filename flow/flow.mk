@@ -20,18 +20,20 @@ LAYOUT_LEFS     = $(LAYOUT_LEF_DIR)/sg13g2_tech.lef $(LAYOUT_LEF_DIR)/sg13g2_std
 
 FLOW_ENV = FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) \
            FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_RULES=$(RULES_TCL) FLOW_THREADS=$(PNR_THREADS) \
-           FLOW_HOOKS=$(PNR_HOOKS)
+           FLOW_HOOKS=$(PNR_HOOKS) FLOW_PIN_ORDER=$(PIN_ORDER)
 CHECK_ENV = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_RULES=$(RULES_TCL)
 
-# The kit's slow corner, the platform's wire values and extraction rules, for
-# the clock check
+# The kit's slow corner, the platform's wire values and extraction rules, and
+# the slow corner's scale of wire capacitance as sign-off applies it, for the
+# clock check
 KIT_LIB_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIBS      = $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                  $(KIT_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 CLOCK_CHECK_ENV = $(CHECK_ENV) CHECK_LIBS="$(SLOW_LIBS)" CHECK_SDC=$(FUNC_SDC) \
                   CHECK_RC=$(PLATFORM_DIR)/setRC.tcl CHECK_EXTRACTION=$(PLATFORM_DIR)/rcx_patterns.rules \
-                  CHECK_SIGNAL_LAYERS=Metal2-Metal5
+                  CHECK_SIGNAL_LAYERS=Metal2-Metal5 CHECK_C_SCALE=$(SLOW_C_SCALE)
+SLOW_C_SCALE   := 1.12
 
 # The kit's layouts of the cells and the SRAM, merged into the GDS
 KLAYOUT   ?= klayout
@@ -40,7 +42,7 @@ CELL_GDS   = $(KIT_LIB_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 
 .PHONY: rules floorplan pdn place clock repair groute route antenna fill density final gds place-picture \
         check-layout check-reserved check-padding check-floorplan check-cases early-place ci-flow \
-        check-clock check-final check-clock-cases check-chip-layers check-chip-layer-cases
+        check-clock check-final check-clock-cases check-chip-layers check-chip-layer-cases perturb-clock
 
 # ------------------------------------------------------------------------------
 # Rules
@@ -135,13 +137,26 @@ check-floorplan: $(FLOW_OUT)/place.odb
 	$(FLOW_ENV) $(CHECK_ENV) CHECK_DEF=$(FLOW_OUT)/place.def \
 	    $(OPENROAD) -no_splash -exit scripts/check_floorplan.tcl
 
-# Insertion delay, skew and trunk layers of the pixel clock, on the clocked
-# layout and on the final one
+# Insertion delay, skew and trunk layers of the pixel clock at the slow
+# corner, on the clocked layout and on the final one. The router runs the
+# check, since its extraction counts the metal fill of the final layout.
 check-clock: $(FLOW_OUT)/clock.odb $(FLOW_OUT)/final.odb
-	$(CLOCK_CHECK_ENV) CHECK_DEF=$(FLOW_OUT)/clock.def $(OPENROAD) -no_splash -exit scripts/check_clock.tcl \
+	$(CLOCK_CHECK_ENV) CHECK_DEF=$(FLOW_OUT)/clock.def $(PNR_RUN) scripts/check_clock.tcl \
 	    2>&1 | tee $(FLOW_OUT)/check_clock_clocked.log
-	$(CLOCK_CHECK_ENV) CHECK_DEF=$(FLOW_OUT)/final.def $(OPENROAD) -no_splash -exit scripts/check_clock.tcl \
+	$(CLOCK_CHECK_ENV) CHECK_DEF=$(FLOW_OUT)/final.def $(PNR_RUN) scripts/check_clock.tcl \
 	    2>&1 | tee $(FLOW_OUT)/check_clock_final.log
+
+# The same layout with pix_rst_n moved 20.16 um north, the nearest Metal3
+# track to 20 um, built in a folder of its own. A move this small once swung
+# the tree by 0.3 ns, so the clock targets must hold for it too.
+PERTURB_OUT := $(BUILD)/perturb
+
+.PHONY: perturb-clock
+perturb-clock: $(SYNTH_NETLIST) $(RULES_TCL)
+	mkdir -p $(PERTURB_OUT)
+	awk '$$1 == "pix_rst_n" { $$6 = sprintf("%.2f", $$6 + 20.16) } { print }' $(PIN_ORDER) >$(PERTURB_OUT)/$(TOP).pins
+	test "$$(diff $(PIN_ORDER) $(PERTURB_OUT)/$(TOP).pins | grep -c '^>')" -eq 1
+	$(MAKE) --no-print-directory FLOW_OUT=$(PERTURB_OUT)/flow PIN_ORDER=$(PERTURB_OUT)/$(TOP).pins check-clock
 
 # Reserved tracks and padding of the final layout
 check-final: $(FLOW_OUT)/final.odb

@@ -244,3 +244,100 @@ proc flow_clock_fanout {nets limit master} {
         puts "clock: [$net getName] split into $groups groups of at most $size loads"
     }
 }
+
+# ------------------------------------------------------------------------------
+# Leaf balance
+# ------------------------------------------------------------------------------
+
+# The sinks of the tree below a clock port, grouped by the point where a pad
+# delays them alone: the input of the buffer or clock gate that drives them,
+# where it drives sinks only, or else each sink's own clock pin. Returns a
+# dict from that pin's name to the group's sink iterms.
+proc flow_clock_leaf_groups {port} {
+    set groups [dict create]
+    set front [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $front]} {
+        set next {}
+        foreach net $front {
+            set sinks {}
+            set other 0
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver $iterm
+                    continue
+                }
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set master [$inst getMaster]
+                if {[$master isBlock] || [$master isSequential] && [$master getName] ne $::clock_gate_master} {
+                    lappend sinks $iterm
+                    continue
+                }
+                incr other
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+            if {![llength $sinks]} {
+                continue
+            }
+            set leaf_driver 0
+            if {$other == 0 && $driver ne ""} {
+                set inst [$driver getInst]
+                set name [[$inst getMaster] getName]
+                set leaf_driver [expr {![string match clock_trunk_buffer_* [$inst getName]] &&
+                    ([regexp {_(buf|inv)_\d+$} $name] || $name eq $::clock_gate_master)}]
+            }
+            if {$leaf_driver} {
+                set pin [expr {[[$inst getMaster] getName] eq $::clock_gate_master ? "CLK" : [flow_pin_of [$inst getMaster] INPUT]}]
+                dict set groups "[$inst getName]/$pin" $sinks
+            } else {
+                foreach iterm $sinks {
+                    dict set groups "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [list $iterm]
+                }
+            }
+        }
+        set front $next
+    }
+    return $groups
+}
+
+# Latest late arrival of each group, in ns
+proc flow_clock_group_highs {groups} {
+    set highs [dict create]
+    dict for {pin sinks} $groups {
+        lassign [flow_clock_arrivals $sinks] middle low high
+        dict set highs $pin $high
+    }
+    return $highs
+}
+
+# Pads ahead of each group that ends more than the given share of a pad's
+# delay before the target, as many as the gap holds, at most the limit.
+# Returns the number of pads put in and the names of the nets that the pads
+# were put on, whose routes no longer fit them.
+proc flow_clock_pad_leaves {highs target step round limit master} {
+    set total 0
+    set nets {}
+    dict for {pin high} $highs {
+        set count [expr {min($limit, int(floor(($target - $high) / $step + 1.0 - $round)))}]
+        if {$count <= 0} {
+            continue
+        }
+        lassign [[[ord::get_db_block] findInst [get_full_name [[get_pins $pin] instance]]] getLocation] x y
+        lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
+        for {set i 0} {$i < $count} {incr i} {
+            set pad [insert_buffer -load_pins [get_pins $pin] -buffer_cell $master \
+                -location [list [flow_um $x] [flow_um $y]] -buffer_name clock_leaf_pad -net_name clock_leaf_pad_net]
+            set pad [[ord::get_db_block] findInst [get_full_name $pad]]
+            [[$pad findITerm [flow_pin_of [$pad getMaster] OUTPUT]] getNet] setSigType CLOCK
+        }
+        incr total $count
+    }
+    return [list $total $nets]
+}

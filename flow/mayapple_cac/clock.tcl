@@ -108,20 +108,58 @@ set middle [flow_trunk_chain spine_west $west \
 set east [flow_trunk_chain spine_east $middle \
     [flow_trunk_points [list $x_middle $y_spine] [list $x_east $y_spine] $east_stages] $master $keepouts]
 
-# Branches from each junction, with the stages still owed to that junction.
-# Each spine tap gathers its stages along the spine towards the middle.
-set taps [dict create]
-foreach {junction x net owed toward} [list west $x_west $west [expr {$west_stages + $east_stages}] 1 \
-                                           middle $x_middle $middle $east_stages 1 \
-                                           east $x_east $east 0 -1] {
-    set count [expr {$branch_stages + $owed}]
-    foreach {side y} [list north $y_north south $y_south] {
-        dict set taps ${junction}_$side [flow_trunk_chain ${junction}_$side $net \
-            [flow_trunk_points [list $x $y_spine] [list $x $y] $count] $master $keepouts]
+# Branches from each junction, with the stages still owed to that junction:
+# to both ends of each channel from the three column junctions, and into the
+# logic band above and below the spine from every spine buffer. The logic
+# taps stand a quarter of the band's height off the spine and at most a
+# spine run apart, so that no tree below a tap spans more than about 500 by
+# 400 um. One tap for the whole middle third gave a tree of 3,077 sinks that
+# took 1.3 ns below its tap, and the rest of the clock was padded to it.
+set spine_nodes [list west $x_west $west [expr {$west_stages + $east_stages}] 1]
+set index 0
+foreach point [flow_trunk_points [list $x_west $y_spine] [list $x_middle $y_spine] $west_stages] {
+    if {$index < $west_stages - 1} {
+        lappend spine_nodes quarter_west [lindex $point 0] [$block findNet clock_trunk_spine_west_$index] \
+            [expr {$west_stages - 1 - $index + $east_stages}] 0
     }
-    set end [expr {$x + $toward * $clock_tap_pitch}]
-    dict set taps ${junction}_spine [flow_trunk_chain ${junction}_spine $net \
-        [flow_trunk_points [list $x $y_spine] [list $end $y_spine] $count] $master $keepouts]
+    incr index
+}
+lappend spine_nodes middle $x_middle $middle $east_stages 1
+set index 0
+foreach point [flow_trunk_points [list $x_middle $y_spine] [list $x_east $y_spine] $east_stages] {
+    if {$index < $east_stages - 1} {
+        lappend spine_nodes quarter_east [lindex $point 0] [$block findNet clock_trunk_spine_east_$index] \
+            [expr {$east_stages - 1 - $index}] 0
+    }
+    incr index
+}
+lappend spine_nodes east $x_east $east 0 1
+
+set band_low  [flow_um [expr {[[dict get $banks $south_west a] yMax] + $halo}]]
+set band_high [flow_um [expr {[[dict get $banks $north_west b] yMin] - $halo}]]
+set y_upper   [expr {$y_spine + ($band_high - $y_spine) / 2.0}]
+set y_lower   [expr {$y_spine - ($y_spine - $band_low) / 2.0}]
+puts [format "clock: logic band %.1f to %.1f um, logic taps at %.1f and %.1f um" $band_low $band_high $y_lower $y_upper]
+
+set taps [dict create]
+set logic_taps [dict create]
+foreach {junction x net owed channel} $spine_nodes {
+    set count [expr {$branch_stages + $owed}]
+    if {$channel} {
+        foreach {side y} [list north $y_north south $y_south] {
+            dict set taps ${junction}_$side [flow_trunk_chain ${junction}_$side $net \
+                [flow_trunk_points [list $x $y_spine] [list $x $y] $count] $master $keepouts]
+        }
+    }
+    foreach {side y} [list upper $y_upper lower $y_lower] {
+        set name ${junction}_$side
+        if {[dict exists $taps $name]} {
+            error "clock: two taps named $name"
+        }
+        dict set taps $name [flow_trunk_chain $name $net \
+            [flow_trunk_points [list $x $y_spine] [list $x $y] $count] $master $keepouts]
+        dict set logic_taps $name [list $x $y]
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -131,7 +169,7 @@ foreach {junction x net owed toward} [list west $x_west $west [expr {$west_stage
 # Channel sinks are split between the two ends of their channel: bank B's
 # clock pin and the sinks west of the channel centre take the west end, bank
 # A's clock pin and the rest the east end. Every other sink goes to the
-# nearest spine tap.
+# nearest logic tap.
 set channel_ends [dict create \
     $south_west [list west_south middle_south] $south_east [list middle_south east_south] \
     $north_west [list west_north middle_north] $north_east [list middle_north east_north]]
@@ -149,6 +187,45 @@ dict for {buffer ends} $channel_ends {
     set y [expr {([$b yMax] + [$a yMin]) / 2}]
     $gate setLocation $x $y
     $gate setPlacementStatus PLACED
+}
+
+# Every other clock gate moves to the middle of the sinks that it clocks, so
+# that its tree reaches them from their centre. Placed by its logic, the
+# window gate stood at the west end of its 590 sinks, and its tree took
+# 1.1 ns. The kit's only clock gate has the drive of a size-1 cell and took
+# 0.36 ns into the root of its tree, so every gate gets a strong buffer
+# beside it, from which its tree is built.
+set capture_gates [lmap buffer [dict keys $channel_ends] {format $clock_capture_gate $buffer}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master || [$inst getName] in $capture_gates} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+    }
+    if {![llength $xs]} {
+        error "clock: gate [$inst getName] clocks nothing"
+    }
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate_master} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    set drive [insert_buffer -net [get_nets [[[$inst findITerm GCLK] getNet] getName]] -buffer_cell $clock_gate_buffer \
+        -location [list [flow_um $x] [flow_um $y]] -buffer_name clock_gate_drive -net_name clock_gate_drive_net]
+    set drive [$block findInst [get_full_name $drive]]
+    [[$drive findITerm [flow_pin_of [$drive getMaster] OUTPUT]] getNet] setSigType CLOCK
 }
 
 set moved [dict create]
@@ -172,11 +249,12 @@ foreach iterm $sinks {
     }
     if {$tap eq ""} {
         set best ""
-        foreach junction {west middle east} column [list $x_west $x_middle $x_east] {
-            set distance [expr {abs([flow_um $x] - $column)}]
+        dict for {name point} $logic_taps {
+            lassign $point tap_x tap_y
+            set distance [expr {abs([flow_um $x] - $tap_x) + abs([flow_um $y] - $tap_y)}]
             if {$best eq "" || $distance < $best} {
                 set best $distance
-                set tap ${junction}_spine
+                set tap $name
             }
         }
     }
@@ -184,7 +262,7 @@ foreach iterm $sinks {
 }
 dict for {tap iterms} $moved {
     flow_move_sinks $iterms [dict get $taps $tap]
-    puts [format "clock: tap %-14s %5d sinks" $tap [llength $iterms]]
+    puts [format "clock: tap %-18s %5d sinks" $tap [llength $iterms]]
 }
 dict for {tap net} $taps {
     if {![dict exists $moved $tap]} {
@@ -222,14 +300,26 @@ flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse
 set gated_names {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $clock_gate_master} {
-        lappend gated_names [[[$inst findITerm GCLK] getNet] getName]
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                set drive [$iterm getInst]
+                lappend gated_names [[[$drive findITerm [flow_pin_of [$drive getMaster] OUTPUT]] getNet] getName]
+            }
+        }
     }
 }
 set tap_names [lmap net [dict values $taps] {$net getName}]
-set tree_args [list -sink_clustering_size $clock_cluster_size -max_skew $clock_tree_skew]
+set tree_args [list -sink_clustering_size $clock_cluster_size -max_skew $clock_tree_skew -buf_list $clock_tree_buffers]
 
 clock_tree_synthesis -clk_nets $gated_names {*}$tree_args
 clock_tree_synthesis -clk_nets [concat $tap_names [$reg_tree getName]] {*}$tree_args
+
+# The tree builder limits the fanout of its leaves only, and the register
+# clock's root came out driving ten leaf buffers against the limit of eight
+flow_clock_fanout [flow_clock_nets {pix_clk reg_clk}] $clock_max_fanout [[ord::get_db] findMaster $clock_split_buffer]
+
+flow_global_connect $pdn_supply_pins
+flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
 
 set ::clock_tree_built 1
 read_sdc $flow_sdc
@@ -240,35 +330,63 @@ estimate_parasitics -placement
 # ------------------------------------------------------------------------------
 
 # The trunk balances the taps by stages only, and the trees below them differ
-# in depth, so the early taps get buffers at their roots up to the latest
+# in depth, so the early taps get buffers at their roots. Each tap's latest
+# sink is brought up to the latest of any tap, and a pad goes in only where
+# it stays below that, so that no tap raises the insertion delay. The leaves
+# are balanced below.
 set target 0.0
 dict for {tap net} $taps {
     lassign [flow_clock_arrivals [flow_clock_sinks $net]] middle low high
-    set target [expr {max($target, $middle)}]
-    puts [format "clock: tap %-14s arrival %.3f middle, %.3f to %.3f ns" $tap $middle $low $high]
+    set target [expr {max($target, $high)}]
+    puts [format "clock: tap %-18s arrival %.3f to %.3f ns" $tap $low $high]
 }
 set pad_master [[ord::get_db] findMaster $clock_pad_buffer]
 dict for {tap net} $taps {
     set sinks [flow_clock_sinks $net]
     set count 0
-    while {$count < $clock_pad_limit} {
-        lassign [flow_clock_arrivals $sinks] middle low high
-        if {$middle >= $target - $clock_pad_tolerance} {
-            break
-        }
+    set step $clock_pad_step
+    lassign [flow_clock_arrivals $sinks] middle low high
+    while {$count < $clock_pad_limit && $high + $step <= $target + $clock_pad_tolerance} {
         flow_clock_pad $net 1 $pad_master
         estimate_parasitics -placement
+        set before $high
+        lassign [flow_clock_arrivals $sinks] middle low high
+        set step [expr {$high - $before}]
         incr count
     }
-    puts [format "clock: tap %-14s %2d pads, arrival %.3f middle, %.3f to %.3f ns" $tap $count $middle $low $high]
+    puts [format "clock: tap %-18s %2d pads, arrival %.3f to %.3f ns" $tap $count $low $high]
 }
-
-# The tree builder limits the fanout of its leaves only, and the register
-# clock's root came out driving ten leaf buffers against the limit of eight
-flow_clock_fanout [flow_clock_nets {pix_clk reg_clk}] $clock_max_fanout [[ord::get_db] findMaster $clock_split_buffer]
 
 flow_global_connect $pdn_supply_pins
 flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
+
+# ------------------------------------------------------------------------------
+# Balance of the leaves
+# ------------------------------------------------------------------------------
+
+# Each tap's tree is balanced within itself, but the trees behind clock gates
+# and the macros' clock pins come out up to 0.2 ns apart from the rest. Every
+# group of sinks that one leaf driver clocks gets pads ahead of that driver up
+# to the latest group.
+estimate_parasitics -placement
+set leaf_pad_master [[ord::get_db] findMaster $clock_leaf_pad_buffer]
+set leaf_groups [flow_clock_leaf_groups $clock_port]
+set highs [flow_clock_group_highs $leaf_groups]
+set leaf_target [tcl::mathfunc::max {*}[dict values $highs]]
+puts [format "clock: %d leaf groups, latest %.3f ns, earliest %.3f ns" [dict size $highs] $leaf_target \
+    [tcl::mathfunc::min {*}[dict values $highs]]]
+for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
+    lassign [flow_clock_pad_leaves $highs $leaf_target $clock_leaf_step $clock_leaf_round $clock_leaf_limit $leaf_pad_master] pads
+    flow_global_connect $pdn_supply_pins
+    flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
+    estimate_parasitics -placement
+    set highs [flow_clock_group_highs $leaf_groups]
+    puts [format "clock: leaf round %d, %d pads, groups from %.3f to %.3f ns" $round $pads \
+        [tcl::mathfunc::min {*}[dict values $highs]] [tcl::mathfunc::max {*}[dict values $highs]]]
+    if {$pads == 0} {
+        break
+    }
+}
 
 estimate_parasitics -placement
 report_clock_latency

@@ -1,6 +1,6 @@
 # ==============================================================================
 # route.tcl
-# Mayapple-CAC detailed route and tap balance on extraction
+# Mayapple-CAC detailed route and leaf balance on extraction
 # ==============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
@@ -25,48 +25,41 @@ proc route_detail {} {
 route_detail
 
 # ------------------------------------------------------------------------------
-# Balance of the taps
+# Balance of the leaves
 # ------------------------------------------------------------------------------
 
-# The taps are balanced on estimates in the clock stage, and again here on
-# extracted wires, where they came out up to 0.1 ns apart. The target stays
-# the latest tap of the first round, so that a pad that overshoots does not
-# raise every other tap. The new buffers join the routes incrementally.
-set pad_master [[ord::get_db] findMaster $clock_pad_buffer]
+# The leaf groups are balanced on estimates in the clock stage, and again
+# here on extracted wires, where the taps came out up to 0.1 ns apart. The
+# target stays the latest group of the first round, so that a pad that
+# overshoots does not raise every other group. The new buffers join the
+# routes incrementally.
+set leaf_pad_master [[ord::get_db] findMaster $clock_leaf_pad_buffer]
+set leaf_groups [flow_clock_leaf_groups $clock_port]
 for {set round 1} {$round <= $route_balance_rounds} {incr round} {
     flow_hook_extract $flow_rcx
-    set middles [dict create]
-    foreach net [flow_trunk_taps] {
-        lassign [flow_clock_arrivals [flow_clock_sinks $net]] middle low high
-        dict set middles [$net getName] $middle
-        puts [format "route: round %d, tap %-28s arrival %.3f middle, %.3f to %.3f ns" $round [$net getName] $middle $low $high]
-    }
+    set highs [flow_clock_group_highs $leaf_groups]
     if {$round == 1} {
-        set target [tcl::mathfunc::max {*}[dict values $middles]]
+        set target [tcl::mathfunc::max {*}[dict values $highs]]
     }
-    set pads [dict create]
-    dict for {name middle} $middles {
-        set count [expr {int(floor(($target - $middle) / $route_pad_step + 1.0 - $route_pad_round))}]
-        if {$count > 0} {
-            dict set pads $name $count
-        }
-    }
-    if {[dict size $pads] == 0} {
-        break
-    }
+    puts [format "route: round %d, %d leaf groups from %.3f to %.3f ns, target %.3f ns" $round [dict size $highs] \
+        [tcl::mathfunc::min {*}[dict values $highs]] [tcl::mathfunc::max {*}[dict values $highs]] $target]
 
     global_route -start_incremental
-    dict for {name count} $pads {
+    lassign [flow_clock_pad_leaves $highs $target $clock_leaf_step $clock_leaf_round $clock_leaf_limit $leaf_pad_master] \
+        pads nets
+    foreach name [lsort -unique $nets] {
         set net [[ord::get_db_block] findNet $name]
-        flow_clock_pad $net $count $pad_master
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
-        puts "route: round $round, $count pads at the root of $name"
     }
+    puts "route: round $round, $pads leaf pads on [llength [lsort -unique $nets]] nets"
     flow_global_connect $pdn_supply_pins
     flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
     global_route -end_incremental
+    if {$pads == 0} {
+        break
+    }
     route_detail
 }
 

@@ -87,7 +87,7 @@ set fp_north_buffers  {0 1}
 # Pins
 # ------------------------------------------------------------------------------
 
-set pin_order_file    $flow_root/constraints/mayapple_cac.pins
+set pin_order_file    [flow_env FLOW_PIN_ORDER $flow_root/constraints/mayapple_cac.pins]
 
 # Bounds of the floorplan check: layers, pix_clk inset from the core corner,
 # register stretch from the core's west edge and the placed pins' tolerance
@@ -165,18 +165,32 @@ set clock_port          pix_clk
 set clock_trunk_buffer  sg13g2_buf_16
 set clock_trunk_spacing 500.0
 set clock_entry_inset   5.0
-set clock_tap_pitch     60.0
 set clock_gate_master   sg13g2_slgcp_1
+set clock_gate_buffer   sg13g2_buf_16
 
 # Liberty's fanout limit of 8 binds the leaves
 set clock_cluster_size  8
 set clock_capture_gate  {u_linebuf.gen_capture\[%d\].u_capture_gate.u_cell}
 set clock_tree_skew     0.2
+
+# Left to choose, the tree builder put size-2 and size-4 buffers into the tap
+# trees, whose delay the fill and the slow corner's wires then stretched most
+set clock_tree_buffers  {sg13g2_buf_8 sg13g2_buf_16}
+
 set clock_pad_buffer    sg13g2_buf_8
-set clock_pad_tolerance 0.03
+set clock_pad_tolerance 0.01
+set clock_pad_step      0.10
 set clock_pad_limit     12
 set clock_max_fanout    8
 set clock_split_buffer  sg13g2_buf_8
+
+# Leaf pads: a group gets as many pads as fit whole between it and the
+# latest group, at a pad's largest delay, so that no pad overshoots
+set clock_leaf_pad_buffer sg13g2_buf_8
+set clock_leaf_step       0.11
+set clock_leaf_round      1.0
+set clock_leaf_limit      4
+set clock_leaf_rounds     2
 
 # ------------------------------------------------------------------------------
 # Repair
@@ -187,9 +201,10 @@ set repair_hold_margin  0.1
 
 # Fill and the Metal5 strips add capacitance after the last electrical
 # repair, on the global routes, so that repair keeps a margin (percent) below
-# the Liberty limits
+# the Liberty limits. At 20% an inverter driving 900 um to two memories
+# reached 302 fF against 300 at sign-off.
 set repair_slew_margin  20
-set repair_cap_margin   20
+set repair_cap_margin   30
 set repair_port_buffer  sg13g2_buf_4
 
 # ------------------------------------------------------------------------------
@@ -253,8 +268,5 @@ set strip_clock_space 1.00
 # only as obstructions
 set fill_macro_halo 1.0
 
-# Tap balance on extraction. A tap gets a pad once it lies more than 0.7 of a
-# pad's delay behind the latest, so that rounding cannot ratchet every tap up.
-set route_pad_step       0.09
-set route_pad_round      0.7
+# Leaf balance on extraction
 set route_balance_rounds 3
