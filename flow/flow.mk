@@ -212,9 +212,12 @@ ci-flow: check-layout early-place
 # corner in a session of its own. The parasitics come from the router's
 # extraction, which reads the fill, where OpenROAD's leaves it out. The
 # models read each mode's constraints without their set_driving_cell lines.
-# The hand-off constraints, plain SDC for each mode and corner, are written
-# from the modes' constraints and the models' clock arrivals, and every model
-# is checked against the routed block.
+# The hand-off constraints, plain SDC for each mode and corner,
+# are written from the modes' constraints and the models' clock arrivals,
+# with a second set for the routed netlist where a mode has exceptions
+# between the block's registers. Those name the capture points that the
+# capture-point search finds in the routed netlist. Every model is checked
+# against the routed block.
 VIEWS_OUT     := $(BUILD)/views
 VIEWS_CORNERS := slow typ fast
 VIEWS_MODES   := func shift
@@ -226,6 +229,10 @@ EXTRACT_ENV    = EXTRACT_DEF=$(FLOW_OUT)/final.def EXTRACT_LEFS="$(LAYOUT_LEFS)"
 VIEWS_MAX_LOAD  := 0.1
 MODEL_CHECK_ENV = CHECK_DEF=$(FLOW_OUT)/final.def CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_VIEWS=$(VIEWS_OUT) \
                   CHECK_KIT=$(KIT_LIB_DIR) CHECK_LOAD_END=$(VIEWS_MAX_LOAD)
+# The shift-mode crossings between the clocks, found in the routed netlist at
+# the slow corner
+CAPTURE_ENV     = CAPTURE_LEFS="$(LAYOUT_LEFS)" CAPTURE_LIBS="$(SLOW_LIBS)" CAPTURE_NETLIST=$(VIEWS_OUT)/$(TOP).v \
+                  CAPTURE_SDC=$(SHIFT_SDC) CAPTURE_OUT=$(VIEWS_OUT)
 
 .PHONY: views check-models check-model-cases
 views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
@@ -238,6 +245,7 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	mv $(VIEWS_OUT)/parasitics/typ.spef $(VIEWS_OUT)/$(TOP)_typ_1p20V_25C.spef
 	mv $(VIEWS_OUT)/parasitics/fast.spef $(VIEWS_OUT)/$(TOP)_fast_1p32V_m40C.spef
 	rmdir $(VIEWS_OUT)/parasitics
+	$(CAPTURE_ENV) $(OPENROAD) -no_splash -exit scripts/capture_points.tcl 2>&1 | tee $(VIEWS_OUT)/capture_points.log
 	grep -v '^set_driving_cell' $(FUNC_SDC) >$(VIEWS_OUT)/model_func.sdc
 	grep -v '^set_driving_cell' $(SHIFT_SDC) >$(VIEWS_OUT)/model_shift.sdc
 	for mode in $(VIEWS_MODES); do \
@@ -247,9 +255,9 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	    done; \
 	done
 	tclsh scripts/write_handoff_sdc.tcl func $(FUNC_SDC) $(VIEWS_OUT) $(VIEWS_OUT)
-	tclsh scripts/write_handoff_sdc.tcl shift $(SHIFT_SDC) $(VIEWS_OUT) $(VIEWS_OUT)
+	tclsh scripts/write_handoff_sdc.tcl shift $(SHIFT_SDC) $(VIEWS_OUT) $(VIEWS_OUT) $(VIEWS_OUT)/crossings_shift.tsv
 	$(MAKE) --no-print-directory abstract check-models fill-slack check-model-cases check-abstract check-abstract-cases \
-	    check-trial-cases top-route-trial top-trial handoff
+	    check-trial-cases check-crossing-cases top-route-trial top-trial handoff
 	ls -l $(VIEWS_OUT)
 
 # Each model against the routed block, at its mode and corner, and the
@@ -310,12 +318,22 @@ TRIAL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TRIAL_MODELS   = $(VIEWS_OUT)/$(TOP)_$${mode}_$${corner}.lib
 HANDOFF_OUT   := $(BUILD)/handoff
 
+# The routed netlist timed flat at each corner, with the kit's Liberty of
+# that corner. The SRAM has no view at -40 C, so the fast corner takes its
+# -55 C view. The modes listed in NETLIST_SDC_MODES have constraints of their
+# own for the netlist, and the others take their model's.
+NETLIST_SDC_MODES  := shift
+NETLIST_TRIAL_ENV   = TRIAL_NETLIST=$(VIEWS_OUT)/$(TOP).v TRIAL_LEFS="$(LAYOUT_LEFS)"
+NETLIST_TRIAL_LIBS  = $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_$${corner}.lib \
+                      $(KIT_LIB_DIR)/sg13g2_sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_$${corner/m40C/m55C}.lib
+
 ABSTRACT_CHECK_ENV = CHECK_TECH_LEF=$(KIT_TECH_LEF) CHECK_ABSTRACT=$(VIEWS_OUT)/$(TOP).lef \
                      CHECK_RULES=$(RULES_TCL) CHECK_PINS=$(PINS_FILE)
 TRIAL_ENV          = TRIAL_TECH_LEF=$(KIT_TECH_LEF) TRIAL_ABSTRACT=$(VIEWS_OUT)/$(TOP).lef \
                      TRIAL_RULES=$(RULES_TCL) TRIAL_PINS=$(PINS_FILE)
 
-.PHONY: abstract check-abstract check-abstract-cases check-trial-cases top-trial top-route-trial handoff
+.PHONY: abstract check-abstract check-abstract-cases check-trial-cases check-crossing-cases top-trial top-route-trial \
+        handoff
 
 abstract: $(FLOW_OUT)/final.odb $(RULES_TCL)
 	$(VIEWS_ENV) $(PNR_RUN) $(BLOCK_DIR)/abstract.tcl 2>&1 | tee $(VIEWS_OUT)/abstract.log
@@ -339,9 +357,17 @@ check-trial-cases:
 	    TRIAL_MODELS="$(TRIAL_MODELS)" VIEWS_OUT=$(VIEWS_OUT) OPENROAD=$(OPENROAD) PNR_RUN="$(PNR_RUN)" \
 	    tests/cases/run_trial_cases.sh
 
+# The shift netlist constraints without their exceptions between registers
+# must fail hold at listed capture points alone, at each corner, and with a
+# capture pin that the netlist lacks they must fail to read
+check-crossing-cases:
+	$(NETLIST_TRIAL_ENV) KIT_LIB_DIR=$(KIT_LIB_DIR) VIEWS_OUT=$(VIEWS_OUT) OPENROAD=$(OPENROAD) \
+	    tests/cases/run_crossing_cases.sh
+
 # Both modes at each corner in each allowed orientation, one corner a session
-# with that corner's hand-off constraints, and every session run before the
-# target fails
+# with that corner's hand-off constraints, then the routed netlist of each
+# mode and corner with its constraints for the netlist, and every session run
+# before the target fails
 top-trial:
 	status=0; \
 	for orient in $(TRIAL_ORIENTS); do \
@@ -352,6 +378,15 @@ top-trial:
 	                $(OPENROAD) -no_splash -exit scripts/top_trial.tcl 2>&1 \
 	                | tee $(VIEWS_OUT)/trial_$${orient}_$${mode}_$$corner.log || status=1; \
 	        done; \
+	    done; \
+	done; \
+	for mode in $(TRIAL_MODES); do \
+	    suffix=""; [[ " $(NETLIST_SDC_MODES) " == *" $$mode "* ]] && suffix=_netlist; \
+	    for corner in $(TRIAL_CORNERS); do \
+	        $(NETLIST_TRIAL_ENV) TRIAL_MODE=$$mode TRIAL_CORNER=$$corner TRIAL_LIBS="$(NETLIST_TRIAL_LIBS)" \
+	            TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_$${mode}$${suffix}_$$corner.sdc TRIAL_SPEF=$(VIEWS_OUT)/$(TOP)_$$corner.spef \
+	            TRIAL_OUT=$(VIEWS_OUT)/trial/netlist/$$corner $(OPENROAD) -no_splash -exit scripts/top_trial.tcl 2>&1 \
+	            | tee $(VIEWS_OUT)/trial_netlist_$${mode}_$$corner.log || status=1; \
 	    done; \
 	done; \
 	exit $$status
@@ -369,6 +404,8 @@ handoff:
 	scripts/gather_handoff.sh $(HANDOFF_OUT) \
 	    $(addprefix $(VIEWS_OUT)/$(TOP),.gds .lef .v _pg.v) \
 	    $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(mode)_$(corner).sdc)) \
+	    $(foreach mode,$(NETLIST_SDC_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(mode)_netlist_$(corner).sdc)) \
+	    $(VIEWS_OUT)/$(TOP)_capture_points.txt \
 	    $(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).spef) \
 	    $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(mode)_$(corner).lib)) \
 	    $(PINS_FILE) $(RULES_DIR)/rules.tcl $(RULES_DIR)/rules.rst doc/integration.rst

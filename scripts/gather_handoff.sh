@@ -16,14 +16,16 @@ if [[ $# -eq 0 ]]; then
     exit 1
 fi
 
-# Every kind of view must be there, the parasitics for each corner, and the
-# models and constraints for each mode and corner
-for kind in .gds:1 .lef:1 .v:1 _pg.v:1 .spef:3 .lib:6 .sdc:6 .pins:1 rules.tcl:1 integration.rst:1; do
+# Every kind of view must be there, the parasitics for each corner, the
+# models and their constraints for each mode and corner, the shift netlist
+# constraints for each corner and the capture points
+for kind in .gds:1 .lef:1 .v:1 _pg.v:1 .spef:3 .lib:6 .sdc:9 _netlist_*.sdc:3 capture_points.txt:1 .pins:1 \
+            rules.tcl:1 integration.rst:1; do
     ending=${kind%:*}
     wanted=${kind##*:}
     found=0
     for file in "$@"; do
-        [[ $file == *"$ending" && $file != *_pg.v ]] && found=$((found + 1))
+        [[ $file == *$ending && $file != *_pg.v ]] && found=$((found + 1))
         [[ $ending == _pg.v && $file == *_pg.v ]] && found=$((found + 1))
     done
     if [[ $found -ne $wanted ]]; then

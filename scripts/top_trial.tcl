@@ -7,8 +7,12 @@
 # TRIAL_MODELS (one Liberty model a corner), TRIAL_SDC (the hand-off
 # constraints of TRIAL_MODE at the models' corner), TRIAL_MODE,
 # TRIAL_PINS, TRIAL_RULES and TRIAL_OUT set; TRIAL_ORIENT is R0 or MY.
+# With TRIAL_NETLIST set, the routed netlist is timed flat in place of the
+# model, with TRIAL_LEFS, TRIAL_LIBS (the kit's Liberty of one corner),
+# TRIAL_SPEF, TRIAL_CORNER, TRIAL_SDC, TRIAL_MODE and TRIAL_OUT.
 # Exits 1 on a view that can't be read, a pin off its place, an unconstrained
-# port or any error.
+# port, a negative slack or any error. Every hold failure is listed in
+# TRIAL_OUT/hold_failures_MODE.txt.
 
 set failures 0
 
@@ -46,14 +50,47 @@ proc read_view {what args} {
 
 if {[catch {
 
-foreach name {TRIAL_TECH_LEF TRIAL_ABSTRACT TRIAL_SDC TRIAL_PINS TRIAL_RULES} {
+set view [expr {[info exists ::env(TRIAL_NETLIST)] ? "netlist" : "model"}]
+set needed [dict get {
+    model   {TRIAL_TECH_LEF TRIAL_ABSTRACT TRIAL_SDC TRIAL_PINS TRIAL_RULES}
+    netlist {TRIAL_NETLIST TRIAL_SPEF TRIAL_SDC}
+} $view]
+foreach name $needed {
     if {![info exists ::env($name)] || ![file readable $::env($name)]} {
         error "$name is not set or names no readable file"
     }
 }
 set mode   $::env(TRIAL_MODE)
-set models $::env(TRIAL_MODELS)
 set out    $::env(TRIAL_OUT)
+file mkdir $out
+
+if {$view eq "netlist"} {
+
+# ------------------------------------------------------------------------------
+# Routed netlist
+# ------------------------------------------------------------------------------
+
+# The block's routed netlist, flat, with the kit's Liberty of one corner. The
+# parasitics are read after the constraints, so that the loads of the
+# constraints reach the wires.
+foreach lef $::env(TRIAL_LEFS) {
+    read_view "LEF [file tail $lef]" read_lef $lef
+}
+set corners [list $::env(TRIAL_CORNER)]
+define_corners {*}$corners
+foreach lib $::env(TRIAL_LIBS) {
+    if {![file readable $lib]} {
+        error "Liberty $lib is missing"
+    }
+    read_view "Liberty [file tail $lib]" read_liberty -corner $corners $lib
+}
+read_view "routed netlist" read_verilog $::env(TRIAL_NETLIST)
+read_view "routed netlist" link_design mayapple_cac
+puts "trial: routed netlist of [llength [get_cells *]] cells at $corners"
+
+} else {
+
+set models $::env(TRIAL_MODELS)
 set orient [expr {[info exists ::env(TRIAL_ORIENT)] ? $::env(TRIAL_ORIENT) : "R0"}]
 if {$orient ni {R0 MY}} {
     error "TRIAL_ORIENT is $orient, not R0 or MY"
@@ -61,7 +98,6 @@ if {$orient ni {R0 MY}} {
 if {[llength $models] == 0} {
     error "TRIAL_MODELS names no model"
 }
-file mkdir $out
 source $::env(TRIAL_RULES)
 
 # ------------------------------------------------------------------------------
@@ -320,13 +356,17 @@ foreach net {VDD VSS} {
     }
 }
 
+}
+
 # ------------------------------------------------------------------------------
 # Timing
 # ------------------------------------------------------------------------------
 
 # The hand-off constraints must stand alone as plain SDC, so a line that
 # sources a file, is no SDC command, names a variable or brackets anything
-# but an object query fails before they are read
+# but an object query fails before they are read. A brace list is taken as
+# it stands, since a name in it such as u_regif.state[0]$_DFFE_PN0P_ is
+# never substituted.
 set sdc_commands {
     create_clock create_generated_clock current_design group_path set_case_analysis
     set_clock_groups set_clock_latency set_clock_transition set_clock_uncertainty
@@ -335,7 +375,7 @@ set sdc_commands {
     set_max_transition set_min_delay set_multicycle_path set_output_delay
     set_propagated_clock set_timing_derate set_units
 }
-set sdc_queries {get_ports get_clocks all_inputs all_outputs all_clocks}
+set sdc_queries {get_ports get_pins get_cells get_clocks all_inputs all_outputs all_clocks}
 set handle [open $::env(TRIAL_SDC)]
 set sdc_text [read $handle]
 close $handle
@@ -345,18 +385,19 @@ foreach line [split [string map [list "\\\n" " "] $sdc_text] \n] {
     if {$line eq "" || [string index $line 0] eq "#"} {
         continue
     }
+    regsub -all {\{[^{}]*\}} $line {{}} unbraced
     if {[regexp {^source\s} $line]} {
         fail "$mode constraints source a file: $line"
         continue
     }
     set others {}
-    foreach query [regexp -all -inline {\[[A-Za-z_]\w*} $line] {
+    foreach query [regexp -all -inline {\[[A-Za-z_]\w*} $unbraced] {
         if {[string range $query 1 end] ni $sdc_queries} {
             lappend others $query
         }
     }
     regexp {^(\S+)} $line -> command
-    if {$command ni $sdc_commands || [string first "\$" $line] >= 0 || [llength $others]} {
+    if {$command ni $sdc_commands || [string first "\$" $unbraced] >= 0 || [llength $others]} {
         fail "$mode constraints are not plain SDC: $line"
         continue
     }
@@ -364,6 +405,9 @@ foreach line [split [string map [list "\\\n" " "] $sdc_text] \n] {
 }
 puts "trial: $plain plain SDC lines in [file tail $::env(TRIAL_SDC)]"
 read_view "$mode constraints" read_sdc $::env(TRIAL_SDC)
+if {$view eq "netlist"} {
+    read_view "parasitics" read_spef $::env(TRIAL_SPEF)
+}
 
 # Every input is a clock, has an input delay or is held constant, and every
 # output has an output delay
@@ -403,6 +447,13 @@ foreach corner $corners {
     }
     report_checks -scenes $corner -path_delay min_max -format end -group_path_count 5 > $out/checks_${mode}_$corner.txt
 }
+
+# Every endpoint that misses hold, for the cases that expect such misses
+set handle [open $out/hold_failures_$mode.txt w]
+foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+    puts $handle [format "%s\t%.4f" [get_full_name [$end pin]] [expr {[$end slack] * 1e9}]]
+}
+close $handle
 
 } message]} {
     fail "error: $message"

@@ -3,16 +3,20 @@
 # Plain hand-off constraints of one mode, one file a corner
 # ==============================================================================
 
-# Usage: tclsh scripts/write_handoff_sdc.tcl MODE MODE_SDC VIEWS_DIR OUT_DIR
+# Usage: tclsh scripts/write_handoff_sdc.tcl MODE MODE_SDC VIEWS_DIR OUT_DIR [CROSSINGS]
 #
 # VIEWS_DIR holds latency_MODE_CORNER.txt for slow, typ and fast. Writes
 # OUT_DIR/mayapple_cac_MODE_CORNERNAME.sdc for each, with every value
 # written out, so that any SDC reader takes them. The driving cells are left
-# out, because a session with the model alone has no cell library.
+# out, because a session with the model alone has no cell library. A mode
+# with exceptions between the block's registers also gets
+# OUT_DIR/mayapple_cac_MODE_netlist_CORNERNAME.sdc for the routed netlist,
+# with those exceptions written from the launch registers and capture pins
+# of CROSSINGS.
 
-lassign $argv mode mode_sdc views_dir out_dir
-if {$out_dir eq ""} {
-    puts stderr "usage: tclsh write_handoff_sdc.tcl MODE MODE_SDC VIEWS_DIR OUT_DIR"
+lassign $argv mode mode_sdc views_dir out_dir crossings_file
+if {$out_dir eq "" || [llength $argv] > 5} {
+    puts stderr "usage: tclsh write_handoff_sdc.tcl MODE MODE_SDC VIEWS_DIR OUT_DIR \[CROSSINGS\]"
     exit 2
 }
 set top mayapple_cac
@@ -64,15 +68,22 @@ foreach query {all_clocks all_inputs all_outputs} {
 }
 
 # An exception that starts or ends at the block's registers covers paths
-# inside the block alone, which the model does not hold, so it is left out
-set internal 0
-$recorder alias all_registers apply {{args} { return "@registers" }}
+# inside the block alone, which the model does not hold. It is kept apart for
+# the netlist constraints and left out of the model's.
+set internal {}
+$recorder alias all_registers apply {{args} {
+    set at [lsearch -exact $args -clock]
+    if {$at < 0 || [llength $args] != 2} {
+        error "handoff: all_registers $args names no one clock"
+    }
+    return "@registers [lindex $args $at+1]"
+}}
 
 # A delay that names the mean arrival stays a mark until each corner's file
 # is written
 proc record {command args} {
-    if {[lsearch -exact $args @registers] >= 0} {
-        incr ::internal
+    if {[lsearch -glob $args {@registers *}] >= 0} {
+        lappend ::internal [list $command {*}$args]
         return
     }
     set words [list $command]
@@ -156,43 +167,145 @@ $recorder eval [read $handle]
 close $handle
 
 # ------------------------------------------------------------------------------
+# Crossings of the routed netlist
+# ------------------------------------------------------------------------------
+
+# Launch registers and capture pins of each exception, by launching and
+# capturing clock
+set crossings [dict create]
+if {[llength $internal]} {
+    if {$crossings_file eq ""} {
+        error "handoff: the $mode constraints have [llength $internal] exceptions between registers,\
+               and no crossings file was given for the netlist constraints"
+    }
+    set handle [open $crossings_file]
+    foreach line [split [read $handle] \n] {
+        if {$line eq "" || [string index $line 0] eq "#"} {
+            continue
+        }
+        set fields [split $line \t]
+        if {[llength $fields] != 4 || [lindex $fields 0] ni {launch capture}} {
+            error "handoff: unreadable line '$line' in $crossings_file"
+        }
+        lassign $fields kind from to name
+        dict lappend crossings [list $from $to] $kind $name
+    }
+    close $handle
+}
+
+# A brace list of names, one a line, which every SDC reader takes as it stands
+proc name_list {query names} {
+    set text "\[$query \{ \\\n"
+    foreach name $names {
+        append text "        $name \\\n"
+    }
+    return "$text    \}\]"
+}
+
+# Each exception from the registers of one clock to another clock, with the
+# registers and the clock replaced by the lists of the routed netlist
+set netlist_lines {}
+foreach exception $internal {
+    set command [lindex $exception 0]
+    set from [lindex [lsearch -inline -glob $exception {@registers *}] 1]
+    set at [lsearch -exact $exception -to]
+    if {$at < 0 || ![regexp {^\[get_clocks (\w+)\]$} [lindex $exception $at+1] -> to]
+        || [lindex $exception [lsearch -exact $exception -from]+1] ne "@registers $from"} {
+        error "handoff: no rule for the netlist of the exception '$exception'"
+    }
+    if {![dict exists $crossings [list $from $to]]} {
+        error "handoff: $crossings_file has no crossing from $from to $to"
+    }
+    set launches {}
+    set captures {}
+    foreach {kind name} [dict get $crossings [list $from $to]] {
+        lappend [expr {$kind eq "launch" ? "launches" : "captures"}] $name
+    }
+    if {![llength $launches] || ![llength $captures]} {
+        error "handoff: the crossing from $from to $to has [llength $launches] launch registers\
+               and [llength $captures] capture pins"
+    }
+    set words [list $command]
+    for {set i 1} {$i < [llength $exception]} {incr i} {
+        set word [lindex $exception $i]
+        switch -- $word {
+            -from {
+                lappend words "\\\n    -from [name_list get_cells $launches]"
+                incr i
+            }
+            -to {
+                lappend words "\\\n    -to [name_list get_pins $captures]"
+                incr i
+            }
+            default {
+                lappend words [list $word]
+            }
+        }
+    }
+    lappend netlist_lines "\n# Registers of $from to $to, [llength $launches] launch registers and\
+                           [llength $captures] capture pins"
+    lappend netlist_lines [join $words]
+}
+
+# ------------------------------------------------------------------------------
 # Writing
 # ------------------------------------------------------------------------------
 
 set rule "# [string repeat = 78]"
+set sets [list model ${top}_${mode}]
+if {[llength $internal]} {
+    lappend sets netlist ${top}_${mode}_netlist
+}
 foreach {corner name} $corner_names {
     set clocks [dict get $latencies $corner]
-    set file [file join $out_dir ${top}_${mode}_$name.sdc]
-    set handle [open $file w]
-    puts $handle "$rule
+    foreach {use prefix} $sets {
+        set file [file join $out_dir ${prefix}_$name.sdc]
+        set handle [open $file w]
+        puts $handle "$rule
 # [file tail $file]
-# Generated by scripts/write_handoff_sdc.tcl, $mode mode, $corner corner
+# Generated by scripts/write_handoff_sdc.tcl, $mode mode, $corner corner, $use
 $rule
 
 # Written from [file tail $mode_sdc] and the mean register arrival after the
 # clock pin at this corner, which the port delays hold:"
-    dict for {clock latency} $clocks {
-        puts $handle [format "#   %-8s %.3f ns" $clock $latency]
-    }
-    puts $handle "# Port delays count from the clock pins. Driving cells, and exceptions\n# between the block's registers, are left out.\n"
-
-    foreach line $lines {
-        while {[regexp {@latency (\S+) ([+-]) (\S+)} $line mark value sign clock]} {
-            if {![dict exists $clocks $clock]} {
-                error "handoff: no $corner latency of $clock"
-            }
-            set delay [expr "$value $sign [dict get $clocks $clock]"]
-            set line [string map [list $mark [format %.3f $delay]] $line]
+        dict for {clock latency} $clocks {
+            puts $handle [format "#   %-8s %.3f ns" $clock $latency]
         }
-        puts $handle $line
-    }
+        puts $handle "# Port delays count from the clock pins, and driving cells are left out."
+        if {$use eq "model" && [llength $internal]} {
+            puts $handle "# For the block's timing model. The exceptions between the block's\n# registers are left out, and the routed netlist takes\n# [file tail $prefix]_netlist_$name.sdc."
+        } elseif {$use eq "model"} {
+            puts $handle "# For the block's timing model and its routed netlist alike, since no\n# exception of this mode names the block's registers."
+        } else {
+            puts $handle "# For the block's routed netlist. The exceptions between the block's\n# registers name their launch registers and capture pins, as\n# scripts/capture_points.tcl found them in the routed netlist."
+        }
+        puts $handle ""
 
-    # The block drives scan_out low while scan_mode is low, which the model
-    # can't show, so the top is told of the constant
-    if {$mode eq "func"} {
-        puts $handle "\n# scan_out is held low inside the block while scan_mode is low"
-        puts $handle "set_case_analysis 0 \[get_ports {scan_out\[*\]}\]"
+        foreach line $lines {
+            while {[regexp {@latency (\S+) ([+-]) (\S+)} $line mark value sign clock]} {
+                if {![dict exists $clocks $clock]} {
+                    error "handoff: no $corner latency of $clock"
+                }
+                set delay [expr "$value $sign [dict get $clocks $clock]"]
+                set line [string map [list $mark [format %.3f $delay]] $line]
+            }
+            puts $handle $line
+        }
+
+        # The block drives scan_out low while scan_mode is low, which the model
+        # can't show, so the top is told of the constant
+        if {$mode eq "func"} {
+            puts $handle "\n# scan_out is held low inside the block while scan_mode is low"
+            puts $handle "set_case_analysis 0 \[get_ports {scan_out\[*\]}\]"
+        }
+
+
+        if {$use eq "netlist"} {
+            puts $handle [join $netlist_lines \n]
+        }
+        close $handle
+        puts "handoff: wrote $file, [llength $lines] commands, $dropped set_driving_cell lines left out,\
+              [llength $internal] exceptions between registers\
+              [expr {$use eq "netlist" ? "written from the netlist's names" : "left out"}]"
     }
-    close $handle
-    puts "handoff: wrote $file, [llength $lines] commands, $dropped set_driving_cell lines and $internal exceptions between registers left out"
 }
