@@ -211,8 +211,9 @@ ci-flow: check-layout early-place
 # corner with the metal fill, then a Liberty timing model for each mode and
 # corner in a session of its own. The parasitics come from the router's
 # extraction, which reads the fill, where OpenROAD's leaves it out. The
-# models read each mode's constraints without their set_driving_cell lines.
-# The hand-off constraints, plain SDC for each mode and corner,
+# models read each mode's constraints without their set_driving_cell lines,
+# and their outputs' max_capacitance is lowered to the load that they are
+# checked at. The hand-off constraints, plain SDC for each mode and corner,
 # are written from the modes' constraints and the models' clock arrivals,
 # with a second set for the routed netlist where a mode has exceptions
 # between the block's registers. Those name the capture points that the
@@ -225,7 +226,8 @@ VIEWS_ENV      = $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT)
 EXTRACT_ENV    = EXTRACT_DEF=$(FLOW_OUT)/final.def EXTRACT_LEFS="$(LAYOUT_LEFS)" \
                  EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_OUT=$(VIEWS_OUT)/parasitics
 # The largest load that the top may put on an output, in pF, to which the
-# model check times the models
+# model check times the models, and which the models and the hand-off
+# constraints give as the outputs' limit
 VIEWS_MAX_LOAD  := 0.1
 MODEL_CHECK_ENV = CHECK_DEF=$(FLOW_OUT)/final.def CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_VIEWS=$(VIEWS_OUT) \
                   CHECK_KIT=$(KIT_LIB_DIR) CHECK_LOAD_END=$(VIEWS_MAX_LOAD)
@@ -254,8 +256,10 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	            $(PNR_RUN) $(BLOCK_DIR)/views.tcl 2>&1 | tee $(VIEWS_OUT)/model_$${mode}_$$corner.log || exit 1; \
 	    done; \
 	done
-	tclsh scripts/write_handoff_sdc.tcl func $(FUNC_SDC) $(VIEWS_OUT) $(VIEWS_OUT)
-	tclsh scripts/write_handoff_sdc.tcl shift $(SHIFT_SDC) $(VIEWS_OUT) $(VIEWS_OUT) $(VIEWS_OUT)/crossings_shift.tsv
+	python3 scripts/model_output_load.py $(VIEWS_MAX_LOAD) $(VIEWS_OUT)/$(TOP)_*.lib
+	tclsh scripts/write_handoff_sdc.tcl func $(FUNC_SDC) $(VIEWS_OUT) $(VIEWS_OUT) $(VIEWS_MAX_LOAD)
+	tclsh scripts/write_handoff_sdc.tcl shift $(SHIFT_SDC) $(VIEWS_OUT) $(VIEWS_OUT) $(VIEWS_MAX_LOAD) \
+	    $(VIEWS_OUT)/crossings_shift.tsv
 	$(MAKE) --no-print-directory abstract check-models fill-slack check-model-cases check-abstract check-abstract-cases \
 	    check-trial-cases check-crossing-cases top-route-trial top-trial handoff
 	ls -l $(VIEWS_OUT)
@@ -300,7 +304,8 @@ fill-slack:
 	scripts/slack_table.sh $(VIEWS_OUT)/slack $(VIEWS_MODES) >$(VIEWS_OUT)/slack_with_fill.txt
 	cat $(VIEWS_OUT)/slack_with_fill.txt
 
-# The model check must fail on a model with one arc edited
+# The model check must fail on a model with one arc edited and on one whose
+# output allows more load than is checked
 check-model-cases:
 	$(MODEL_CHECK_ENV) OPENROAD=$(OPENROAD) tests/cases/run_model_cases.sh
 

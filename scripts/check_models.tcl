@@ -21,8 +21,8 @@ set tolerance_ns 0.010
 # 0 and at the max_transition of its pin in the model, which is also the last
 # slew of its tables. Every output is timed at a load of 0 and at
 # CHECK_LOAD_END: a load in pF, the block's stated maximum output load, or
-# max_capacitance for that of its pin in the model (0.3 pF), or constraint for
-# the loads of the constraints.
+# max_capacitance for that of its pin in the model, or constraint for the
+# loads of the constraints.
 set load_end [expr {[info exists ::env(CHECK_LOAD_END)] ? $::env(CHECK_LOAD_END) : "max_capacitance"}]
 set points {
     min_slew,min_load
@@ -118,6 +118,31 @@ for {set i 0} {$i < [llength $pin_starts] - 1} {incr i} {
     set group [string range $model_text $from $to]
     regexp {pin\("([^"]+)"\)} $group -> pin
     dict set pin_groups $pin $group
+}
+
+# A model must not let the top load an output beyond the load that it is
+# checked at, so every output's max_capacitance is held to that load
+if {$part eq "block" && [string is double -strict $load_end]} {
+    set outputs 0
+    set over 0
+    dict for {pin group} $pin_groups {
+        if {![regexp {direction : (\w+);} $group -> direction] || $direction ne "output"} {
+            continue
+        }
+        incr outputs
+        if {![regexp {max_capacitance : ([0-9.eE+-]+);} $group -> limit]} {
+            puts "models: $mode $corner: output $pin has no max_capacitance FAIL"
+            incr over
+        } elseif {$limit > $load_end + 1e-6} {
+            puts "models: $mode $corner: output $pin allows $limit pF, above the $load_end pF checked FAIL"
+            incr over
+        }
+    }
+    if {$outputs == 0 || $over > 0} {
+        puts "models: $mode $corner: $over of $outputs outputs allow more load than is checked FAIL"
+        exit 1
+    }
+    puts "models: $mode $corner: max_capacitance of all $outputs outputs within the $load_end pF checked"
 }
 
 # Transition or load of a port at the low or high end of its range

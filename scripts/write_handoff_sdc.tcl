@@ -3,21 +3,25 @@
 # Plain hand-off constraints of one mode, one file a corner
 # ==============================================================================
 
-# Usage: tclsh scripts/write_handoff_sdc.tcl MODE MODE_SDC VIEWS_DIR OUT_DIR [CROSSINGS]
+# Usage: tclsh scripts/write_handoff_sdc.tcl MODE MODE_SDC VIEWS_DIR OUT_DIR MAX_LOAD [CROSSINGS]
 #
 # VIEWS_DIR holds latency_MODE_CORNER.txt for slow, typ and fast. Writes
 # OUT_DIR/mayapple_cac_MODE_CORNERNAME.sdc for each, with every value
 # written out, so that any SDC reader takes them. The driving cells are left
-# out, because a session with the model alone has no cell library. A mode
-# with exceptions between the block's registers also gets
+# out, because a session with the model alone has no cell library. MAX_LOAD
+# is the output load in pF to which the models are checked. A mode with
+# exceptions between the block's registers also gets
 # OUT_DIR/mayapple_cac_MODE_netlist_CORNERNAME.sdc for the routed netlist,
 # with those exceptions written from the launch registers and capture pins
 # of CROSSINGS.
 
-lassign $argv mode mode_sdc views_dir out_dir crossings_file
-if {$out_dir eq "" || [llength $argv] > 5} {
-    puts stderr "usage: tclsh write_handoff_sdc.tcl MODE MODE_SDC VIEWS_DIR OUT_DIR \[CROSSINGS\]"
+lassign $argv mode mode_sdc views_dir out_dir max_load crossings_file
+if {$max_load eq "" || [llength $argv] > 6} {
+    puts stderr "usage: tclsh write_handoff_sdc.tcl MODE MODE_SDC VIEWS_DIR OUT_DIR MAX_LOAD \[CROSSINGS\]"
     exit 2
+}
+if {![string is double -strict $max_load] || $max_load <= 0} {
+    error "handoff: MAX_LOAD is '$max_load', not a load in pF"
 }
 set top mayapple_cac
 set corner_names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
@@ -299,6 +303,8 @@ $rule
             puts $handle "set_case_analysis 0 \[get_ports {scan_out\[*\]}\]"
         }
 
+        puts $handle "\n# The models are timed up to this load on every output"
+        puts $handle "set_max_capacitance $max_load \[all_outputs\]"
 
         if {$use eq "netlist"} {
             puts $handle [join $netlist_lines \n]
