@@ -6,7 +6,8 @@
 
 # Usage: scripts/gather_handoff.sh OUT_DIR FILE...
 # Copies each file into OUT_DIR, emptied first, and lists it in
-# OUT_DIR/MANIFEST with its size, its sha256 and the commit of the build.
+# OUT_DIR/MANIFEST with its size, its sha256 and the commit of the build. A
+# tree with uncommitted changes is named in the manifest as no release.
 set -euo pipefail
 
 out=$1
@@ -51,15 +52,26 @@ for file in "$@"; do
     cp "$file" "$out/$name"
 done
 
+# Untracked files count as changes too, since the build may have read them
 commit=$(git describe --always --dirty)
+changes=$(git status --porcelain | wc -l)
 {
     echo "# Mayapple-CAC hand-off views"
     echo "# built from commit $commit on $(date -u +%Y-%m-%dT%H:%M:%SZ)"
+    if [[ $changes -gt 0 ]]; then
+        echo "#"
+        echo "# NOT A RELEASE HAND-OFF. It was gathered from a tree with uncommitted"
+        echo "# changes ($changes paths), so its views need not be those of commit ${commit%-dirty}."
+    fi
     echo "#"
-    printf "# %-40s %12s  %s\n" file bytes sha256
+    printf "# %-46s %12s  %s\n" file bytes sha256
     for file in "$@"; do
         name=$(basename "$file")
-        printf "%-42s %12d  %s\n" "$name" "$(stat -c %s "$out/$name")" "$(sha256sum "$out/$name" | cut -d' ' -f1)"
+        printf "%-48s %12d  %s\n" "$name" "$(stat -c %s "$out/$name")" "$(sha256sum "$out/$name" | cut -d' ' -f1)"
     done
 } >"$out/MANIFEST"
-echo "handoff: $# files in $out, built from $commit"
+if [[ $changes -gt 0 ]]; then
+    echo "handoff: $# files in $out, built from $commit with $changes uncommitted changes, NOT A RELEASE HAND-OFF"
+else
+    echo "handoff: $# files in $out, built from $commit"
+fi
