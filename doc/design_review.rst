@@ -83,7 +83,7 @@ A reading of the implemented scripts after the first sign-off found the
 faults in the following table. Each was shown by the check or run in the
 last column, and each is fixed at its cause except where the row says
 otherwise. IR-8 to IR-14 come from a reading of the repository after run F12,
-and IR-15 from run F14.
+IR-15 from run F14, and IR-16 and IR-17 from the hand-off of run V8.
 
 .. table:: Implementation findings
 
@@ -146,6 +146,17 @@ and IR-15 from run F14.
                     never repaired them, while sign-off found     global-route stage.
                     2.556 ns against 2.507 at four scan-out
                     gates (run F14).
+   IR-16  serious   The shift hand-off constraints left out the   A second set for the routed netlist in shift    ``top-trial`` on the routed netlist at
+                    exceptions between the block's registers, so  mode, whose crossing exceptions name the        every corner, and ``check-crossing-cases``,
+                    a chip session that times the routed netlist  launch registers and the 216 capture points of  which fails hold at listed capture points
+                    flat saw -1.485 ns of hold at the crossing    the routed netlist; the capture points handed   alone without the exceptions (run V9)
+                    capture points.                               off by clock for the chip's patterns
+                                                                  (integration notes 5.3 and 7.1).
+   IR-17  moderate  The models allowed 0.3 pF on every output,    0.1 pF written as every output's                ``check-models``, and
+                    while they are checked up to 0.1 pF only,     max_capacitance in the models and as            ``check-model-cases`` with ``vout_valid``
+                    and at 0.3 pF the fast models read the hold   ``set_max_capacitance`` in the hand-off         at 0.3 pF (run V9)
+                    of ``reg_rdata[14]`` 10.1 ps below the        constraints; the model check stops on a model
+                    block's.                                      that allows more.
    =====  ========  ============================================  ==============================================  ============================================
 
 3. Open points
