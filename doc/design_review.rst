@@ -83,7 +83,8 @@ A reading of the implemented scripts after the first sign-off found the
 faults in the following table. Each was shown by the check or run in the
 last column, and each is fixed at its cause except where the row says
 otherwise. IR-8 to IR-14 come from a reading of the repository after run F12,
-IR-15 from run F14, and IR-16 and IR-17 from the hand-off of run V8.
+IR-15 from run F14, and IR-16 to IR-21 from a reading of release 1.0 and
+its hand-off (runs F16 and V8).
 
 .. table:: Implementation findings
 
@@ -157,6 +158,22 @@ IR-15 from run F14, and IR-16 and IR-17 from the hand-off of run V8.
                     and at 0.3 pF the fast models read the hold   ``set_max_capacitance`` in the hand-off         at 0.3 pF (run V9)
                     of ``reg_rdata[14]`` 10.1 ps below the        constraints; the model check stops on a model
                     block's.                                      that allows more.
+   IR-18  serious   The clock check extracted with nominal        The check runs in the router, scales the        ``check-clock`` and ``check-clock-cases``
+                    capacitance and without the fill, and read    capacitance by 1.12 and refuses a routed        (a layout without fill fails), run C2
+                    2.494 and 0.493 ns on the layout of run F16,  layout without fill (specification 10.6).
+                    which has 2.615 and 0.553 ns at the slow
+                    corner as sign-off defines it.
+   IR-19  serious   The tree had no margin at the true corner,    Ten logic taps, gates at their registers with   run C2 (2.465 and 0.469 ns), and
+                    and moving ``pix_rst_n`` by 20 um gave        a strong driver, a tree of large buffers, taps  ``perturb-clock``, run P4 (2.493 and
+                    2.745 and 0.683 ns (run R4).                  padded on their latest sink and leaf groups     0.469 ns)
+                                                                  padded by whole pads (specification 10.6).
+   IR-20  moderate  The integration notes in the hand-off folder  The notes give the figures of the views run     run V9 and the release's views run V10
+                    gave the figures of another layout, the       on the release layout and name it; a hand-off   from a clean checkout
+                    views record held no latencies, and the       gathered from a tree with changes says so in
+                    manifest named a tree with changes.           its manifest and is not the release's.
+   IR-21  moderate  Release 1.0 carried the faults IR-16 to       Release 1.1 built, signed off and released      runs F18, F19 and V10
+                    IR-20.                                        from one clean checkout, and its views made
+                                                                  on that build.
    =====  ========  ============================================  ==============================================  ============================================
 
 3. Open points

@@ -24,7 +24,8 @@ that made them; the runs are listed in the runs table.
 
 ``make views`` builds the views from the final database into
 ``build/views``. None of them is committed, and each is rebuilt from the
-repository. The views of run V6 took 5.8 minutes. The views and the check
+repository. The views of run V9, on the layout of run C2, took 11 minutes,
+the trials on the routed netlist included. The views and the check
 that each has had are listed in the following table.
 
 .. table:: Hand-off views
@@ -32,24 +33,24 @@ that each has had are listed in the following table.
    ==========================================  ======================================  ==========================================
    File                                        Content                                 Check
    ==========================================  ======================================  ==========================================
-   ``mayapple_cac.gds``                        layout with the kit's cell and SRAM     the final GDS of run F12, LVS and DRC
-                                               layouts merged, and fill                clean, the density rules met but TM2.c,
-                                                                                       the chip's (section 8.1, run D3)
+   ``mayapple_cac.gds``                        layout with the kit's cell and SRAM     the final GDS of run C2; LVS, DRC and
+                                               layouts merged, and fill                the density rules in the release's
+                                                                                       sign-off run (section 8.1)
    ``mayapple_cac.lef``                        abstract: pins with antenna areas,      abstract check, routing trial and
                                                obstructions that leave the reserved    top-level trial (sections 3.2 and 9)
                                                tracks open (section 3.1)
    ``mayapple_cac.v``                          routed netlist                          the same file as the final netlist of
-                                                                                       run F12 (V6)
+                                                                                       run C2 (V9)
    ``mayapple_cac_pg.v``                       routed netlist with supply connections  none
    ``mayapple_cac_slow_1p08V_125C.spef``       parasitics with the metal fill, at      the router's extraction, which reads
-                                               1.12 times the extraction rules'        the fill (V6)
+                                               1.12 times the extraction rules'        the fill (V9)
                                                capacitance
    ``mayapple_cac_typ_1p20V_25C.spef``         parasitics with the metal fill, at the  as above
                                                rules' capacitance
    ``mayapple_cac_fast_1p32V_m40C.spef``       parasitics with the metal fill, at      as above
                                                0.88 times the rules' capacitance
    ``mayapple_cac_func_slow_1p08V_125C.sdc``   hand-off constraints, functional mode,  plain SDC check and timing in the trial
-                                               slow corner                             top, model check (V6)
+                                               slow corner                             top, model check (V9)
    ``mayapple_cac_func_typ_1p20V_25C.sdc``     hand-off constraints, functional mode,  as above
                                                typical corner
    ``mayapple_cac_func_fast_1p32V_m40C.sdc``   hand-off constraints, functional mode,  as above
@@ -58,12 +59,16 @@ that each has had are listed in the following table.
    ``mayapple_cac_shift_typ_1p20V_25C.sdc``    hand-off constraints, scan shift,       as above
                                                typical
    ``mayapple_cac_shift_fast_1p32V_m40C.sdc``  hand-off constraints, scan shift, fast  as above
-   ``mayapple_cac_func_slow_1p08V_125C.lib``   timing model, functional, slow corner   model check, section 5.4 (V6)
-   ``mayapple_cac_func_typ_1p20V_25C.lib``     timing model, functional, typical       model check (V6)
-   ``mayapple_cac_func_fast_1p32V_m40C.lib``   timing model, functional, fast          model check (V6)
-   ``mayapple_cac_shift_slow_1p08V_125C.lib``  timing model, scan shift, slow          model check (V6)
-   ``mayapple_cac_shift_typ_1p20V_25C.lib``    timing model, scan shift, typical       model check (V6)
-   ``mayapple_cac_shift_fast_1p32V_m40C.lib``  timing model, scan shift, fast          model check (V6)
+   ``mayapple_cac_shift_netlist_CORNER.sdc``   shift constraints for the routed        netlist trial at each corner, crossing
+                                               netlist, one for each corner            cases (sections 5.3 and 9, V9)
+   ``mayapple_cac_capture_points.txt``         capture points between the clocks, by   generated with the netlist constraints
+                                               clock (section 7.1)                     (V9)
+   ``mayapple_cac_func_slow_1p08V_125C.lib``   timing model, functional, slow corner   model check, section 5.4 (V9)
+   ``mayapple_cac_func_typ_1p20V_25C.lib``     timing model, functional, typical       model check (V9)
+   ``mayapple_cac_func_fast_1p32V_m40C.lib``   timing model, functional, fast          model check (V9)
+   ``mayapple_cac_shift_slow_1p08V_125C.lib``  timing model, scan shift, slow          model check (V9)
+   ``mayapple_cac_shift_typ_1p20V_25C.lib``    timing model, scan shift, typical       model check (V9)
+   ``mayapple_cac_shift_fast_1p32V_m40C.lib``  timing model, scan shift, fast          model check (V9)
    ==========================================  ======================================  ==========================================
 
 The fast models take the SRAM's view at -55 C, the nearest that the kit has
@@ -83,39 +88,40 @@ it reads the block's metal fill and sign-off's extraction does not. The wire
 capacitance of the final layout at the rules' capacitance, summed over the
 nets, is given in the following table.
 
-.. table:: Wire capacitance of the final layout of run F12 (pF, run V6)
+.. table:: Wire capacitance of the final layout of run C2 (pF)
 
-   ======================  ============  =========
-   Extraction              Without fill  With fill
-   ======================  ============  =========
-   Sign-off's              378.14        378.14
-   The router's (views)    395.86        421.53
-   ======================  ============  =========
+   ======================  ==========  ======
+   Extraction              Fill read   Total
+   ======================  ==========  ======
+   Sign-off's (run E2)     no          377.15
+   The router's (run V9)   yes         421.33
+   ======================  ==========  ======
 
 Sign-off's extraction writes the same SPEF file with the fill and without it.
-The router's adds 25.67 pF with the fill, all of it to ground, and reads 4.7%
-more than sign-off's without it, so the views time the block more slowly than
-sign-off on both counts. Resistance is the same at every corner. The block's
+On the layout of run F12 the router's read 25.67 pF more with the fill than
+without it, all of it to ground, and 4.7% more than sign-off's without it
+(run V6), so the views time the block more slowly than sign-off on both
+counts. Resistance is the same at every corner. The block's
 worst slack on the views' parasitics, timed with its own constraints of each
 mode (``make fill-slack``), is given in the following table.
 
-.. table:: Worst slack with the fill (run V6)
+.. table:: Worst slack with the fill (run V9)
 
    ======  ======  ==========  =========
    Mode    Corner  Setup (ns)  Hold (ns)
    ======  ======  ==========  =========
-   func    slow    +0.596      +0.391
-   func    typ     +3.488      +0.234
-   func    fast    +4.039      +0.125
-   shift   slow    +23.163     +0.391
-   shift   typ     +25.365     +0.234
-   shift   fast    +26.534     +0.125
+   func    slow    +0.533      +0.405
+   func    typ     +3.445      +0.231
+   func    fast    +3.971      +0.127
+   shift   slow    +23.062     +0.405
+   shift   typ     +25.214     +0.231
+   shift   fast    +26.605     +0.127
    ======  ======  ==========  =========
 
-Sign-off's figures of run F12, from its own extraction without the fill, are
-+0.831 ns for setup and +0.143 ns for hold. The difference is not the
-fill's alone. The fill takes 0.053 ns of setup in the router's extraction
-(0.047 ns in run D1), the router's extraction reads about 0.10 ns more from
+Sign-off's figures of this layout (run E2), from its own extraction without
+the fill, are +0.793 ns for setup and +0.142 ns for hold. The difference is
+not the fill's alone. On the layout of run F12 the fill took 0.053 ns of
+setup in the router's extraction (0.047 ns in run D1), the router's extraction reads about 0.10 ns more from
 the wires, and OpenROAD's timer, which the table uses, read sign-off's own
 parasitics at +0.751 ns of setup, 0.08 ns below sign-off's timer.
 
@@ -267,7 +273,7 @@ are committed in the sign-off configuration and held to the final layout by
 ``make signoff``. The block's share of the specification's 3% static drop is
 1%, and 2% is left for the chip's supply, ring, TopMetal2 grid and TopVia2
 cuts, since the two drops add. The block's drop at these points is given in
-the README's results (run F12). A chip grid of another pitch or offset moves
+the README's results. A chip grid of another pitch or offset moves
 the feed points, and the block's figure must then be rerun.
 
 5. Clocks and timing budgets
@@ -276,8 +282,9 @@ the feed points, and the block's figure must then be rerun.
 ``pix_clk`` (8.658 ns) and ``reg_clk`` (20 ns) are asynchronous to each
 other. In scan shift both ports carry the tester clock (40 ns). The block's
 trees are built and balanced inside it: the pixel-clock insertion delay is
-2.498 ns at the slow corner and the skew 0.505 ns over every sink, the
-macros' clock pins included (run F12, routed).
+2.465 ns and the skew 0.469 ns over every sink, the macros' clock pins
+included, at the slow corner with the fill and the 5% derates (run C2).
+With ``pix_rst_n`` moved 20 um they are 2.493 and 0.469 ns (run P4).
 
 5.1 Clock latency
 -----------------
@@ -291,19 +298,19 @@ rising-edge flops that clock nothing, as sign-off takes it. The earliest and
 latest arrivals are without derates, over every register and macro, and are
 the models' clock tree paths.
 
-.. table:: Clock latency after the clock pin (run V6)
+.. table:: Clock latency after the clock pin (run V9)
 
    ======  ============  ==================  ============  ==================
    Corner  ``pix_clk``   ``pix_clk``         ``reg_clk``   ``reg_clk``
            mean (ns)     earliest, latest    mean (ns)     earliest, latest
    ======  ============  ==================  ============  ==================
-   slow    2.360         2.132, 2.455        0.392         0.382, 0.403
-   typ     1.517         1.355, 1.605        0.253         0.245, 0.262
-   fast    1.051         0.942, 1.140        0.176         0.170, 0.183
+   slow    2.198         2.072, 2.316        0.360         0.351, 0.368
+   typ     1.416         1.329, 1.510        0.231         0.224, 0.237
+   fast    0.982         0.910, 1.064        0.161         0.155, 0.166
    ======  ============  ==================  ============  ==================
 
 The latency is taken on the views' parasitics, which hold the fill (section
-2). Sign-off's figure of run F12, 2.340 ns for ``pix_clk`` at the slow
+2). Sign-off's figure of run E2, 2.186 ns for ``pix_clk`` at the slow
 corner, counts the ``sg13g2_buf_8`` that the block's constraints put on the
 clock port but reads less wire capacitance. A slower edge at the pin than an
 ideal one adds to the latency, and the models' clock tree paths give it by
@@ -398,7 +405,7 @@ added. The shift constraints bound the paths between the registers of the
 two clocks by one tester period and take them out of hold (section 7.1). A
 model holds no such path, so the model files leave these exceptions out, but
 a session that times the routed netlist with the model file sees their hold:
--1.485 ns at the slow corner (run V9). The netlist files therefore add them,
+-1.349 ns at the slow corner (run V9). The netlist files therefore add them,
 with the registers that the block's constraints select by clock written out
 as names of the routed netlist: the launch registers as cells and the
 capture points as pins. ``scripts/capture_points.tcl`` finds them in
@@ -484,24 +491,24 @@ exceptions are made, which are listed in the following table.
                                                      sign-off's timer, with 27 ns of slack left
    ===========================  ===================  ==================================================
 
-The results of run V6 are listed in the following table, as the model's
+The results of run V9 are listed in the following table, as the model's
 slack less the block's, worst at any port and point.
 
-.. table:: Model check (run V6)
+.. table:: Model check (run V9)
 
    ======  ======  =============  ==========  ==========  ==========  ======
    Mode    Corner  Figures timed  Setup (ns)  Hold (ns)   Latency     Result
                                                           (ns)
    ======  ======  =============  ==========  ==========  ==========  ======
-   func    slow    1114           -0.0034     -0.0073     -0.0002     pass
-   func    typ     1114           -0.0029     -0.0035     +0.0006     pass
-   func    fast    1114           -0.0022     -0.0020     +0.0002     pass
-   shift   slow    1242           -0.0054     -0.0073     -0.0002     pass
-   shift   typ     1242           -0.0029     -0.0035     +0.0006     pass
-   shift   fast    1242           -0.0022     +0.0021     +0.0002     pass
+   func    slow    1114           -0.0037     -0.0083     -0.0007     pass
+   func    typ     1114           -0.0021     -0.0033     +0.0004     pass
+   func    fast    1114           -0.0016     -0.0021     +0.0007     pass
+   shift   slow    1242           -0.0037     -0.0083     -0.0007     pass
+   shift   typ     1242           -0.0021     -0.0033     +0.0004     pass
+   shift   fast    1242           -0.0016     -0.0021     +0.0007     pass
    ======  ======  =============  ==========  ==========  ==========  ======
 
-Every figure of run V6 is within 10 ps, the setup of ``scan_out[0]`` to
+Every figure of run V9 is within 10 ps, the setup of ``scan_out[0]`` to
 ``scan_out[6]`` in shift mode included, which in run V1 had needed its
 exception (62 ps at the slow corner). The latency column is the worst of the
 clock tree paths and the mean latency. The check fails at each of the four
@@ -528,7 +535,8 @@ and video output resumes with the first frame that starts after the release.
 =======
 
 Every flip-flop is a scan flop, in eight chains: seven on ``pix_clk``
-(943 or 944 flops each) and one on ``reg_clk`` (76 flops), run F12. Chain
+(943 or 944 flops each) and one on ``reg_clk`` (76 flops), run C2, whose
+placement is that of release 1.0. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In scan mode
 ``scan_mode`` is high, which bypasses both reset synchronizers so that the
 tester drives the resets, and ``scan_en`` selects shift. The chains cross no
@@ -548,15 +556,15 @@ block.
 In a capture cycle (``scan_en`` low) the functional paths between the two
 clocks are live. The shift constraints bound them by one tester period and
 give them no hold check, because the two trees are not balanced against each
-other: at the slow corner the pixel-clock registers are clocked about 1.9 ns
+other: at the slow corner the pixel-clock registers are clocked about 1.8 ns
 after the register-clock ones (section 5.1). A register-clock flop that
 launches on a capture pulse can therefore change a pixel-clock capture flop's
 input before that flop has sampled it, and the reverse holds for data that
 reaches the register-clock side. The capture flops of these paths, as
-sign-off's crossing search of run F12 lists them in shift mode, are given in
-the following table.
+the capture-point file of run V9 lists them, are given in the following
+table. Sign-off's crossing search of run F12 listed the same groups.
 
-.. table:: Capture points of the paths between the clocks, shift mode (run F12)
+.. table:: Capture points of the paths between the clocks, shift mode (run V9)
 
    ============  =====================================================  =====
    Captured by   Capture points                                         Count
@@ -601,9 +609,9 @@ no other endpoint, as the following table gives for each corner
    ======  ==============================  ===============  ================
    Corner  Capture points that miss hold   Worst hold (ns)  Other endpoints
    ======  ==============================  ===============  ================
-   slow    144 of 216                      -1.485           none
-   typ     156 of 216                      -0.960           none
-   fast    169 of 216                      -0.684           none
+   slow    133 of 216                      -1.349           none
+   typ     149 of 216                      -0.898           none
+   fast    164 of 216                      -0.667           none
    ======  ==============================  ===============  ================
 
 8. Manufacturability rules
@@ -693,12 +701,12 @@ fail). The worst slack of these sessions is given in the following table.
    ======  ======  =====================================  ==========  =========
    Mode    Corner  Constraints                            Setup (ns)  Hold (ns)
    ======  ======  =====================================  ==========  =========
-   func    slow    ``mayapple_cac_func_CORNER.sdc``       +0.589      +0.385
-   func    typ     ``mayapple_cac_func_CORNER.sdc``       +3.507      +0.225
-   func    fast    ``mayapple_cac_func_CORNER.sdc``       +3.893      +0.120
-   shift   slow    ``mayapple_cac_shift_netlist_CORNER``  +23.175     +0.385
-   shift   typ     ``mayapple_cac_shift_netlist_CORNER``  +25.411     +0.225
-   shift   fast    ``mayapple_cac_shift_netlist_CORNER``  +26.632     +0.120
+   func    slow    ``mayapple_cac_func_CORNER.sdc``       +0.533      +0.405
+   func    typ     ``mayapple_cac_func_CORNER.sdc``       +3.445      +0.231
+   func    fast    ``mayapple_cac_func_CORNER.sdc``       +3.938      +0.127
+   shift   slow    ``mayapple_cac_shift_netlist_CORNER``  +23.179     +0.405
+   shift   typ     ``mayapple_cac_shift_netlist_CORNER``  +25.399     +0.231
+   shift   fast    ``mayapple_cac_shift_netlist_CORNER``  +26.649     +0.127
    ======  ======  =====================================  ==========  =========
 
 A second trial, run by the flow's router, routes a chip net to every signal
@@ -753,4 +761,4 @@ sign-off pending list. Those that touch the top are:
   gives. Sign-off's extraction reads the strips, which are supply wires, but
   not the fill, so the signed-off slack leaves the fill out. The hand-off
   parasitics and models hold the fill, from the router's extraction, and the
-  block's worst slack on them is given in section 2 (run V6).
+  block's worst slack on them is given in section 2 (run V9).

@@ -50,6 +50,7 @@ standard-cell area without macros.
                      routing                                                                  density rules still fail
    R4      c4bfb0f   GDS          +0.81     0         +0.14     0         0                   pins placed from the pin order file;
                                                                                               clock skew 0.578 ns after the tree
+                                                                                              (tree reworked in C2)
    I1      82984fe   power, IR                                                                feed points at an assumed chip
                                                                                               TopMetal2 grid, 0.112% worst drop
    V1      c113c4b   views                                                                    models by mode and corner on each
@@ -74,8 +75,9 @@ standard-cell area without macros.
                                                                                               TM2.c open (tool), recorded
    V4      1b75893   views                                                                    views of the F12 layout, the figures
                                                                                               of V3 again
-   F13     1b75893   release      +0.831    0         +0.143    0         0      873,162      release bars fail on TM2.c alone, the
-                                                                                              command's fault; release 1.0 made
+   F13     1b75893   release      +0.831    0         +0.143    0         0      873,162      release bars fail on TM2.c alone; not a
+                                                                                              release (overturned: TM2.c is the
+                                                                                              chip's, D3, F16)
    V5      bb4cdf6   views                                                                    views from a clean checkout of v1.0,
                                                                                               the layout of F12 again
    D3      1b75893   DRC                                                                      block DRC without the density deck
@@ -95,6 +97,14 @@ standard-cell area without macros.
                                                                                               2 fs of Liberty rounding
    V8      f386925   views                                                                    views of the F16 build with the
                                                                                               rounding allowed
+   C2      8b5b0ff   GDS          +0.77     0         +0.14     0         0                   10 logic taps, gate drivers, leaf
+                                                                                              balance: 2.465, 0.469 ns at the true
+                                                                                              corner
+   P4      8b5b0ff   final                                                                    pix_rst_n moved 20 um: 2.493, 0.469 ns
+   E2      8b5b0ff   slack,       +0.793    0         +0.142                                  sign-off slack, electrical and clocks
+                     electrical                                                               pass on the C2 layout
+   V9      82ba183   views                                                                    views of the C2 build, every check
+                                                                                              passes; not the release's (changes)
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
