@@ -105,6 +105,12 @@ standard-cell area without macros.
                      electrical                                                               pass on the C2 layout
    V9      82ba183   views                                                                    views of the C2 build, every check
                                                                                               passes; not the release's (changes)
+   F18     d524f76   sign-off     +0.793    0         +0.142    0         0      891,605      SIGNOFF PASS from a clean checkout,
+                                                                                              density run open on TM2.c alone
+   F19     d524f76   release      +0.793    0         +0.142    0         0      891,605      every release bar passes, record 18 of
+                                                                                              18; release 1.1 made
+   V10     d524f76   views                                                                    release views and hand-off from a clean
+                                                                                              checkout, V9's figures repeated
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
