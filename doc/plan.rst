@@ -805,8 +805,14 @@ trunk buffer of the spine, a quarter of the logic band's height off it, so
 that no tree below a tap spans more than about 500 by 400 um. Each clock gate
 stands at the middle of its registers with a strong buffer beside it, and
 every group of sinks that one leaf driver clocks is padded up to the latest
-group, on estimates after the tree and again on extracted wires after
-detailed routing.
+group, on estimates after the tree and again after detailed routing. The
+second balance sees the clock as its check does (below): the router's
+extraction with the metal fill drawn for the measurement and taken out
+again, and wire capacitance at 1.12 times the rules' value. Balanced on the
+plain extraction, the groups lay about 0.14 ns further apart at the check.
+Each pad delay that a balance assumes is measured, by the first pad of the
+earliest tap or group, and a leaf pad stands at the pin that it drives, which
+on an SRAM lies about 386 um from the macro's origin.
 
 The targets are an insertion delay of at most 2.7 ns and a skew of at most
 0.6 ns over every pixel-clock sink, the macros' clock pins included, with at
@@ -817,6 +823,68 @@ rules' value with the metal fill in. Insertion delay is the latest late
 arrival, and skew is the latest late arrival less the earliest early one.
 The block is built to 0.1 ns inside each target (2.6 and 0.5 ns), so that a
 late change of placement or pins keeps both.
+
+10.7 Spare cells
+----------------
+
+A late fix of a register or of control logic must be possible in the metal
+masks alone, so the layout holds groups of spare cells. A group holds the
+gates that such a fix is built from and one spare flop, as given in the
+following table.
+
+.. table:: One spare group
+
+   ====================  =====  ================================================
+   Cell                  Count  Use
+   ====================  =====  ================================================
+   ``sg13g2_nand2_1``    2      two-input NAND
+   ``sg13g2_nor2_1``     2      two-input NOR
+   ``sg13g2_inv_1``      2      inverter
+   ``sg13g2_and2_1``     1      two-input AND
+   ``sg13g2_or2_1``      1      two-input OR
+   ``sg13g2_a21oi_1``    1      AND-OR-invert
+   ``sg13g2_o21ai_1``    1      OR-AND-invert
+   ``sg13g2_mux2_1``     1      two-input multiplexer
+   ``sg13g2_xor2_1``     1      exclusive OR
+   ``sg13g2_nand4_1``    1      four-input NAND, an address decode
+   ``sg13g2_nor4_1``     1      four-input NOR, an address decode
+   ``sg13g2_buf_4``      1      buffer for a longer new wire
+   ``sg13g2_antennanp``  2      diode for a new wire that breaks an antenna rule
+   ``sg13g2_sdfrbpq_1``  1      spare register
+   ``sg13g2_tielo``      5      ties of the inputs, at most 8 each
+   ``sg13g2_tiehi``      1      tie of the flop's reset
+   ====================  =====  ================================================
+
+Every gate input is tied low and every gate output is left open. The gates
+and ties are dont_touch, and the ties drive nothing but their own group. The
+spare flop is the design's scan flop, clocked by the pixel clock with its
+data tied low and its reset tied high. It is a sink of the pixel-clock tree
+and a stage of a scan chain like every other flop, so that a fix which uses
+it keeps the tree and the chains as they are, and it is not dont_touch,
+because the tree builder stops on a dont_touch sink. The register-clock
+domain has no spare flop: its 76 registers are the request front end, whose
+fixes are gates.
+
+The groups are placed after global placement, on a grid of 12 columns over
+the core (186 um) and 4 rows over the logic band (204 um), extended over the
+core. A grid cell that holds registers gets one group for every 150
+registers or part of it, and the registers of the register file, its front
+end and the timing generator count twice, since a late fix most often lands
+in control logic. The groups of a cell stand side by side on its middle row.
+A group that would fall within 20 um of a macro's halo or a capture channel
+takes the place of the cell's register nearest to it instead, and one within
+40 um of a trunk column or the spine moves off it, so that the trunk's
+buffers and wires keep their places. Groups are fixed on the site grid in
+rows of at most 20 um, and padded masters keep their padding inside the
+group. At the frozen outline this gives 77 groups of 24 cells, 1,848 cells
+and 20,258 um2 (about 2.3% of the cell area), with the register file's
+corner holding three groups to a cell.
+
+The placement must give every spare kind within 150 um, in a straight line
+between cell centres, of every register outside the capture channels, whose
+registers stand at the macros and take their fixes from the channel's own
+logic. The grid's half diagonal is 138 um. ``scripts/check_spares.tcl``
+measures this on the placed and on the final layout.
 
 11. Size
 ========

@@ -20,12 +20,12 @@ LAYOUT_LEFS     = $(LAYOUT_LEF_DIR)/sg13g2_tech.lef $(LAYOUT_LEF_DIR)/sg13g2_std
 
 FLOW_ENV = FLOW_OUT=$(FLOW_OUT) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FUNC_SDC) \
            FLOW_SHIFT_SDC=$(SHIFT_SDC) FLOW_RULES=$(RULES_TCL) FLOW_THREADS=$(PNR_THREADS) \
-           FLOW_HOOKS=$(PNR_HOOKS) FLOW_PIN_ORDER=$(PIN_ORDER)
+           FLOW_HOOKS=$(PNR_HOOKS) FLOW_PIN_ORDER=$(PIN_ORDER) FLOW_C_SCALE=$(SLOW_C_SCALE)
 CHECK_ENV = CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_RULES=$(RULES_TCL)
 
 # The kit's slow corner, the platform's wire values and extraction rules, and
 # the slow corner's scale of wire capacitance as sign-off applies it, for the
-# clock check
+# clock check and for the route stage's leaf balance
 KIT_LIB_DIR   := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/ihp-sg13g2
 SLOW_LIBS      = $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
@@ -41,7 +41,7 @@ CELL_GDS   = $(KIT_LIB_DIR)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
              $(KIT_LIB_DIR)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
 
 .PHONY: rules floorplan pdn place clock repair groute route antenna fill density final gds place-picture \
-        check-layout check-reserved check-padding check-floorplan check-cases early-place ci-flow \
+        check-layout check-reserved check-padding check-floorplan check-spares check-cases early-place ci-flow \
         check-clock check-final check-clock-cases check-chip-layers check-chip-layer-cases perturb-clock
 
 # ------------------------------------------------------------------------------
@@ -105,13 +105,17 @@ $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb ;
 # about 15 minutes.
 ACTIV_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_ActGatP.lym
 
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.sha256
-	$(KLAYOUT) -zz -rd def_file=$(FLOW_OUT)/final.def -rd gds_file=$(FLOW_OUT)/stream.gds \
+define stream_gds
+	$(KLAYOUT) -zz -rd def_file=$(1)/final.def -rd gds_file=$(1)/stream.gds \
 	    -rd lyt_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd lef_files="$(LAYOUT_LEFS)" -rd cell_files="$(CELL_GDS)" -rd top=$(TOP) \
-	    -r scripts/stream_gds.py 2>&1 | tee $(FLOW_OUT)/gds.log
-	$(KLAYOUT) -zz -e -rd gds_file=$@ -rd top=$(TOP) -rd filler=$(ACTIV_FILLER) \
-	    $(FLOW_OUT)/stream.gds -r scripts/fill_gds.py 2>&1 | tee -a $(FLOW_OUT)/gds.log
+	    -r scripts/stream_gds.py 2>&1 | tee $(1)/gds.log
+	$(KLAYOUT) -zz -e -rd gds_file=$(1)/final.gds -rd top=$(TOP) -rd filler=$(ACTIV_FILLER) \
+	    $(1)/stream.gds -r scripts/fill_gds.py 2>&1 | tee -a $(1)/gds.log
+endef
+
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.sha256
+	$(call stream_gds,$(FLOW_OUT))
 
 place-picture: $(FLOW_OUT)/place.png
 
@@ -123,7 +127,7 @@ $(FLOW_OUT)/%.png: $(FLOW_OUT)/%.odb scripts/layout_picture.tcl
 # Layout checks
 # ------------------------------------------------------------------------------
 
-check-layout: check-reserved check-padding check-floorplan
+check-layout: check-reserved check-padding check-floorplan check-spares
 
 # The reserved tracks are checked once the grid stands, and again when placed
 check-reserved: $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/place.odb
@@ -132,6 +136,10 @@ check-reserved: $(FLOW_OUT)/pdn.odb $(FLOW_OUT)/place.odb
 
 check-padding: $(FLOW_OUT)/place.odb
 	$(CHECK_ENV) CHECK_DEF=$(FLOW_OUT)/place.def $(OPENROAD) -no_splash -exit scripts/check_padding.tcl
+
+# Every spare kind within reach of every register outside the channels
+check-spares: $(FLOW_OUT)/place.odb
+	$(FLOW_ENV) $(CHECK_ENV) CHECK_DEF=$(FLOW_OUT)/place.def $(OPENROAD) -no_splash -exit scripts/check_spares.tcl
 
 check-floorplan: $(FLOW_OUT)/place.odb
 	$(FLOW_ENV) $(CHECK_ENV) CHECK_DEF=$(FLOW_OUT)/place.def \
@@ -158,12 +166,14 @@ perturb-clock: $(SYNTH_NETLIST) $(RULES_TCL)
 	test "$$(diff $(PIN_ORDER) $(PERTURB_OUT)/$(TOP).pins | grep -c '^>')" -eq 1
 	$(MAKE) --no-print-directory FLOW_OUT=$(PERTURB_OUT)/flow PIN_ORDER=$(PERTURB_OUT)/$(TOP).pins check-clock
 
-# Reserved tracks and padding of the final layout
+# Reserved tracks, padding and spare cells of the final layout
 check-final: $(FLOW_OUT)/final.odb
 	$(CHECK_ENV) CHECK_DEF=$(FLOW_OUT)/final.def $(OPENROAD) -no_splash -exit scripts/check_reserved_tracks.tcl \
 	    2>&1 | tee $(FLOW_OUT)/check_reserved_final.log
 	$(CHECK_ENV) CHECK_DEF=$(FLOW_OUT)/final.def $(OPENROAD) -no_splash -exit scripts/check_padding.tcl \
 	    2>&1 | tee $(FLOW_OUT)/check_padding_final.log
+	$(FLOW_ENV) $(CHECK_ENV) CHECK_DEF=$(FLOW_OUT)/final.def $(OPENROAD) -no_splash -exit scripts/check_spares.tcl \
+	    2>&1 | tee $(FLOW_OUT)/check_spares_final.log
 
 # Nothing of the block on the chip's layers, checked in the final GDS, since
 # TopVia2 and TopMetal2 over the block are left to the chip

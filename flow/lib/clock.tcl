@@ -44,6 +44,48 @@ proc flow_trunk_chain {name input points master keepouts} {
     return $net
 }
 
+# Columns and spine of the trunk, in um, from the macros: the west and east
+# columns, the middle gap, the spine between the bands, the logic band's
+# edges, and every column that the trunk runs along, the spine's branch
+# points included
+proc flow_trunk_geometry {} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set halo  [flow_dbu $::fp_macro_halo]
+    set banks [dict create]
+    foreach inst [flow_insts_of $::fp_macro_master] {
+        lassign [flow_macro_slot $inst] buffer bank
+        dict set banks $buffer $bank [$inst getBBox]
+    }
+    lassign $::fp_south_buffers south_west south_east
+    lassign $::fp_north_buffers north_west north_east
+    set x1 {}
+    set x2 {}
+    foreach buffer $::fp_south_buffers {
+        lappend x1 [[dict get $banks $buffer b] xMin]
+        lappend x2 [[dict get $banks $buffer a] xMax]
+    }
+    set band_x1 [tcl::mathfunc::min {*}$x1]
+    set band_x2 [tcl::mathfunc::max {*}$x2]
+    set geometry [dict create \
+        x_west    [flow_um [expr {([$core xMin] + $band_x1 - $halo) / 2}]] \
+        x_east    [flow_um [expr {($band_x2 + $halo + [$core xMax]) / 2}]] \
+        x_middle  [flow_um [expr {([[dict get $banks $south_west a] xMax] + [[dict get $banks $south_east a] xMin]) / 2}]] \
+        y_spine   [flow_um [expr {([[dict get $banks $south_west a] yMax] + [[dict get $banks $north_west b] yMin]) / 2}]] \
+        band_low  [flow_um [expr {[[dict get $banks $south_west a] yMax] + $halo}]] \
+        band_high [flow_um [expr {[[dict get $banks $north_west b] yMin] - $halo}]]]
+    set columns [list [dict get $geometry x_west]]
+    foreach {from to} [list [dict get $geometry x_west] [dict get $geometry x_middle] \
+        [dict get $geometry x_middle] [dict get $geometry x_east]] {
+        set count [expr {max(1, int(ceil(($to - $from) / $::clock_trunk_spacing)))}]
+        foreach point [flow_trunk_points [list $from 0] [list $to 0] $count] {
+            lappend columns [lindex $point 0]
+        }
+    }
+    dict set geometry columns $columns
+    return $geometry
+}
+
 # Moves clock pins from one net to another
 proc flow_move_sinks {iterms net} {
     foreach iterm $iterms {
@@ -329,7 +371,11 @@ proc flow_clock_pad_leaves {highs target step round limit master} {
         if {$count <= 0} {
             continue
         }
-        lassign [[[ord::get_db_block] findInst [get_full_name [[get_pins $pin] instance]]] getLocation] x y
+        # At the load pin, which on an SRAM lies about 386 um from the origin
+        set inst [[ord::get_db_block] findInst [get_full_name [[get_pins $pin] instance]]]
+        set box [[$inst findITerm [get_property [get_pins $pin] lib_pin_name]] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
         lappend nets [get_full_name [get_nets -of_objects [get_pins $pin]]]
         for {set i 0} {$i < $count} {incr i} {
             set pad [insert_buffer -load_pins [get_pins $pin] -buffer_cell $master \

@@ -111,3 +111,19 @@ proc flow_restore_scenes {stage} {
 proc flow_extraction_estimates {} {
     flow_hook_estimate_rules $::flow_rcx
 }
+
+# Parasitics of the last extraction with every capacitance scaled, through a
+# SPEF whose capacitance unit is scaled, as sign-off scales the slow corner's
+proc flow_scale_parasitics {scale spef} {
+    write_spef $spef
+    set handle [open $spef]
+    set text [read $handle]
+    close $handle
+    if {[regexp -all -line {^\*C_UNIT 1 PF$} $text] != 1} {
+        error "flow: $spef has no single '*C_UNIT 1 PF' line"
+    }
+    set handle [open $spef w]
+    puts -nonewline $handle [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF"]
+    close $handle
+    read_spef $spef
+}

@@ -40,23 +40,14 @@ foreach inst [flow_insts_of $fp_macro_master] {
     lappend keepouts [list [flow_um [expr {[$box xMin] - $halo}]] [flow_um [expr {[$box yMin] - $halo}]] \
         [flow_um [expr {[$box xMax] + $halo}]] [flow_um [expr {[$box yMax] + $halo}]] [$inst getName]]
 }
-proc band_box {banks buffers} {
-    set x1 {}
-    set x2 {}
-    foreach buffer $buffers {
-        lappend x1 [[dict get $banks $buffer b] xMin]
-        lappend x2 [[dict get $banks $buffer a] xMax]
-    }
-    return [list [tcl::mathfunc::min {*}$x1] [tcl::mathfunc::max {*}$x2]]
-}
+
 lassign $fp_south_buffers south_west south_east
 lassign $fp_north_buffers north_west north_east
-lassign [band_box $banks $fp_south_buffers] band_x1 band_x2
 
-set x_west   [flow_um [expr {([$core xMin] + $band_x1 - $halo) / 2}]]
-set x_east   [flow_um [expr {($band_x2 + $halo + [$core xMax]) / 2}]]
-set x_middle [flow_um [expr {([[dict get $banks $south_west a] xMax] + [[dict get $banks $south_east a] xMin]) / 2}]]
-set y_spine  [flow_um [expr {([[dict get $banks $south_west a] yMax] + [[dict get $banks $north_west b] yMin]) / 2}]]
+set geometry [flow_trunk_geometry]
+foreach key {x_west x_east x_middle y_spine} {
+    set $key [dict get $geometry $key]
+}
 set y_south  [flow_um [expr {([[dict get $banks $south_west b] yMax] + [[dict get $banks $south_west a] yMin]) / 2}]]
 set y_north  [flow_um [expr {([[dict get $banks $north_west b] yMax] + [[dict get $banks $north_west a] yMin]) / 2}]]
 puts [format "clock: west column %.1f, middle gap %.1f, east column %.1f, spine %.1f, channels %.1f and %.1f um" \
@@ -135,8 +126,8 @@ foreach point [flow_trunk_points [list $x_middle $y_spine] [list $x_east $y_spin
 }
 lappend spine_nodes east $x_east $east 0 1
 
-set band_low  [flow_um [expr {[[dict get $banks $south_west a] yMax] + $halo}]]
-set band_high [flow_um [expr {[[dict get $banks $north_west b] yMin] - $halo}]]
+set band_low  [dict get $geometry band_low]
+set band_high [dict get $geometry band_high]
 set y_upper   [expr {$y_spine + ($band_high - $y_spine) / 2.0}]
 set y_lower   [expr {$y_spine - ($y_spine - $band_low) / 2.0}]
 puts [format "clock: logic band %.1f to %.1f um, logic taps at %.1f and %.1f um" $band_low $band_high $y_lower $y_upper]
@@ -340,11 +331,22 @@ dict for {tap net} $taps {
     set target [expr {max($target, $high)}]
     puts [format "clock: tap %-18s arrival %.3f to %.3f ns" $tap $low $high]
 }
+# The taps are padded from the earliest on, and the first pad of the
+# earliest tap measures the pad's delay, which every later tap's first
+# decision takes. A guessed 0.10 ns was a third short of the delay seen on
+# extraction.
 set pad_master [[ord::get_db] findMaster $clock_pad_buffer]
+set order {}
 dict for {tap net} $taps {
+    lappend order [list $tap [lindex [flow_clock_arrivals [flow_clock_sinks $net]] 2]]
+}
+set pad_step ""
+foreach entry [lsort -real -index 1 $order] {
+    set tap [lindex $entry 0]
+    set net [dict get $taps $tap]
     set sinks [flow_clock_sinks $net]
     set count 0
-    set step $clock_pad_step
+    set step [expr {$pad_step eq "" ? 0.0 : $pad_step}]
     lassign [flow_clock_arrivals $sinks] middle low high
     while {$count < $clock_pad_limit && $high + $step <= $target + $clock_pad_tolerance} {
         flow_clock_pad $net 1 $pad_master
@@ -352,6 +354,10 @@ dict for {tap net} $taps {
         set before $high
         lassign [flow_clock_arrivals $sinks] middle low high
         set step [expr {$high - $before}]
+        if {$pad_step eq ""} {
+            set pad_step $step
+            puts [format "clock: pad delay %.3f ns, measured on tap %s" $pad_step $tap]
+        }
         incr count
     }
     puts [format "clock: tap %-18s %2d pads, arrival %.3f to %.3f ns" $tap $count $low $high]
@@ -375,8 +381,23 @@ set highs [flow_clock_group_highs $leaf_groups]
 set leaf_target [tcl::mathfunc::max {*}[dict values $highs]]
 puts [format "clock: %d leaf groups, latest %.3f ns, earliest %.3f ns" [dict size $highs] $leaf_target \
     [tcl::mathfunc::min {*}[dict values $highs]]]
+
+# One pad on the earliest group measures a pad's delay on the estimates
+set earliest [lindex [lsort -real -stride 2 -index 1 $highs] 0]
+set before [dict get $highs $earliest]
+flow_clock_pad_leaves [dict create $earliest $before] [expr {$before + 1.0}] 1.0 $clock_leaf_round 1 $leaf_pad_master
+flow_global_connect $pdn_supply_pins
+flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
+estimate_parasitics -placement
+set highs [flow_clock_group_highs $leaf_groups]
+set leaf_step [expr {[dict get $highs $earliest] - $before}]
+puts [format "clock: leaf pad delay %.3f ns, measured on %s" $leaf_step $earliest]
+if {$leaf_step <= 0.0} {
+    error "clock: a leaf pad on $earliest did not delay it"
+}
+
 for {set round 1} {$round <= $clock_leaf_rounds} {incr round} {
-    lassign [flow_clock_pad_leaves $highs $leaf_target $clock_leaf_step $clock_leaf_round $clock_leaf_limit $leaf_pad_master] pads
+    lassign [flow_clock_pad_leaves $highs $leaf_target $leaf_step $clock_leaf_round $clock_leaf_limit $leaf_pad_master] pads
     flow_global_connect $pdn_supply_pins
     flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
     estimate_parasitics -placement

@@ -39,6 +39,7 @@ foreach inst [flow_insts_of $fp_macro_master] {
     dict lappend banks $buffer $inst
 }
 set halo [flow_dbu $fp_macro_halo]
+set channel_boxes {}
 dict for {buffer insts} $banks {
     if {![dict exists $captures $buffer]} {
         error "place: no cell of line buffer $buffer matches $place_capture_cells"
@@ -67,6 +68,7 @@ dict for {buffer insts} $banks {
     set box [list [flow_um [tcl::mathfunc::min {*}$x1]] [flow_um $channel_bottom] \
         [flow_um [tcl::mathfunc::max {*}$x2]] [flow_um $channel_top]]
     flow_region channel_$buffer $box $members
+    lappend channel_boxes $box
     puts [format "place: line buffer %d, %d capture cells and %d multiplexer cells in channel %s" \
         $buffer [llength $named] [expr {[llength $members] - [llength $named]}] \
         [lmap value $box {format %.1f $value}]]
@@ -90,6 +92,78 @@ puts [format "place: rows %.0f um2, filled %.3f, target density %.3f" $row_area 
 global_placement -timing_driven -density $density
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+
+# Groups stand on the register-weighted grid, clear of the macros, the
+# channels and the trunk's columns and spine, fixed, with every input tied
+# and every gate output open. The gates and ties are dont_touch. The flop is
+# clocked by the pixel clock and left free, because the tree builder stops on
+# a dont_touch sink, and it joins a chain like any other scan flop.
+set keepouts {}
+foreach box $channel_boxes {
+    lassign $box x1 y1 x2 y2
+    lappend keepouts [list [expr {$x1 - $spare_keepout}] [expr {$y1 - $spare_keepout}] \
+        [expr {$x2 + $spare_keepout}] [expr {$y2 + $spare_keepout}]]
+}
+foreach inst [flow_insts_of $fp_macro_master] {
+    set box [$inst getBBox]
+    set margin [expr {$fp_macro_halo + $spare_keepout}]
+    lappend keepouts [list [expr {[flow_um [$box xMin]] - $margin}] [expr {[flow_um [$box yMin]] - $margin}] \
+        [expr {[flow_um [$box xMax]] + $margin}] [expr {[flow_um [$box yMax]] + $margin}]]
+}
+set registers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master getType] ne "CORE" || [$master getName] eq $clock_gate_master} {
+        continue
+    }
+    lassign [$inst getLocation] x y
+    if {![flow_spare_inside [flow_um $x] [flow_um $y] $keepouts]} {
+        lappend registers $inst
+    }
+}
+set weights [dict create]
+foreach prefix [flow_rtl_instances $place_top_rtl $spare_weighted] {
+    dict set weights $prefix $spare_weight
+}
+set geometry [flow_trunk_geometry]
+set core [[ord::get_db_block] getCoreArea]
+set pitch_x [expr {[flow_um [$core dx]] / $spare_columns}]
+set pitch_y [expr {([dict get $geometry band_high] - [dict get $geometry band_low]) / $spare_band_rows}]
+set points [flow_spare_points $registers $pitch_x $pitch_y [dict get $geometry band_low] $weights $spare_per_group \
+    $keepouts [dict get $geometry columns] [list [dict get $geometry y_spine]] $spare_trunk_clearance \
+    $spare_keepout]
+
+set clock_net  [[[ord::get_db_block] findBTerm $clock_port] getNet]
+set enable_net [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]
+set spares {}
+set index 0
+foreach point $points {
+    lassign $point x y
+    lappend spares {*}[flow_spare_group [format %s_%02d $spare_prefix $index] $x $y $spare_gates $spare_flop \
+        $spare_tie_low $spare_tie_high $spare_tie_fanout $spare_row_width $clock_net $enable_net]
+    incr index
+}
+set kinds [dict create]
+set spare_area 0.0
+foreach inst $spares {
+    set master [$inst getMaster]
+    dict incr kinds [$master getName]
+    set spare_area [expr {$spare_area + [flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
+}
+puts [format "place: %d spare groups, %d cells, %.1f um2, %.0f by %.0f um grid over %d registers" \
+    [llength $points] [llength $spares] $spare_area $pitch_x $pitch_y [llength $registers]]
+dict for {kind count} $kinds {
+    puts [format "place: spare %-18s %4d" $kind $count]
+}
+set_dont_touch [get_cells [lmap inst $spares {expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]}}]]
+set spare_sites [dict create]
+foreach inst $spares {
+    dict set spare_sites [$inst getName] [concat [$inst getLocation] [$inst getOrient]]
+}
+
+# ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
 
@@ -103,6 +177,7 @@ flow_scan_stitch $scan_chains $scan_data $scan_enable [flow_dbu $scan_bin] $scan
 # mends slew and load before the cells are legalized
 estimate_parasitics -placement
 repair_design
+
 
 # ------------------------------------------------------------------------------
 # Legalization and timing repair
@@ -141,6 +216,32 @@ if {![check_setup -verbose]} {
 flow_check_supplies
 foreach net {VDD VSS} {
     check_power_grid -net $net
+}
+
+# Repair and legalization move and merge tie cells elsewhere, so every spare
+# must still stand where it was put and keep its own ties
+set faults {}
+dict for {name site} $spare_sites {
+    set inst [[ord::get_db_block] findInst $name]
+    if {$inst eq "NULL"} {
+        lappend faults "$name removed"
+        continue
+    }
+    if {[concat [$inst getLocation] [$inst getOrient]] ne $site} {
+        lappend faults "$name moved"
+    }
+    foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" || [$mterm getName] in {CLK SCD SCE}} {
+            continue
+        }
+        if {[$iterm getNet] eq "NULL" || ![string match ${spare_prefix}_*_tie_* [[$iterm getNet] getName]]} {
+            lappend faults "$name/[$mterm getName] untied"
+        }
+    }
+}
+if {[llength $faults]} {
+    error "place: [llength $faults] spare faults, such as [lrange $faults 0 4]"
 }
 
 flow_save place

@@ -22,6 +22,7 @@ set flow_netlist  [flow_env FLOW_NETLIST $flow_root/build/synth/mayapple_cac.v]
 set flow_sdc      [flow_env FLOW_SDC     $flow_root/constraints/mayapple_cac_func.sdc]
 set flow_rules    [flow_env FLOW_RULES   $flow_root/build/rules/rules.tcl]
 set flow_threads  [flow_env FLOW_THREADS 8]
+set flow_c_scale  [flow_env FLOW_C_SCALE ""]
 
 # Sign-off reads the flow platform's copies of the kit's LEF, whose top via
 # rules have other names, so the layout reads the same copies and its DEF
@@ -49,7 +50,7 @@ set flow_mode_sdcs [dict create \
     shift [flow_env FLOW_SHIFT_SDC $flow_root/constraints/mayapple_cac_shift.sdc]]
 
 source $flow_rules
-foreach part {setup floorplan pdn place scan clock strips} {
+foreach part {setup floorplan pdn place spares scan clock strips fill} {
     source $flow_root/flow/lib/$part.tcl
 }
 source [flow_env FLOW_HOOKS $flow_root/tools/pnr_hooks.tcl]
@@ -130,6 +131,41 @@ set place_density_factor  2.0
 set place_density_cap     0.70
 set place_setup_margin    0.0
 
+# Spare cells, in groups on a grid of 12 columns over the core and 4 rows
+# over the logic band, one group for every 150 registers of a grid cell or
+# part of it. Registers of the register file, its front end and the timing
+# generator count twice, since a late fix most often lands in control logic.
+# The diodes serve a metal-only change whose new wires break an antenna rule.
+set spare_prefix          spare
+set spare_gates {
+    sg13g2_nand2_1   2
+    sg13g2_nor2_1    2
+    sg13g2_inv_1     2
+    sg13g2_and2_1    1
+    sg13g2_or2_1     1
+    sg13g2_a21oi_1   1
+    sg13g2_o21ai_1   1
+    sg13g2_mux2_1    1
+    sg13g2_xor2_1    1
+    sg13g2_nand4_1   1
+    sg13g2_nor4_1    1
+    sg13g2_buf_4     1
+    sg13g2_antennanp 2
+}
+set spare_flop            sg13g2_sdfrbpq_1
+set spare_tie_low         sg13g2_tielo
+set spare_tie_high        sg13g2_tiehi
+set spare_tie_fanout      8
+set spare_columns         12
+set spare_band_rows       4
+set spare_per_group       150
+set spare_weighted        {cac_regs cac_regif cac_timing}
+set spare_weight          2
+set spare_keepout         20.0
+set spare_trunk_clearance 40.0
+set spare_row_width       20.0
+set spare_reach           150.0
+
 # ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
@@ -179,7 +215,6 @@ set clock_tree_buffers  {sg13g2_buf_8 sg13g2_buf_16}
 
 set clock_pad_buffer    sg13g2_buf_8
 set clock_pad_tolerance 0.01
-set clock_pad_step      0.10
 set clock_pad_limit     12
 set clock_max_fanout    8
 set clock_split_buffer  sg13g2_buf_8
@@ -187,7 +222,6 @@ set clock_split_buffer  sg13g2_buf_8
 # Leaf pads: a group gets as many pads as fit whole between it and the
 # latest group, at a pad's largest delay, so that no pad overshoots
 set clock_leaf_pad_buffer sg13g2_buf_8
-set clock_leaf_step       0.11
 set clock_leaf_round      1.0
 set clock_leaf_limit      4
 set clock_leaf_rounds     2
@@ -268,5 +302,5 @@ set strip_clock_space 1.00
 # only as obstructions
 set fill_macro_halo 1.0
 
-# Leaf balance on extraction
+# Leaf balance at the clock check's view
 set route_balance_rounds 3

@@ -54,6 +54,12 @@ PIN_ROWS_CASE=unknown PIN_ROWS_OUT=$scratch/pins_unknown.pins \
 PIN_ROWS_CASE=unparsed PIN_ROWS_OUT=$scratch/pins_unparsed.pins \
     expect_fail pin_row_unparsed "$cases/pin_order_rows.tcl" "$FLOW_OUT/place.def" "is not a row of six fields"
 
+# A spare kind missing from one quarter of the spine
+MUTATE_DEF=$FLOW_OUT/place.def MUTATE_OUT=$scratch/spares_mutated.def \
+    "$OPENROAD" -no_splash -exit "$cases/spare_mutations.tcl" >"$scratch/mutate_spares.log" 2>&1
+expect_fail spare_kind_missing scripts/check_spares.tcl \
+    "$scratch/spares_mutated.def" "FAIL  reach_sg13g2_nor4_1"
+
 MUTATE_DEF=$FLOW_OUT/place.def MUTATE_OUT=$scratch/scan_mutated.def \
     "$OPENROAD" -no_splash -exit "$cases/scan_chain_mutations.tcl" >"$scratch/mutate_scan.log" 2>&1
 expect_fail scan_first_stage_last scripts/check_floorplan.tcl \
