@@ -117,6 +117,34 @@ endef
 $(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.sha256
 	$(call stream_gds,$(FLOW_OUT))
 
+# ------------------------------------------------------------------------------
+# Revision B
+# ------------------------------------------------------------------------------
+
+# Revision B is made from revision A's final database by a metal-only change
+# from spare cells, and streamed alike
+ECO_OUT := $(BUILD)/eco/flow
+
+.PHONY: eco eco-gds
+eco:     $(ECO_OUT)/final.odb
+eco-gds: $(ECO_OUT)/final.gds
+
+$(ECO_OUT)/eco.sha256: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.def $(BLOCK_DIR)/eco.tcl $(BLOCK_SETUP) \
+    $(FUNC_SDC) $(SHIFT_SDC) scripts/route_layers.py FORCE
+	$(STAMP)
+
+$(ECO_OUT)/final.odb: $(ECO_OUT)/eco.sha256
+	$(FLOW_ENV) ECO_OUT=$(ECO_OUT) $(PNR_RUN) $(BLOCK_DIR)/eco.tcl 2>&1 | tee $(ECO_OUT)/eco.log
+
+$(ECO_OUT)/final.def: $(ECO_OUT)/final.odb ;
+$(ECO_OUT)/final.v: $(ECO_OUT)/final.odb ;
+
+$(ECO_OUT)/gds.sha256: $(ECO_OUT)/final.def scripts/stream_gds.py scripts/fill_gds.py FORCE
+	$(STAMP)
+
+$(ECO_OUT)/final.gds: $(ECO_OUT)/gds.sha256
+	$(call stream_gds,$(ECO_OUT))
+
 place-picture: $(FLOW_OUT)/place.png
 
 $(FLOW_OUT)/%.png: $(FLOW_OUT)/%.odb scripts/layout_picture.tcl

@@ -50,7 +50,7 @@ set flow_mode_sdcs [dict create \
     shift [flow_env FLOW_SHIFT_SDC $flow_root/constraints/mayapple_cac_shift.sdc]]
 
 source $flow_rules
-foreach part {setup floorplan pdn place spares scan clock strips fill} {
+foreach part {setup floorplan pdn place spares scan clock strips fill eco} {
     source $flow_root/flow/lib/$part.tcl
 }
 source [flow_env FLOW_HOOKS $flow_root/tools/pnr_hooks.tcl]
@@ -304,3 +304,19 @@ set fill_macro_halo 1.0
 
 # Leaf balance at the clock check's view
 set route_balance_rounds 3
+
+# ------------------------------------------------------------------------------
+# Metal-only change
+# ------------------------------------------------------------------------------
+
+# The changed nets route on Metal2 and Metal3, so that Metal4, Metal5 and
+# TopMetal1 with their vias stay as they are, and the fill of Metal1 to
+# Metal3 is drawn again around them. Nets with lower wires alone within the
+# margin of a changed cell may be routed again, and a new wire that breaks
+# an antenna rule gets a spare diode.
+set eco_layers         {Metal2 Metal3}
+set eco_held_layers    {Metal4 Metal5 TopMetal1}
+set eco_fill_layers    {Metal1 Metal2 Metal3}
+set eco_release_margin 2.0
+set eco_diode          sg13g2_antennanp
+set eco_antenna_rounds 2
