@@ -89,6 +89,16 @@ proc flow_eco_nets_of {values mask prefix} {
 # Spare gates
 # ------------------------------------------------------------------------------
 
+# An iterm moved to another net, through the dont_touch of its cell
+proc flow_eco_move {iterm net} {
+    set inst [$iterm getInst]
+    set keep [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $inst setDoNotTouch $keep
+}
+
 # The free spare of the master nearest to (x, y) in dbu: every input still on
 # a spare tie and the output unconnected
 proc flow_eco_spare {master x y prefix} {
@@ -127,7 +137,9 @@ proc flow_eco_spare {master x y prefix} {
 # nets given by pin, where tie_high names the high tie of the spare's own
 # group, and its output drives the load pin alone on a new net. Without a
 # load the new net has no sink yet, and the gate is taken near the pin given
-# instead. Returns the gate and the names of every net whose pins changed.
+# instead. Returns the gate and the names of every net whose pins changed,
+# and notes in eco_added and eco_removed the pins that each net gained and
+# the boxes of those it lost.
 proc flow_eco_gate {master inputs load name prefix {near ""}} {
     set block [ord::get_db_block]
     set box [[expr {$load eq "" ? $near : $load}] getBBox]
@@ -153,6 +165,7 @@ proc flow_eco_gate {master inputs load name prefix {near ""}} {
         $net setDoNotTouch 0
         $iterm connect $net
         $net setDoNotTouch $keep
+        dict lappend ::eco_added $net_name $iterm
     }
     foreach iterm [$gate getITerms] {
         if {[$iterm isInputSignal] && ![string match ${prefix}_*_tie_* [[$iterm getNet] getName]] && \
@@ -168,6 +181,8 @@ proc flow_eco_gate {master inputs load name prefix {near ""}} {
     }
     if {$load ne ""} {
         lappend touched [[$load getNet] getName]
+        set box [$load getBBox]
+        dict lappend ::eco_removed [[$load getNet] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         $load disconnect
         $load connect $output
     }
@@ -247,4 +262,101 @@ proc flow_eco_data_pin {register source} {
         error "eco: [llength $found] data inputs from $source ahead of [$register getName]"
     }
     return [lindex $found 0]
+}
+
+# ------------------------------------------------------------------------------
+# Wires
+# ------------------------------------------------------------------------------
+
+# The net's wire made anew from DEF routing statements: a wire between two
+# points, a via at a point, or a patch at a point, each on its own path
+proc flow_eco_encode {net statements} {
+    set block [ord::get_db_block]
+    set tech  [ord::get_db_tech]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::new_dbWireEncoder]
+    $encoder begin $wire
+    foreach statement $statements {
+        set words [regexp -all -inline {\S+} [string map {( " " ) " "} $statement]]
+        set layer [$tech findLayer [lindex $words 0]]
+        if {$layer eq "NULL"} {
+            error "eco: no layer in '$statement'"
+        }
+        set rest [lrange $words 1 end]
+        lassign $rest x y
+        $encoder newPath $layer ROUTED
+        $encoder addPoint $x $y
+        set rest [lrange $rest 2 end]
+        if {[llength $rest] == 2 && [string is integer -strict [string map {* 0} [lindex $rest 0]]]} {
+            lassign $rest x2 y2
+            $encoder addPoint [expr {$x2 eq "*" ? $x : $x2}] [expr {$y2 eq "*" ? $y : $y2}]
+        } elseif {[llength $rest] == 5 && [lindex $rest 0] eq "RECT"} {
+            $encoder addRect {*}[lrange $rest 1 end]
+        } elseif {[llength $rest] == 1} {
+            set via [$tech findVia [lindex $rest 0]]
+            if {$via eq "NULL"} {
+                set via [$block findVia [lindex $rest 0]]
+                if {$via eq "NULL"} {
+                    error "eco: no via [lindex $rest 0]"
+                }
+                $encoder addVia $via
+            } else {
+                $encoder addTechVia $via
+            }
+        } else {
+            error "eco: routing statement '$statement' is not a wire, via or patch"
+        }
+    }
+    $encoder end
+}
+
+# DEF routing statements of a net's wire, in the forms that the encoder
+# above takes, vias named on their lower layer
+proc flow_eco_statements {net} {
+    set statements {}
+    if {[$net getWire] eq "NULL"} {
+        return $statements
+    }
+    set decoder [odb::new_dbWireDecoder]
+    $decoder begin [$net getWire]
+    set layer ""
+    set last ""
+    while 1 {
+        set op [$decoder next]
+        switch -- $op {
+            0 - 1 - 2 - 3 {
+                set layer [[$decoder getLayer] getName]
+                set last ""
+            }
+            4 - 5 {
+                set point [lrange [$decoder getPoint] 0 1]
+                if {$last ne ""} {
+                    lappend statements "$layer ( $last ) ( $point )"
+                }
+                set last $point
+            }
+            6 - 7 {
+                set via [expr {$op == 7 ? [$decoder getTechVia] : [$decoder getVia]}]
+                set bottom [[$via getBottomLayer] getName]
+                set top [[$via getTopLayer] getName]
+                lappend statements "$bottom ( $last ) [$via getName]"
+                set layer [expr {$layer eq $bottom ? $top : $bottom}]
+            }
+            8 {
+                lappend statements "$layer ( $last ) RECT ( [$decoder getRect] )"
+            }
+            9 - 10 - 11 {
+            }
+            12 {
+                break
+            }
+            default {
+                error "eco: wire of [$net getName] holds an unknown code $op"
+            }
+        }
+    }
+    return $statements
 }

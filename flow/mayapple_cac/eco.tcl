@@ -33,6 +33,8 @@ proc q_net {pattern} {
 
 set touched {}
 set gates {}
+set eco_added [dict create]
+set eco_removed [dict create]
 proc use {result} {
     lassign $result gate nets
     lappend ::gates $gate
@@ -151,11 +153,6 @@ proc eco_route {changed cells report} {
             $net setWireType ROUTED
         }
     }
-    set violations [flow_hook_route_violations $report]
-    puts "eco: $violations router violations"
-    if {$violations > 0} {
-        error "eco: $violations router violations, see $report"
-    }
     return $rerouted
 }
 
@@ -184,7 +181,109 @@ foreach fill [$block getFills] {
 }
 puts "eco: $removed fill shapes taken out of [join $eco_fill_layers {, }]"
 puts "eco: [llength $gates] spare gates used"
+
+# A changed net with wires on the held layers that lost one pin keeps its
+# wires but those on the lower layers that lead to that pin alone. Its new
+# pins are routed on a net of their own to a pin where the cut ends, which
+# is then merged into it. The shapes at the cut's end are set aside
+# meanwhile, so that the router sees the pin free.
+set touched [lsort -unique $touched]
+set kept [dict create]
+foreach name $touched {
+    if {[lsearch -sorted $upper $name] < 0 || ![dict exists $eco_removed $name]} {
+        continue
+    }
+    set boxes [dict get $eco_removed $name]
+    if {[llength $boxes] != 1} {
+        continue
+    }
+    if {[catch {exec python3 $flow_root/scripts/eco_cut.py $flow_out/final.def $name {*}[lindex $boxes 0] \
+        [join $layers ,] {*}$eco_held_layers} lines]} {
+        puts "eco: $name routed again whole, the cut found no end: $lines"
+        continue
+    }
+    set keep {}
+    set aside {}
+    set cut 0
+    foreach line [split $lines \n] {
+        if {[regexp {^end (\S+) (\S+) (\S+)$} $line -> end_layer end_x end_y]} {
+            continue
+        }
+        regexp {^(keep|cut) (.*)$} $line -> verdict statement
+        if {$verdict eq "cut"} {
+            incr cut
+        } else {
+            lappend keep $statement
+        }
+    }
+    set pin_box {}
+    foreach statement $keep {
+        set words [regexp -all -inline {\S+} [string map {( " " ) " "} $statement]]
+        lassign $words layer x y
+        if {$layer ne $end_layer || $x != $end_x || $y != $end_y || [llength $words] == 5} {
+            continue
+        }
+        lappend aside $statement
+        if {[lindex $words 3] eq "RECT"} {
+            lassign [lrange $words 4 end] dx1 dy1 dx2 dy2
+            lappend pin_box [list [expr {$x + $dx1}] [expr {$y + $dy1}] [expr {$x + $dx2}] [expr {$y + $dy2}]]
+        } else {
+            foreach via_box [[[ord::get_db_tech] findVia [lindex $words 3]] getBoxes] {
+                if {[[$via_box getTechLayer] getName] eq $end_layer} {
+                    lappend pin_box [list [expr {$x + [$via_box xMin]}] [expr {$y + [$via_box yMin]}] \
+                        [expr {$x + [$via_box xMax]}] [expr {$y + [$via_box yMax]}]]
+                }
+            }
+        }
+    }
+    if {![llength $pin_box]} {
+        puts "eco: $name routed again whole, nothing stands at the cut's end"
+        continue
+    }
+    set net [$block findNet $name]
+    flow_eco_encode $net [lmap statement $keep {expr {$statement in $aside ? [continue] : $statement}}]
+    set spur [odb::dbNet_create $block ${name}_eco_spur]
+    set bterm [odb::dbBTerm_create $spur ${name}_eco_spur]
+    $bterm setIoType INPUT
+    set bpin [odb::dbBPin_create $bterm]
+    set x1 [tcl::mathfunc::min {*}[lmap box $pin_box {lindex $box 0}]]
+    set y1 [tcl::mathfunc::min {*}[lmap box $pin_box {lindex $box 1}]]
+    set x2 [tcl::mathfunc::max {*}[lmap box $pin_box {lindex $box 2}]]
+    set y2 [tcl::mathfunc::max {*}[lmap box $pin_box {lindex $box 3}]]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $end_layer] $x1 $y1 $x2 $y2
+    $bpin setPlacementStatus FIRM
+    foreach iterm [dict get $eco_added $name] {
+        flow_eco_move $iterm $spur
+    }
+    dict set kept $name [list $keep $spur]
+    set touched [lsearch -all -inline -not -exact $touched $name]
+    lappend touched [$spur getName]
+    puts "eco: $name keeps [llength $keep] of its routing statements, $cut cut, and its new pins reach it at\
+        $end_layer ($end_x, $end_y)"
+}
+
 set rerouted [eco_route [lsort -unique $touched] [eco_cells $gates] $eco_out/eco_drc.rpt]
+
+# The new pins and their wires join the kept nets
+dict for {name entry} $kept {
+    lassign $entry keep spur
+    set net [$block findNet $name]
+    flow_eco_encode $net [concat $keep [flow_eco_statements $spur]]
+    foreach iterm [dict get $eco_added $name] {
+        flow_eco_move $iterm $net
+    }
+    set rerouted [lsearch -all -inline -not -exact $rerouted [$spur getName]]
+    lappend rerouted $name
+    foreach bterm [$spur getBTerms] {
+        odb::dbBTerm_destroy $bterm
+    }
+    odb::dbNet_destroy $spur
+}
+set violations [flow_hook_route_violations $eco_out/eco_drc.rpt]
+puts "eco: $violations router violations"
+if {$violations > 0} {
+    error "eco: $violations router violations, see $eco_out/eco_drc.rpt"
+}
 
 # ------------------------------------------------------------------------------
 # Antennas
@@ -238,6 +337,10 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
         puts "eco: [$diode getName] on $net_name beside $pin_inst"
     }
     lappend rerouted {*}[eco_route [lsort -unique $changed] $diodes $eco_out/antenna_drc_$round.rpt]
+    set violations [flow_hook_route_violations $eco_out/antenna_drc_$round.rpt]
+    if {$violations > 0} {
+        error "eco: $violations router violations, see $eco_out/antenna_drc_$round.rpt"
+    }
 }
 if {$found > 0} {
     error "eco: $found antenna violations left after $eco_antenna_rounds rounds"
