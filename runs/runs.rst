@@ -111,6 +111,10 @@ standard-cell area without macros.
                                                                                               18; release 1.1 made
    V10     d524f76   views                                                                    release views and hand-off from a clean
                                                                                               checkout, V9's figures repeated
+   F20     1d50c84   sign-off     +0.793    0         +0.142    0         0      891,605      release 1.1 as committed: SIGNOFF PASS
+                                                                                              without --record, record 18 of 18
+   F21     1d50c84   release      +0.793    0         +0.142    0         0      891,605      every release bar passes; release 1.1
+                                                                                              is 1d50c84
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
