@@ -886,6 +886,34 @@ registers stand at the macros and take their fixes from the channel's own
 logic. The grid's half diagonal is 138 um. ``scripts/check_spares.tcl``
 measures this on the placed and on the final layout.
 
+10.8 Metal-only change
+----------------------
+
+A functional change after the layout is frozen is made from the spares in
+the metal masks below Metal4, so that the chip's base layers, the clock
+trunks, the reserved Metal5 tracks and the grid go ahead unchanged. The ECO
+stage works on revision A's final database. It finds the nets of the change
+by query (the RTL's register names, a load multiplexer traced from its
+register's data pin, a decode found by its value over its inputs), takes the
+nearest free spares, and rewires them. No cell is added, removed or moved.
+
+The routes follow three rules. Every net whose pins changed is routed again
+on Metal2 and Metal3. Every other net is held as fixed metal, because the
+router otherwise moves nets out of its way and may take a moved one onto
+Metal4. Nets with lower wires alone within 2 um of a changed cell are routed
+again as well, since held wires can shut in a spare's pins. A changed net
+that has wires on Metal4 or above and lost one pin keeps every wire but the
+lower ones that led to that pin alone, and its new pins are routed to the end
+of that cut. A new wire that breaks an antenna rule takes a spare diode.
+Fill on Metal1 to Metal3 is drawn again, and the fill of Metal4 and TopMetal1
+stays as it is.
+
+Revision B (Mayapple-CAC interface, revision B) is built so from four spares:
+a NAND and an AND that keep the active set's clock gate closed in mode 3, an
+AND that stops read data bit 0 at the ID address through its load's valid
+input, and a multiplexer that sets read data bit 1 there from its group's
+high tie.
+
 11. Size
 ========
 

@@ -105,17 +105,13 @@ $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb ;
 # about 15 minutes.
 ACTIV_FILLER := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/macros/sg13g2_filler_ActGatP.lym
 
-define stream_gds
-	$(KLAYOUT) -zz -rd def_file=$(1)/final.def -rd gds_file=$(1)/stream.gds \
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.sha256
+	$(KLAYOUT) -zz -rd def_file=$(FLOW_OUT)/final.def -rd gds_file=$(FLOW_OUT)/stream.gds \
 	    -rd lyt_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
 	    -rd lef_files="$(LAYOUT_LEFS)" -rd cell_files="$(CELL_GDS)" -rd top=$(TOP) \
-	    -r scripts/stream_gds.py 2>&1 | tee $(1)/gds.log
-	$(KLAYOUT) -zz -e -rd gds_file=$(1)/final.gds -rd top=$(TOP) -rd filler=$(ACTIV_FILLER) \
-	    $(1)/stream.gds -r scripts/fill_gds.py 2>&1 | tee -a $(1)/gds.log
-endef
-
-$(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.sha256
-	$(call stream_gds,$(FLOW_OUT))
+	    -r scripts/stream_gds.py 2>&1 | tee $(FLOW_OUT)/gds.log
+	$(KLAYOUT) -zz -e -rd gds_file=$@ -rd top=$(TOP) -rd filler=$(ACTIV_FILLER) \
+	    $(FLOW_OUT)/stream.gds -r scripts/fill_gds.py 2>&1 | tee -a $(FLOW_OUT)/gds.log
 
 # ------------------------------------------------------------------------------
 # Revision B
@@ -139,11 +135,37 @@ $(ECO_OUT)/final.odb: $(ECO_OUT)/eco.sha256
 $(ECO_OUT)/final.def: $(ECO_OUT)/final.odb ;
 $(ECO_OUT)/final.v: $(ECO_OUT)/final.odb ;
 
-$(ECO_OUT)/gds.sha256: $(ECO_OUT)/final.def scripts/stream_gds.py scripts/fill_gds.py FORCE
+# Its base layers are revision A's, so its Activ and GatPoly fill is copied
+# from revision A's GDS, shape for shape, where a new run of the filler
+# would take 15 minutes
+$(ECO_OUT)/gds.sha256: $(ECO_OUT)/final.def $(FLOW_OUT)/final.gds scripts/stream_gds.py scripts/copy_base_fill.py FORCE
 	$(STAMP)
 
 $(ECO_OUT)/final.gds: $(ECO_OUT)/gds.sha256
-	$(call stream_gds,$(ECO_OUT))
+	$(KLAYOUT) -zz -rd def_file=$(ECO_OUT)/final.def -rd gds_file=$(ECO_OUT)/stream.gds \
+	    -rd lyt_file=$(PLATFORM_DIR)/sg13g2.lyt -rd map_file=$(PLATFORM_DIR)/sg13g2.map \
+	    -rd lef_files="$(LAYOUT_LEFS)" -rd cell_files="$(CELL_GDS)" -rd top=$(TOP) \
+	    -r scripts/stream_gds.py 2>&1 | tee $(ECO_OUT)/gds.log
+	$(KLAYOUT) -zz -rd gds_file=$@ -rd top=$(TOP) -rd source=$(FLOW_OUT)/final.gds \
+	    $(ECO_OUT)/stream.gds -r scripts/copy_base_fill.py 2>&1 | tee -a $(ECO_OUT)/gds.log
+
+# Revision B's own layout checks: reserved tracks, padding and spares of its
+# final layout, the clock at the slow corner with the fill, the chip's layers
+# in its GDS, and the scan shift through every chain of its netlist
+.PHONY: check-eco
+check-eco: $(ECO_OUT)/final.odb $(ECO_OUT)/final.gds
+	$(CHECK_ENV) CHECK_DEF=$(ECO_OUT)/final.def $(OPENROAD) -no_splash -exit scripts/check_reserved_tracks.tcl \
+	    2>&1 | tee $(ECO_OUT)/check_reserved_final.log
+	$(CHECK_ENV) CHECK_DEF=$(ECO_OUT)/final.def $(OPENROAD) -no_splash -exit scripts/check_padding.tcl \
+	    2>&1 | tee $(ECO_OUT)/check_padding_final.log
+	$(FLOW_ENV) $(CHECK_ENV) CHECK_DEF=$(ECO_OUT)/final.def CHECK_SPARES_USED=$(ECO_OUT)/spares_used.txt \
+	    $(OPENROAD) -no_splash -exit scripts/check_spares.tcl 2>&1 | tee $(ECO_OUT)/check_spares_final.log
+	$(CLOCK_CHECK_ENV) CHECK_DEF=$(ECO_OUT)/final.def $(PNR_RUN) scripts/check_clock.tcl \
+	    2>&1 | tee $(ECO_OUT)/check_clock_final.log
+	$(KLAYOUT) -zz -rd gds_file=$(ECO_OUT)/final.gds -rd top=$(TOP) -rd map_file=$(LAYER_MAP) -rd layers="$(CHIP_LAYERS)" \
+	    -r scripts/check_chip_layers.py 2>&1 | tee $(ECO_OUT)/check_chip_layers.log
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_OUT)/final.v SCAN_REPORT=$(FLOW_OUT)/place.log \
+	    SCAN_DIR=$(BUILD)/scan/eco_final
 
 place-picture: $(FLOW_OUT)/place.png
 

@@ -5,7 +5,9 @@
 
 # Usage: openroad -exit scripts/check_spares.tcl
 # with CHECK_DEF and CHECK_LEFS set, and the flow's settings found through
-# FLOW_RULES as for a flow stage. Exits 1 on a violation.
+# FLOW_RULES as for a flow stage. CHECK_SPARES_USED may name a file that
+# lists the spares a metal-only change has put to use, one a line, which
+# must then be exactly those in use. Exits 1 on a violation.
 
 foreach lef $::env(CHECK_LEFS) {
     read_lef $lef
@@ -50,6 +52,14 @@ dict for {buffer pair} $banks {
 # Spares and registers
 # ------------------------------------------------------------------------------
 
+set listed {}
+if {[info exists ::env(CHECK_SPARES_USED)] && $::env(CHECK_SPARES_USED) ne ""} {
+    set handle [open $::env(CHECK_SPARES_USED)]
+    set listed [lsort [lsearch -all -inline -not [split [read $handle] \n] {}]]
+    close $handle
+}
+set used {}
+
 set kinds [dict create]
 foreach {master count} $spare_gates {
     dict set kinds $master {}
@@ -66,11 +76,28 @@ foreach inst [$block getInsts] {
     if {[string match ${spare_prefix}_* $name]} {
         incr spare_count
         set spare_area [expr {$spare_area + [flow_um [$master getWidth]] * [flow_um [$master getHeight]]}]
-        if {[dict exists $kinds [$master getName]]} {
-            dict lappend kinds [$master getName] [centre $inst]
-        }
         if {[$master getName] in [list $spare_tie_low $spare_tie_high]} {
             continue
+        }
+        set free 1
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            set net [$iterm getNet]
+            if {[$mterm getSigType] ne "SIGNAL" || [$mterm getName] in [list CLK $scan_data $scan_enable] ||
+                [$master getName] eq $spare_flop && [$mterm getIoType] eq "OUTPUT"} {
+                continue
+            }
+            if {[$mterm getIoType] eq "OUTPUT" && $net ne "NULL" && [llength [$net getITerms]] > 1 ||
+                [$mterm getIoType] eq "INPUT" && ($net eq "NULL" || ![string match ${spare_prefix}_*_tie_* [$net getName]])} {
+                set free 0
+            }
+        }
+        if {!$free && [lsearch -exact $listed $name] >= 0} {
+            lappend used $name
+            continue
+        }
+        if {[dict exists $kinds [$master getName]]} {
+            dict lappend kinds [$master getName] [centre $inst]
         }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
@@ -109,6 +136,10 @@ foreach inst [$block getInsts] {
 
 verdict count [expr {$spare_count > 0 && [llength $registers] > 0}] \
     [format "%d spare cells, %.1f um2, %d registers outside the channels" $spare_count $spare_area [llength $registers]]
+set unused [lmap name $listed {expr {$name in $used ? [continue] : $name}}]
+verdict used [expr {[llength $unused] == 0}] \
+    [expr {[llength $unused] ? "listed as used but free: [join [lrange $unused 0 4] {, }]" : \
+        "[llength $used] spares in use as listed, the rest free"}]
 verdict inputs_tied [expr {[llength $tie_faults] == 0}] \
     [expr {[llength $tie_faults] ? [join [lrange $tie_faults 0 4] ", "] : "every gate input and flop data and reset on a spare tie"}]
 verdict gate_outputs_open [expr {[llength $open_faults] == 0}] \
@@ -119,7 +150,7 @@ verdict gate_outputs_open [expr {[llength $open_faults] == 0}] \
 # ------------------------------------------------------------------------------
 
 # Straight-line distance between cell centres, from every register outside
-# the channels to the nearest spare of each kind
+# the channels to the nearest free spare of each kind
 dict for {kind points} $kinds {
     if {![llength $points]} {
         verdict reach_$kind 0 "no spare $kind"

@@ -291,6 +291,7 @@ if {$violations > 0} {
 
 # New wires that break an antenna rule get a spare diode beside the gate
 # that the report names, and the net is routed again
+set diodes_used {}
 for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
     set found [check_antennas -report_file $eco_out/antenna_$round.rpt]
     puts "eco: antenna round $round, $found violations"
@@ -333,6 +334,7 @@ for {set round 1} {$round <= $eco_antenna_rounds} {incr round} {
         $iterm connect [$block findNet $net_name]
         $diode setDoNotTouch 1
         lappend diodes $diode $gate
+        lappend diodes_used $diode
         lappend changed $net_name [$tie getName]
         puts "eco: [$diode getName] on $net_name beside $pin_inst"
     }
@@ -346,6 +348,7 @@ if {$found > 0} {
     error "eco: $found antenna violations left after $eco_antenna_rounds rounds"
 }
 set rerouted [lsort -unique $rerouted]
+set used_spares [concat $gates $diodes_used]
 
 set removed [flow_metal_fill $eco_out/fill_rules.json $eco_fill_layers]
 puts "eco: fill drawn again on [join $eco_fill_layers {, }], $removed shapes over the memories taken out"
@@ -382,6 +385,9 @@ write_def $eco_out/final.def
 write_verilog $eco_out/final.v
 set handle [open $eco_out/rerouted.txt w]
 puts $handle [join $rerouted \n]
+close $handle
+set handle [open $eco_out/spares_used.txt w]
+puts $handle [join [lsort [lmap gate $used_spares {$gate getName}]] \n]
 close $handle
 
 flow_hook_extract $flow_rcx

@@ -60,6 +60,11 @@ MUTATE_DEF=$FLOW_OUT/place.def MUTATE_OUT=$scratch/spares_mutated.def \
 expect_fail spare_kind_missing scripts/check_spares.tcl \
     "$scratch/spares_mutated.def" "FAIL  reach_sg13g2_nor4_1"
 
+# A spare listed as used by a metal-only change that the layout leaves free
+echo spare_00_nand2_1_0 >"$scratch/spares_used.txt"
+CHECK_SPARES_USED=$scratch/spares_used.txt expect_fail spare_listed_free scripts/check_spares.tcl \
+    "$FLOW_OUT/place.def" "FAIL  used"
+
 MUTATE_DEF=$FLOW_OUT/place.def MUTATE_OUT=$scratch/scan_mutated.def \
     "$OPENROAD" -no_splash -exit "$cases/scan_chain_mutations.tcl" >"$scratch/mutate_scan.log" 2>&1
 expect_fail scan_first_stage_last scripts/check_floorplan.tcl \
