@@ -291,10 +291,14 @@ EXTRACT_ENV    = EXTRACT_DEF=$(FLOW_OUT)/final.def EXTRACT_LEFS="$(LAYOUT_LEFS)"
 VIEWS_MAX_LOAD  := 0.1
 MODEL_CHECK_ENV = CHECK_DEF=$(FLOW_OUT)/final.def CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_VIEWS=$(VIEWS_OUT) \
                   CHECK_KIT=$(KIT_LIB_DIR) CHECK_LOAD_END=$(VIEWS_MAX_LOAD)
-# The shift-mode crossings between the clocks, found in the routed netlist at
-# the slow corner
+# The crossings between the clocks and the bounded resets of each mode, found
+# in the routed netlist at the slow corner, with the outputs' own wire at the
+# fast corner
 CAPTURE_ENV     = CAPTURE_LEFS="$(LAYOUT_LEFS)" CAPTURE_LIBS="$(SLOW_LIBS)" CAPTURE_NETLIST=$(VIEWS_OUT)/$(TOP).v \
-                  CAPTURE_SDC=$(SHIFT_SDC) CAPTURE_OUT=$(VIEWS_OUT)
+                  CAPTURE_SPEF=$(VIEWS_OUT)/$(TOP)_fast_1p32V_m40C.spef CAPTURE_OUT=$(VIEWS_OUT)
+# The run that the integration notes take their figures from, which the
+# figures file names
+VIEWS_RUN ?= V11
 
 .PHONY: views check-models check-model-cases
 views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
@@ -307,7 +311,10 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	mv $(VIEWS_OUT)/parasitics/typ.spef $(VIEWS_OUT)/$(TOP)_typ_1p20V_25C.spef
 	mv $(VIEWS_OUT)/parasitics/fast.spef $(VIEWS_OUT)/$(TOP)_fast_1p32V_m40C.spef
 	rmdir $(VIEWS_OUT)/parasitics
-	$(CAPTURE_ENV) $(OPENROAD) -no_splash -exit scripts/capture_points.tcl 2>&1 | tee $(VIEWS_OUT)/capture_points.log
+	$(CAPTURE_ENV) CAPTURE_MODE=func CAPTURE_SDC=$(FUNC_SDC) $(OPENROAD) -no_splash -exit scripts/capture_points.tcl 2>&1 \
+	    | grep -v STA-1010 | tee $(VIEWS_OUT)/capture_func.log
+	$(CAPTURE_ENV) CAPTURE_MODE=shift CAPTURE_SDC=$(SHIFT_SDC) $(OPENROAD) -no_splash -exit scripts/capture_points.tcl 2>&1 \
+	    | tee $(VIEWS_OUT)/capture_shift.log
 	grep -v '^set_driving_cell' $(FUNC_SDC) >$(VIEWS_OUT)/model_func.sdc
 	grep -v '^set_driving_cell' $(SHIFT_SDC) >$(VIEWS_OUT)/model_shift.sdc
 	for mode in $(VIEWS_MODES); do \
@@ -317,11 +324,16 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	    done; \
 	done
 	python3 scripts/model_output_load.py $(VIEWS_MAX_LOAD) $(VIEWS_OUT)/$(TOP)_*.lib
-	tclsh scripts/write_handoff_sdc.tcl func $(FUNC_SDC) $(VIEWS_OUT) $(VIEWS_OUT) $(VIEWS_MAX_LOAD)
+	tclsh scripts/write_handoff_sdc.tcl func $(FUNC_SDC) $(VIEWS_OUT) $(VIEWS_OUT) $(VIEWS_MAX_LOAD) \
+	    $(VIEWS_OUT)/crossings_func.tsv
 	tclsh scripts/write_handoff_sdc.tcl shift $(SHIFT_SDC) $(VIEWS_OUT) $(VIEWS_OUT) $(VIEWS_MAX_LOAD) \
 	    $(VIEWS_OUT)/crossings_shift.tsv
+	$(MAKE) --no-print-directory narrow-crossings
+	tclsh scripts/write_handoff_sdc.tcl shift $(SHIFT_SDC) $(VIEWS_OUT) $(VIEWS_OUT) $(VIEWS_MAX_LOAD) \
+	    $(VIEWS_OUT)/crossings_shift_hold.tsv
 	$(MAKE) --no-print-directory abstract check-models fill-slack check-model-cases check-abstract check-abstract-cases \
-	    check-trial-cases check-crossing-cases top-route-trial top-trial handoff
+	    check-trial-cases check-crossing-cases top-route-trial top-trial chip-trial check-chip-cases figures \
+	    check-notes check-note-cases handoff
 	ls -l $(VIEWS_OUT)
 
 # Each model against the routed block, at its mode and corner, and the
@@ -418,16 +430,40 @@ check-abstract-cases:
 # every layer
 check-trial-cases:
 	mode=func; corner=slow_1p08V_125C; $(TRIAL_ENV) TRIAL_ORIENT=R0 TRIAL_MODE=func \
-	    TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_func_slow_1p08V_125C.sdc \
+	    TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_block_func_slow_1p08V_125C.sdc \
 	    TRIAL_MODELS="$(TRIAL_MODELS)" VIEWS_OUT=$(VIEWS_OUT) OPENROAD=$(OPENROAD) PNR_RUN="$(PNR_RUN)" \
 	    tests/cases/run_trial_cases.sh
 
+# The routed netlist under the shift constraints without their exceptions
+# between registers, at each corner, three sessions side by side. The
+# sessions fail on the hold misses that they list, and the exceptions are
+# then cut to the capture points that miss at some corner or come within
+# NARROW_MARGIN of it. The margin is the 10 ps to which the model check holds
+# two timers together, since the chip's timer may read a point that close
+# on the other side.
+NARROW_MARGIN := 0.010
+
+.PHONY: narrow-crossings
+narrow-crossings:
+	pids=""; \
+	for corner in $(TRIAL_CORNERS); do \
+	    $(NETLIST_TRIAL_ENV) TRIAL_MODE=shift TRIAL_CORNER=$$corner TRIAL_LIBS="$(NETLIST_TRIAL_LIBS)" \
+	        TRIAL_HOLD_MARGIN=$(NARROW_MARGIN) \
+	        TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_block_shift_$$corner.sdc TRIAL_SPEF=$(VIEWS_OUT)/$(TOP)_$$corner.spef \
+	        TRIAL_OUT=$(VIEWS_OUT)/narrow/$$corner $(OPENROAD) -no_splash -exit scripts/top_trial.tcl \
+	        >$(VIEWS_OUT)/narrow_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || true; done
+	python3 scripts/narrow_crossings.py $(NARROW_MARGIN) $(VIEWS_OUT)/crossings_shift.tsv $(VIEWS_OUT)/crossings_shift_hold.tsv \
+	    $(VIEWS_OUT)/$(TOP)_capture_points.txt $(VIEWS_OUT)/capture_summary.tsv \
+	    $(foreach corner,slow typ fast,$(corner)=$(VIEWS_OUT)/narrow/$(filter $(corner)_%,$(TRIAL_CORNERS))/hold_failures_shift.txt)
+
 # The shift netlist constraints without their exceptions between registers
-# must fail hold at listed capture points alone, at each corner, and with a
+# must fail hold at their capture points alone, at each corner, and with a
 # capture pin that the netlist lacks they must fail to read
 check-crossing-cases:
 	$(NETLIST_TRIAL_ENV) KIT_LIB_DIR=$(KIT_LIB_DIR) VIEWS_OUT=$(VIEWS_OUT) OPENROAD=$(OPENROAD) \
-	    tests/cases/run_crossing_cases.sh
+	    tests/cases/run_crossing_cases.sh 2>&1 | tee $(VIEWS_OUT)/crossing_cases.log
 
 # Both modes at each corner in each allowed orientation, one corner a session
 # with that corner's hand-off constraints, then the routed netlist of each
@@ -438,7 +474,7 @@ top-trial:
 	for orient in $(TRIAL_ORIENTS); do \
 	    for mode in $(TRIAL_MODES); do \
 	        for corner in $(TRIAL_CORNERS); do \
-	            $(TRIAL_ENV) TRIAL_ORIENT=$$orient TRIAL_MODE=$$mode TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_$${mode}_$$corner.sdc \
+	            $(TRIAL_ENV) TRIAL_ORIENT=$$orient TRIAL_MODE=$$mode TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_block_$${mode}_$$corner.sdc \
 	                TRIAL_MODELS="$(TRIAL_MODELS)" TRIAL_OUT=$(VIEWS_OUT)/trial/$$orient/$$corner \
 	                $(OPENROAD) -no_splash -exit scripts/top_trial.tcl 2>&1 \
 	                | tee $(VIEWS_OUT)/trial_$${orient}_$${mode}_$$corner.log || status=1; \
@@ -449,12 +485,68 @@ top-trial:
 	    suffix=""; [[ " $(NETLIST_SDC_MODES) " == *" $$mode "* ]] && suffix=_netlist; \
 	    for corner in $(TRIAL_CORNERS); do \
 	        $(NETLIST_TRIAL_ENV) TRIAL_MODE=$$mode TRIAL_CORNER=$$corner TRIAL_LIBS="$(NETLIST_TRIAL_LIBS)" \
-	            TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_$${mode}$${suffix}_$$corner.sdc TRIAL_SPEF=$(VIEWS_OUT)/$(TOP)_$$corner.spef \
+	            TRIAL_SDC=$(VIEWS_OUT)/$(TOP)_block_$${mode}$${suffix}_$$corner.sdc TRIAL_SPEF=$(VIEWS_OUT)/$(TOP)_$$corner.spef \
 	            TRIAL_OUT=$(VIEWS_OUT)/trial/netlist/$$corner $(OPENROAD) -no_splash -exit scripts/top_trial.tcl 2>&1 \
 	            | tee $(VIEWS_OUT)/trial_netlist_$${mode}_$$corner.log || status=1; \
 	    done; \
 	done; \
 	exit $$status
+
+# The routed netlist under the instance u_cac of a chip whose ports and
+# clocks have names of its own, in each mode and corner, with the chip's
+# constraints made from the block's and the instance-context file read
+# within the instance. One session reads the file by path prefix instead.
+# Four sessions run at a time.
+STA       ?= sta
+CHIP_ENV   = CHIP_NETLIST=$(VIEWS_OUT)/$(TOP).v CHIP_LIBS="$(NETLIST_TRIAL_LIBS)" \
+             CHIP_SPEF=$(VIEWS_OUT)/$(TOP)_$$corner.spef CHIP_BLOCK_SDC=$(VIEWS_OUT)/$(TOP)_block_$${mode}_$$corner.sdc \
+             CHIP_CROSSINGS=$(VIEWS_OUT)/crossings_$$mode$$([[ $$mode == shift ]] && echo _hold).tsv \
+             CHIP_MODE=$$mode CHIP_CORNER=$$corner
+CHIP_RUNS  = func:$(word 1,$(TRIAL_CORNERS)):prefix $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(mode):$(corner):current_instance))
+
+.PHONY: chip-trial check-chip-cases
+chip-trial:
+	status=0; pids=""; count=0; \
+	for run in $(CHIP_RUNS); do \
+	    IFS=: read -r mode corner apply <<<"$$run"; \
+	    $(CHIP_ENV) CHIP_INSTANCE_SDC=$(VIEWS_OUT)/$(TOP)_instance_$$mode.sdc CHIP_APPLY=$$apply \
+	        CHIP_OUT=$(VIEWS_OUT)/chip/$${apply}_$${mode}_$$corner $(STA) -no_splash -exit scripts/chip_trial.tcl \
+	        >$(VIEWS_OUT)/chip_$${apply}_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    count=$$((count + 1)); \
+	    if [[ $$count -eq 4 ]]; then for pid in $$pids; do wait $$pid || status=1; done; pids=""; count=0; fi; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h -E "chip trial: (PASS|FAIL$$)|worst" $(VIEWS_OUT)/chip_*.log; \
+	test $$status -eq 0
+
+# The chip trial without the instance-context files must fail at the block's
+# crossing, reset and output points alone in each mode and corner, and with
+# them must fail on a chip that puts its two clocks in asynchronous groups
+check-chip-cases:
+	VIEWS_OUT=$(VIEWS_OUT) KIT_LIB_DIR=$(KIT_LIB_DIR) STA=$(STA) tests/cases/run_chip_cases.sh 2>&1 \
+	    | tee $(VIEWS_OUT)/chip_cases.log
+
+# The figures that the views measured, and the integration notes' figures
+# compared with them. The comparison must fail on a copy of the notes with
+# the worked budget of the slow corner taken from an older latency.
+NOTES := doc/integration.rst
+
+.PHONY: figures check-notes check-note-cases
+figures:
+	python3 scripts/views_figures.py $(VIEWS_OUT) $(VIEWS_RUN) $(VIEWS_OUT)/$(TOP)_figures.txt
+
+check-notes:
+	python3 scripts/check_note_figures.py $(NOTES) $(VIEWS_OUT)/$(TOP)_figures.txt
+
+check-note-cases:
+	mkdir -p $(VIEWS_OUT)/cases
+	sed 's/3\.5 + 2\.198 = 5\.698/3.5 + 2.360 = 5.860/' $(NOTES) >$(VIEWS_OUT)/cases/integration_old_latency.rst
+	! cmp -s $(NOTES) $(VIEWS_OUT)/cases/integration_old_latency.rst
+	if python3 scripts/check_note_figures.py $(VIEWS_OUT)/cases/integration_old_latency.rst \
+	        $(VIEWS_OUT)/$(TOP)_figures.txt >$(VIEWS_OUT)/cases/notes_old_latency.log 2>&1; then \
+	    echo "case notes_old_latency: NOT caught"; exit 1; \
+	fi; \
+	echo "case notes_old_latency: failed as expected: $$(grep -c MISMATCH $(VIEWS_OUT)/cases/notes_old_latency.log) figures differ"
 
 # The chip's router takes a net to every pin and one across the block on a
 # reserved Metal5 track. The open tools' global router widens a block's
@@ -468,9 +560,10 @@ top-route-trial:
 handoff:
 	scripts/gather_handoff.sh $(HANDOFF_OUT) \
 	    $(addprefix $(VIEWS_OUT)/$(TOP),.gds .lef .v _pg.v) \
-	    $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(mode)_$(corner).sdc)) \
-	    $(foreach mode,$(NETLIST_SDC_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(mode)_netlist_$(corner).sdc)) \
-	    $(VIEWS_OUT)/$(TOP)_capture_points.txt \
+	    $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_block_$(mode)_$(corner).sdc)) \
+	    $(foreach mode,$(NETLIST_SDC_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_block_$(mode)_netlist_$(corner).sdc)) \
+	    $(foreach mode,$(TRIAL_MODES),$(VIEWS_OUT)/$(TOP)_instance_$(mode).sdc) \
+	    $(VIEWS_OUT)/$(TOP)_capture_points.txt $(VIEWS_OUT)/$(TOP)_figures.txt \
 	    $(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).spef) \
 	    $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(mode)_$(corner).lib)) \
 	    $(PINS_FILE) $(RULES_DIR)/rules.tcl $(RULES_DIR)/rules.rst doc/integration.rst

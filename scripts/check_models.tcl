@@ -68,7 +68,7 @@ if {$load_end ni {constraint max_capacitance} && !([string is double -strict $lo
 }
 set name  [dict get $corner_names $corner]
 set model [expr {[info exists ::env(CHECK_MODEL)] ? $::env(CHECK_MODEL) : "$views/${top}_${mode}_$name.lib"}]
-set sdc   $views/${top}_${mode}_$name.sdc
+set sdc   $views/${top}_block_${mode}_$name.sdc
 set figures $out/${part}_${mode}_$corner.tsv
 
 # The SRAM has no view at -40 C, so the fast corner takes its -55 C view

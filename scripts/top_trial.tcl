@@ -12,7 +12,8 @@
 # TRIAL_SPEF, TRIAL_CORNER, TRIAL_SDC, TRIAL_MODE and TRIAL_OUT.
 # Exits 1 on a view that can't be read, a pin off its place, an unconstrained
 # port, a negative slack or any error. Every hold failure is listed in
-# TRIAL_OUT/hold_failures_MODE.txt.
+# TRIAL_OUT/hold_failures_MODE.txt, and with TRIAL_HOLD_MARGIN (ns) every
+# hold slack below that margin too.
 
 set failures 0
 
@@ -449,8 +450,10 @@ foreach corner $corners {
 }
 
 # Every endpoint that misses hold, for the cases that expect such misses
+set hold_margin [expr {[info exists ::env(TRIAL_HOLD_MARGIN)] ? $::env(TRIAL_HOLD_MARGIN) : 0.0}]
 set handle [open $out/hold_failures_$mode.txt w]
-foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000000 -endpoint_path_count 1] {
+foreach end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 1000000 \
+                 -endpoint_path_count 1] {
     puts $handle [format "%s\t%.4f" [get_full_name [$end pin]] [expr {[$end slack] * 1e9}]]
 }
 close $handle

@@ -6,14 +6,17 @@
 # Usage: tclsh scripts/write_handoff_sdc.tcl MODE MODE_SDC VIEWS_DIR OUT_DIR MAX_LOAD [CROSSINGS]
 #
 # VIEWS_DIR holds latency_MODE_CORNER.txt for slow, typ and fast. Writes
-# OUT_DIR/mayapple_cac_MODE_CORNERNAME.sdc for each, with every value
-# written out, so that any SDC reader takes them. The driving cells are left
-# out, because a session with the model alone has no cell library. MAX_LOAD
-# is the output load in pF to which the models are checked. A mode with
-# exceptions between the block's registers also gets
-# OUT_DIR/mayapple_cac_MODE_netlist_CORNERNAME.sdc for the routed netlist,
-# with those exceptions written from the launch registers and capture pins
-# of CROSSINGS.
+# OUT_DIR/mayapple_cac_block_MODE_CORNERNAME.sdc for each, with every value
+# written out, so that any SDC reader takes them. These are for a session
+# with the block as its top design. The driving cells are left out, because
+# a session with the model alone has no cell library. MAX_LOAD is the output
+# load in pF to which the models are checked. A mode with exceptions between
+# the block's registers also gets
+# OUT_DIR/mayapple_cac_block_MODE_netlist_CORNERNAME.sdc for the routed
+# netlist, with those exceptions written from the launch registers and
+# capture pins of CROSSINGS. With CROSSINGS given, the mode also gets
+# OUT_DIR/mayapple_cac_instance_MODE.sdc, which holds every exception and
+# the output load limit in names relative to the block's instance.
 
 lassign $argv mode mode_sdc views_dir out_dir max_load crossings_file
 if {$max_load eq "" || [llength $argv] > 6} {
@@ -85,10 +88,14 @@ $recorder alias all_registers apply {{args} {
 
 # A delay that names the mean arrival stays a mark until each corner's file
 # is written
+set exceptions {}
 proc record {command args} {
     if {[lsearch -glob $args {@registers *}] >= 0} {
         lappend ::internal [list $command {*}$args]
         return
+    }
+    if {$command in {set_max_delay set_min_delay set_false_path set_multicycle_path}} {
+        lappend ::exceptions [list $command {*}$args]
     }
     set words [list $command]
     foreach arg $args {
@@ -174,25 +181,34 @@ close $handle
 # Crossings of the routed netlist
 # ------------------------------------------------------------------------------
 
-# Launch registers and capture pins of each exception, by launching and
-# capturing clock
+# Points of each crossing by kind, launching and capturing clock, and the
+# entry pins of each reset and the driver of each output
 set crossings [dict create]
-if {[llength $internal]} {
-    if {$crossings_file eq ""} {
-        error "handoff: the $mode constraints have [llength $internal] exceptions between registers,\
-               and no crossings file was given for the netlist constraints"
-    }
+set points [dict create]
+set output_drivers {}
+if {[llength $internal] && $crossings_file eq ""} {
+    error "handoff: the $mode constraints have [llength $internal] exceptions between registers,\
+           and no crossings file was given for the netlist constraints"
+}
+if {$crossings_file ne ""} {
     set handle [open $crossings_file]
     foreach line [split [read $handle] \n] {
         if {$line eq "" || [string index $line 0] eq "#"} {
             continue
         }
         set fields [split $line \t]
-        if {[llength $fields] != 4 || [lindex $fields 0] ni {launch capture}} {
+        if {[llength $fields] != 5
+            || [lindex $fields 0] ni {launch capture entry entry_capture reset reset_end output gated}} {
             error "handoff: unreadable line '$line' in $crossings_file"
         }
-        lassign $fields kind from to name
-        dict lappend crossings [list $from $to] $kind $name
+        lassign $fields kind from to name detail
+        dict lappend points [list $kind $from $to] $name
+        if {$kind in {launch capture}} {
+            dict lappend crossings [list $from $to] $kind $name
+        }
+        if {$kind eq "output"} {
+            lappend output_drivers $name $detail
+        }
     }
     close $handle
 }
@@ -206,39 +222,29 @@ proc name_list {query names} {
     return "$text    \}\]"
 }
 
-# Each exception from the registers of one clock to another clock, with the
-# registers and the clock replaced by the lists of the routed netlist
-set netlist_lines {}
-foreach exception $internal {
-    set command [lindex $exception 0]
-    set from [lindex [lsearch -inline -glob $exception {@registers *}] 1]
-    set at [lsearch -exact $exception -to]
-    if {$at < 0 || ![regexp {^\[get_clocks (\w+)\]$} [lindex $exception $at+1] -> to]
-        || [lindex $exception [lsearch -exact $exception -from]+1] ne "@registers $from"} {
-        error "handoff: no rule for the netlist of the exception '$exception'"
+# The names that one kind of point of a crossing lists
+proc points_of {kind from to} {
+    if {![dict exists $::points [list $kind $from $to]]} {
+        return {}
     }
-    if {![dict exists $crossings [list $from $to]]} {
-        error "handoff: $crossings_file has no crossing from $from to $to"
-    }
-    set launches {}
-    set captures {}
-    foreach {kind name} [dict get $crossings [list $from $to]] {
-        lappend [expr {$kind eq "launch" ? "launches" : "captures"}] $name
-    }
-    if {![llength $launches] || ![llength $captures]} {
-        error "handoff: the crossing from $from to $to has [llength $launches] launch registers\
-               and [llength $captures] capture pins"
-    }
-    set words [list $command]
+    return [dict get $::points [list $kind $from $to]]
+}
+
+# An exception with its -from and -to replaced by point lists, and any other
+# word kept
+proc rewritten {exception from_option from_query from_names to_names} {
+    set words [list [lindex $exception 0]]
     for {set i 1} {$i < [llength $exception]} {incr i} {
         set word [lindex $exception $i]
         switch -- $word {
             -from {
-                lappend words "\\\n    -from [name_list get_cells $launches]"
+                lappend words "\\\n    $from_option [name_list $from_query $from_names]"
                 incr i
             }
             -to {
-                lappend words "\\\n    -to [name_list get_pins $captures]"
+                if {[llength $to_names]} {
+                    lappend words "\\\n    -to [name_list get_pins $to_names]"
+                }
                 incr i
             }
             default {
@@ -246,19 +252,47 @@ foreach exception $internal {
             }
         }
     }
-    lappend netlist_lines "\n# Registers of $from to $to, [llength $launches] launch registers and\
-                           [llength $captures] capture pins"
-    lappend netlist_lines [join $words]
+    return [join $words]
 }
+
+# Each exception from the registers of one clock to another clock, with the
+# registers and the clock replaced by the lists of the routed netlist. A
+# crossing whose capture points were all narrowed away loses its exceptions.
+set netlist_lines {}
+set register_lines {}
+foreach exception $internal {
+    set from [lindex [lsearch -inline -glob $exception {@registers *}] 1]
+    set at [lsearch -exact $exception -to]
+    if {$at < 0 || ![regexp {^\[get_clocks (\w+)\]$} [lindex $exception $at+1] -> to]
+        || [lindex $exception [lsearch -exact $exception -from]+1] ne "@registers $from"} {
+        error "handoff: no rule for the netlist of the exception '$exception'"
+    }
+    set launches [points_of launch $from $to]
+    set captures [points_of capture $from $to]
+    if {![llength $captures]} {
+        lappend register_lines "\n# No capture point of $from to $to needs [lindex $exception 0]"
+        continue
+    }
+    if {![llength $launches]} {
+        error "handoff: the crossing from $from to $to has [llength $captures] capture pins and no launch register"
+    }
+    lappend register_lines "\n# Registers of $from to $to, [llength $launches] launch registers and\
+                            [llength $captures] capture pins"
+    lappend register_lines [rewritten $exception -from get_cells $launches $captures]
+}
+if {[llength $internal] && [llength [lsearch -all -glob $register_lines "set_*"]] == 0} {
+    error "handoff: $crossings_file leaves none of the [llength $internal] exceptions between registers"
+}
+set netlist_lines $register_lines
 
 # ------------------------------------------------------------------------------
 # Writing
 # ------------------------------------------------------------------------------
 
 set rule "# [string repeat = 78]"
-set sets [list model ${top}_${mode}]
+set sets [list model ${top}_block_${mode}]
 if {[llength $internal]} {
-    lappend sets netlist ${top}_${mode}_netlist
+    lappend sets netlist ${top}_block_${mode}_netlist
 }
 foreach {corner name} $corner_names {
     set clocks [dict get $latencies $corner]
@@ -269,6 +303,9 @@ foreach {corner name} $corner_names {
 # [file tail $file]
 # Generated by scripts/write_handoff_sdc.tcl, $mode mode, $corner corner, $use
 $rule
+
+# For a session whose top design is mayapple_cac. Within a chip, time the
+# block's netlist with ${top}_instance_$mode.sdc instead.
 
 # Written from [file tail $mode_sdc] and the mean register arrival after the
 # clock pin at this corner, which the port delays hold:"
@@ -281,7 +318,7 @@ $rule
         } elseif {$use eq "model"} {
             puts $handle "# For the block's timing model and its routed netlist alike, since no\n# exception of this mode names the block's registers."
         } else {
-            puts $handle "# For the block's routed netlist. The exceptions between the block's\n# registers name their launch registers and capture pins, as\n# scripts/capture_points.tcl found them in the routed netlist."
+            puts $handle "# For the block's routed netlist. The exceptions between the block's\n# registers name their launch registers and capture pins, as\n# scripts/capture_points.tcl found them in the routed netlist, and are\n# kept where hold fails without them (scripts/narrow_crossings.py)."
         }
         puts $handle ""
 
@@ -310,8 +347,82 @@ $rule
             puts $handle [join $netlist_lines \n]
         }
         close $handle
+        set written [llength [lsearch -all -glob $register_lines set_*]]
         puts "handoff: wrote $file, [llength $lines] commands, $dropped set_driving_cell lines left out,\
-              [llength $internal] exceptions between registers\
-              [expr {$use eq "netlist" ? "written from the netlist's names" : "left out"}]"
+              [expr {$use eq "netlist" ? "$written of [llength $internal] exceptions between registers written\
+              from the netlist's names" : "[llength $internal] exceptions between registers left out"}]"
     }
 }
+
+# ------------------------------------------------------------------------------
+# Instance context
+# ------------------------------------------------------------------------------
+
+# The block's exceptions and output load limit for a chip session, with no
+# clock, port or load of the block, in names relative to its instance. A
+# crossing given from clock to clock is written from its launch registers to
+# its capture pins, and from its inputs' port buffers to the capture pins
+# that they reach. A bound from a port is written through the port buffer.
+if {$crossings_file eq ""} {
+    exit 0
+}
+set instance_lines {}
+foreach exception $exceptions {
+    set from_at [lsearch -exact $exception -from]
+    set to_at [lsearch -exact $exception -to]
+    set from_word [expr {$from_at < 0 ? "" : [lindex $exception $from_at+1]}]
+    set to_word [expr {$to_at < 0 ? "" : [lindex $exception $to_at+1]}]
+    if {[regexp {^\[get_clocks (\w+)\]$} $from_word -> from] && [regexp {^\[get_clocks (\w+)\]$} $to_word -> to]} {
+        set launches [points_of launch $from $to]
+        set captures [points_of capture $from $to]
+        if {![llength $launches] || ![llength $captures]} {
+            error "handoff: $crossings_file has no launch registers or capture pins from $from to $to"
+        }
+        lappend instance_lines "\n# $from to $to from the block's registers, [llength $launches] launch registers\
+                                and [llength $captures] capture pins"
+        lappend instance_lines [rewritten $exception -from get_cells $launches $captures]
+        set entries [points_of entry $from $to]
+        set entry_captures [points_of entry_capture $from $to]
+        if {[llength $entries]} {
+            lappend instance_lines "\n# $from to $to from the block's inputs, [llength $entries] port buffers\
+                                    and [llength $entry_captures] capture pins"
+            lappend instance_lines [rewritten $exception -through get_pins $entries $entry_captures]
+        }
+    } elseif {[regexp {^\[get_ports (\w+)\]$} $from_word -> port] && $to_word eq ""} {
+        set entries [points_of reset $port -]
+        if {![llength $entries]} {
+            error "handoff: $crossings_file has no entry pin of $port"
+        }
+        lappend instance_lines "\n# $port from its port buffer"
+        lappend instance_lines [rewritten $exception -through get_pins $entries {}]
+    } else {
+        error "handoff: no rule for the instance context of the exception '$exception'"
+    }
+}
+set instance_lines [concat $instance_lines $register_lines]
+if {![llength $output_drivers]} {
+    error "handoff: $crossings_file names no output driver"
+}
+
+set file [file join $out_dir ${top}_instance_$mode.sdc]
+set handle [open $file w]
+puts $handle "$rule
+# [file tail $file]
+# Generated by scripts/write_handoff_sdc.tcl, $mode mode, every corner
+$rule
+
+# For a chip session that holds mayapple_cac's routed netlist as an instance.
+# Every name is relative to that instance, so the file is read after
+# current_instance names it, or with the instance path put in front of each
+# name. It holds no clock, port or load of the block, which are the chip's."
+puts $handle [join $instance_lines \n]
+puts $handle "\n# The block's models are timed up to $max_load pF on every output. Each limit is
+# that load and the block's own wire from the driver to its pin at the fast
+# corner, the least of the three, so the chip's load is held to $max_load pF
+# at every corner."
+foreach {driver load} $output_drivers {
+    puts $handle "set_max_capacitance [format %.4f [expr {$max_load + $load}]] [name_list get_pins [list $driver]]"
+}
+close $handle
+puts "handoff: wrote $file, [llength $exceptions] exceptions by point, [llength $internal] between\
+      registers, [expr {[llength $output_drivers] / 2}] output limits"

@@ -7,21 +7,25 @@
 # Needs OPENROAD, KIT_LIB_DIR, the netlist trial's TRIAL_NETLIST and
 # TRIAL_LEFS, and VIEWS_OUT with the built views. At each corner the shift
 # constraints for the netlist lose their exceptions between registers, and
-# the trial must then fail on hold alone, at capture points of the
-# capture-point file and at no other endpoint. A capture pin renamed to one
+# the trial must then fail on hold alone, at capture pins that those
+# exceptions name and at no other endpoint. A capture pin renamed to one
 # that the netlist lacks must fail the trial too.
 set -u
 scratch=$VIEWS_OUT/cases/crossings
 mkdir -p "$scratch"
-points=$VIEWS_OUT/mayapple_cac_capture_points.txt
+crossings=$VIEWS_OUT/crossings_shift_hold.tsv
 failures=0
 
-if [[ ! -s $points ]]; then
-    echo "case crossings: $points is missing or empty"
+if [[ ! -s $crossings ]]; then
+    echo "case crossings: $crossings is missing or empty"
     exit 1
 fi
-grep -v -e '^#' -e '^\[' -e '^$' "$points" >"$scratch/listed.txt"
+awk -F'\t' '$1 == "capture" { print $4 }' "$crossings" | sort -u >"$scratch/listed.txt"
 listed=$(wc -l <"$scratch/listed.txt")
+if [[ $listed -eq 0 ]]; then
+    echo "case crossings: $crossings names no capture pin"
+    exit 1
+fi
 
 # trial CORNER SDC NAME: the shift netlist trial, logged to NAME.log
 trial() {
@@ -34,7 +38,7 @@ trial() {
 
 for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
     name=crossings_$corner
-    netlist_sdc=$VIEWS_OUT/mayapple_cac_shift_netlist_$corner.sdc
+    netlist_sdc=$VIEWS_OUT/mayapple_cac_block_shift_netlist_$corner.sdc
     sdc=$scratch/$name.sdc
     log=$scratch/$name.log
     misses=$scratch/$name/hold_failures_shift.txt
@@ -60,9 +64,9 @@ for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
         continue
     fi
 
-    # The instance of each missed pin must be a listed capture point
+    # Each missed pin must be a capture pin of the exceptions
     missed=$(wc -l <"$misses")
-    outside=$(cut -f1 "$misses" | sed 's|/[^/]*$||' | grep -c -v -x -F -f "$scratch/listed.txt")
+    outside=$(cut -f1 "$misses" | grep -c -v -x -F -f "$scratch/listed.txt")
     others=$(grep 'trial: FAIL  ' "$log" | grep -c -v "trial: FAIL  shift $corner: hold slack")
     worst=$(sort -t $'\t' -k2 -g "$misses" | head -n 1 | cut -f2)
     if [[ $status -eq 1 && $missed -gt 0 && $outside -eq 0 && $others -eq 0 ]]; then
@@ -75,20 +79,20 @@ for corner in slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C; do
     fi
 done
 
-# The acknowledge synchronizer's first stage under a name that the netlist
+# The request synchronizer's first stage under a name that the netlist
 # lacks, so that its exceptions would match nothing
 name=crossings_unknown_name
 sdc=$scratch/$name.sdc
-sed 's|u_regif\.u_ack_sync\.meta\$_DFF_PN0_/D|u_regif.u_ack_sync.missing/D|' \
-    "$VIEWS_OUT/mayapple_cac_shift_netlist_slow_1p08V_125C.sdc" >"$sdc"
-if ! grep -q 'u_ack_sync\.missing/D' "$sdc"; then
-    echo "case $name: the netlist constraints have no capture pin u_regif.u_ack_sync.meta\$_DFF_PN0_/D to rename"
+sed 's|u_regif\.u_request_sync\.meta\$_DFF_PN0_/D|u_regif.u_request_sync.missing/D|' \
+    "$VIEWS_OUT/mayapple_cac_block_shift_netlist_slow_1p08V_125C.sdc" >"$sdc"
+if ! grep -q 'u_request_sync\.missing/D' "$sdc"; then
+    echo "case $name: the netlist constraints have no capture pin u_regif.u_request_sync.meta\$_DFF_PN0_/D to rename"
     exit 1
 fi
 trial slow_1p08V_125C "$sdc" "$name"
 status=$?
 log=$scratch/$name.log
-if [[ $status -eq 1 ]] && grep -q "FAIL  shift constraints: .*u_ack_sync.missing/D' not found" "$log"; then
+if [[ $status -eq 1 ]] && grep -q "FAIL  shift constraints: .*u_request_sync.missing/D' not found" "$log"; then
     echo "case $name: failed as expected ($(grep -c "FAIL  shift constraints: .*not found" "$log") lines name the missing pin)"
 else
     echo "case $name: NOT caught (exit $status), see $log"
