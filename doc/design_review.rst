@@ -174,6 +174,22 @@ its hand-off (runs F16 and V8).
    IR-21  moderate  Release 1.0 carried the faults IR-16 to       Release 1.1 built, signed off and released      runs F18, F19 and V10
                     IR-20.                                        from one clean checkout, and its views made
                                                                   on that build.
+   IR-22  serious   The hand-off constraints name the block's     Block-level files named for a session with      ``chip-trial`` and ``check-chip-cases``,
+                    ports and clocks, so in a chip that names     the block as top, and an instance-context file  which fail at the listed points alone
+                    its clocks ``rx_pclk`` and ``apb_clk`` and    for each mode with the crossings by point and   without the files, run V11
+                    holds the block as ``u_cac`` the crossing     the load limit at the output drivers
+                    exceptions match no clock and the 0.1 pF      (integration notes 5.3).
+                    limit lands on the chip's pads.
+   IR-23  moderate  The shift capture rule masked all 216         Exceptions and masks cut to the capture         ``narrow-crossings`` and
+                    capture points and the exceptions took        points that miss hold at some corner, scan      ``check-crossing-cases``, run V11
+                    them all out of hold, though the 33           flops only, with a rule for a chip that can
+                    ``reg_clk`` points meet hold, and the list    pulse the clocks apart and one that cannot
+                    named a clock gate, which can't be masked.    (integration notes 7.1).
+   IR-24  moderate  The integration notes gave a worked budget    The views run writes its figures to a file,     ``check-notes`` and ``check-note-cases``,
+                    of an older latency (0.162 ns late), the      and the notes' figures of the run are compared  run V11
+                    utilization of run F12, and run C2's record   with it; the other figures corrected from the
+                    and the runs table miscounted its gates and   records.
+                    its stage.
    =====  ========  ============================================  ==============================================  ============================================
 
 3. Open points

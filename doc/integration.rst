@@ -24,52 +24,46 @@ that made them; the runs are listed in the runs table.
 
 ``make views`` builds the views from the final database into
 ``build/views``. None of them is committed, and each is rebuilt from the
-repository. The views of run V9, on the layout of run C2, took 11 minutes,
-the trials on the routed netlist included. The views and the check
-that each has had are listed in the following table.
+repository. The figures that these notes give from a views run are those of
+run V11, on the layout of run C2. The run writes every figure that it
+measures into ``mayapple_cac_figures.txt`` in the views folder, and ends by
+comparing each figure that these notes quote from it with that file (section
+9). The views and the check that each has had are listed in the following
+table, where ``CORNER`` stands for ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
+``fast_1p32V_m40C`` and ``MODE`` for ``func`` or ``shift``.
 
 .. table:: Hand-off views
 
-   ==========================================  ======================================  ==========================================
-   File                                        Content                                 Check
-   ==========================================  ======================================  ==========================================
-   ``mayapple_cac.gds``                        layout with the kit's cell and SRAM     the final GDS of run C2; LVS, DRC and
-                                               layouts merged, and fill                the density rules in the release's
-                                                                                       sign-off run (section 8.1)
-   ``mayapple_cac.lef``                        abstract: pins with antenna areas,      abstract check, routing trial and
-                                               obstructions that leave the reserved    top-level trial (sections 3.2 and 9)
-                                               tracks open (section 3.1)
-   ``mayapple_cac.v``                          routed netlist                          the same file as the final netlist of
-                                                                                       run C2 (V9)
-   ``mayapple_cac_pg.v``                       routed netlist with supply connections  none
-   ``mayapple_cac_slow_1p08V_125C.spef``       parasitics with the metal fill, at      the router's extraction, which reads
-                                               1.12 times the extraction rules'        the fill (V9)
-                                               capacitance
-   ``mayapple_cac_typ_1p20V_25C.spef``         parasitics with the metal fill, at the  as above
-                                               rules' capacitance
-   ``mayapple_cac_fast_1p32V_m40C.spef``       parasitics with the metal fill, at      as above
-                                               0.88 times the rules' capacitance
-   ``mayapple_cac_func_slow_1p08V_125C.sdc``   hand-off constraints, functional mode,  plain SDC check and timing in the trial
-                                               slow corner                             top, model check (V9)
-   ``mayapple_cac_func_typ_1p20V_25C.sdc``     hand-off constraints, functional mode,  as above
-                                               typical corner
-   ``mayapple_cac_func_fast_1p32V_m40C.sdc``   hand-off constraints, functional mode,  as above
-                                               fast corner
-   ``mayapple_cac_shift_slow_1p08V_125C.sdc``  hand-off constraints, scan shift, slow  as above
-   ``mayapple_cac_shift_typ_1p20V_25C.sdc``    hand-off constraints, scan shift,       as above
-                                               typical
-   ``mayapple_cac_shift_fast_1p32V_m40C.sdc``  hand-off constraints, scan shift, fast  as above
-   ``mayapple_cac_shift_netlist_CORNER.sdc``   shift constraints for the routed        netlist trial at each corner, crossing
-                                               netlist, one for each corner            cases (sections 5.3 and 9, V9)
-   ``mayapple_cac_capture_points.txt``         capture points between the clocks, by   generated with the netlist constraints
-                                               clock (section 7.1)                     (V9)
-   ``mayapple_cac_func_slow_1p08V_125C.lib``   timing model, functional, slow corner   model check, section 5.4 (V9)
-   ``mayapple_cac_func_typ_1p20V_25C.lib``     timing model, functional, typical       model check (V9)
-   ``mayapple_cac_func_fast_1p32V_m40C.lib``   timing model, functional, fast          model check (V9)
-   ``mayapple_cac_shift_slow_1p08V_125C.lib``  timing model, scan shift, slow          model check (V9)
-   ``mayapple_cac_shift_typ_1p20V_25C.lib``    timing model, scan shift, typical       model check (V9)
-   ``mayapple_cac_shift_fast_1p32V_m40C.lib``  timing model, scan shift, fast          model check (V9)
-   ==========================================  ======================================  ==========================================
+   ===============================================  ======================================  ==========================================
+   File                                             Content                                 Check
+   ===============================================  ======================================  ==========================================
+   ``mayapple_cac.gds``                             layout with the kit's cell and SRAM     the final GDS of run C2; LVS, DRC and
+                                                    layouts merged, and fill                the density rules in the release's
+                                                                                            sign-off run (section 8.1)
+   ``mayapple_cac.lef``                             abstract: pins with antenna areas,      abstract check, routing trial and
+                                                    obstructions that leave the reserved    top-level trial (sections 3.2 and 9)
+                                                    tracks open (section 3.1)
+   ``mayapple_cac.v``                               routed netlist                          netlist trial and chip trial (section 9)
+   ``mayapple_cac_pg.v``                            routed netlist with supply connections  none
+   ``mayapple_cac_slow_1p08V_125C.spef``            parasitics with the metal fill, at      the router's extraction, which reads
+                                                    1.12 times the extraction rules'        the fill
+                                                    capacitance
+   ``mayapple_cac_typ_1p20V_25C.spef``              parasitics with the metal fill, at the  as above
+                                                    rules' capacitance
+   ``mayapple_cac_fast_1p32V_m40C.spef``            parasitics with the metal fill, at      as above
+                                                    0.88 times the rules' capacitance
+   ``mayapple_cac_block_MODE_CORNER.sdc``           constraints for a session with the      plain SDC check and timing in the trial
+                                                    block as top, one a mode and corner     top, model check (section 5.3)
+   ``mayapple_cac_block_shift_netlist_CORNER.sdc``  shift constraints for the routed        netlist trial at each corner, crossing
+                                                    netlist with the block as top           cases (sections 5.3 and 9)
+   ``mayapple_cac_instance_MODE.sdc``               exceptions and output load limits for   chip trial and its cases (section 9)
+                                                    the routed netlist within a chip's
+                                                    instance, one a mode
+   ``mayapple_cac_capture_points.txt``              scan flops to mask in a capture that    generated with the shift exceptions
+                                                    pulses both clocks (section 7.1)        (section 7.1)
+   ``mayapple_cac_figures.txt``                     figures that the views run measured     compared with these notes (section 9)
+   ``mayapple_cac_MODE_CORNER.lib``                 timing model, one a mode and corner     model check (section 5.4)
+   ===============================================  ======================================  ==========================================
 
 The fast models take the SRAM's view at -55 C, the nearest that the kit has
 to -40 C. Each model is written in a session that has only its own mode and
@@ -90,12 +84,12 @@ nets, is given in the following table.
 
 .. table:: Wire capacitance of the final layout of run C2 (pF)
 
-   ======================  ==========  ======
-   Extraction              Fill read   Total
-   ======================  ==========  ======
-   Sign-off's (run E2)     no          377.15
-   The router's (run V9)   yes         421.33
-   ======================  ==========  ======
+   =======================  ==========  ======
+   Extraction               Fill read   Total
+   =======================  ==========  ======
+   Sign-off's (run E2)      no          377.15
+   The router's (run V11)   yes         421.33
+   =======================  ==========  ======
 
 Sign-off's extraction writes the same SPEF file with the fill and without it.
 On the layout of run F12 the router's read 25.67 pF more with the fill than
@@ -105,7 +99,7 @@ counts. Resistance is the same at every corner. The block's
 worst slack on the views' parasitics, timed with its own constraints of each
 mode (``make fill-slack``), is given in the following table.
 
-.. table:: Worst slack with the fill (run V9)
+.. table:: Worst slack with the fill (run V11)
 
    ======  ======  ==========  =========
    Mode    Corner  Setup (ns)  Hold (ns)
@@ -128,7 +122,7 @@ parasitics at +0.751 ns of setup, 0.08 ns below sign-off's timer.
 3. Outline and pins
 ===================
 
-.. table:: Outline (run F12)
+.. table:: Outline (run F18)
 
    ====================  ====================================================
    Item                  Value
@@ -136,7 +130,7 @@ parasitics at +0.751 ns of setup, 0.08 ns below sign-off's timer.
    Die                   2248.32 x 1732.92 um, origin at (0, 0)
    Core                  2228.16 x 1712.34 um, 10.08 um in x and 10.29 um in
                          y inside the die
-   Utilization           0.544 of the core in the final layout (cells and
+   Utilization           0.548 of the core in the final layout (cells and
                          macros, fill cells left out)
    Macros                eight RM_IHPSG13_1P_512x64_c2_bm_bist, in four line
                          buffer pairs along the north and south edges
@@ -263,7 +257,7 @@ stripes cross them, and connects the block's pins to its nets by name. The
 trial top of section 9 lays TopMetal2 stripes 10 um wide at a 40 um pitch,
 alternating ``VDD`` and ``VSS``, across the placed block. This gave 2365 vias
 on ``VDD`` and 2464 on ``VSS``, with every one of the 111 stripes joined, in
-both R0 and MY.
+both R0 and MY (run V11).
 
 The sign-off command feeds each rail at the points where a chip TopMetal2
 grid of 10 um straps at an 80 um pitch for each net (``VDD`` at y = 40 + 80k
@@ -298,7 +292,7 @@ rising-edge flops that clock nothing, as sign-off takes it. The earliest and
 latest arrivals are without derates, over every register and macro, and are
 the models' clock tree paths.
 
-.. table:: Clock latency after the clock pin (run V9)
+.. table:: Clock latency after the clock pin (run V11)
 
    ======  ============  ==================  ============  ==================
    Corner  ``pix_clk``   ``pix_clk``         ``reg_clk``   ``reg_clk``
@@ -323,8 +317,8 @@ The port budgets of the block's constraints count from the block's mean
 clock arrival at its registers, not from its clock pin. Referred to the clock
 pin, an input delay is the budget plus the mean latency of the corner
 (section 5.1), and an output delay is the budget minus it. At the slow
-corner the latest input delay of ``vin_*`` is thus 3.5 + 2.360 = 5.860 ns
-after the edge at ``pix_clk``, and the earliest 2.360 ns. The hand-off
+corner the latest input delay of ``vin_*`` is thus 3.5 + 2.198 = 5.698 ns
+after the edge at ``pix_clk``, and the earliest 2.198 ns (run V11). The hand-off
 constraints of section 5.3 give the budgets in this form. The budgets of the
 functional mode are listed in the following table.
 
@@ -374,48 +368,118 @@ following table.
 5.3 Hand-off constraints and models
 -----------------------------------
 
-The hand-off constraints come in two sets, one for the block's timing model
-and one for its routed netlist. Both are generated by
-``scripts/write_handoff_sdc.tcl`` from the block's constraints of each mode
-and the latencies of section 5.1, and say so in their first lines. They are
+The hand-off constraints come in two kinds. The block-level files are for a
+session whose top design is ``mayapple_cac``, with the timing model or the
+routed netlist. The instance-context files are for a chip session that
+holds the routed netlist as an instance. A chip session that times the
+block through its model needs neither, since the model carries the block's
+arcs and output load limit. Every file is generated by
+``scripts/write_handoff_sdc.tcl`` from the block's constraints of its mode,
+the latencies of section 5.1 and the routed netlist's points
+(``scripts/capture_points.tcl``), and says so in its first lines. They are
 plain SDC: every value is written out, and they hold no variable,
 expression, condition or ``source`` line, so that any SDC reader takes them.
-Each port delay is the budget of section 5.2 referred to the clock pin with
-that corner's mean latency. The driving cells are left out, and every output
-is given ``set_max_capacitance 0.1``, the load to which the models are
-checked (section 5.4). The top reads the file of the mode and corner that it
-times in each session. The files are listed in the following table, where
-``CORNER`` stands for ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
-``fast_1p32V_m40C``.
+The files are listed in the following table.
 
 .. table:: Hand-off constraint files
 
-   ===========================================  ===========================  ============================================
-   File                                         Read with                    Content
-   ===========================================  ===========================  ============================================
-   ``mayapple_cac_func_CORNER.sdc``             the model or the routed      ports and clocks, with the functional
-                                                netlist                      exceptions, which name only ports and clocks
-   ``mayapple_cac_shift_CORNER.sdc``            the model                    ports and clocks
-   ``mayapple_cac_shift_netlist_CORNER.sdc``    the routed netlist           ports and clocks, and the shift-mode
-                                                                             exceptions between the block's registers
-   ===========================================  ===========================  ============================================
+   ===============================================  ============================  ========================  ==========================================
+   File                                             Session                       Applied                   Content
+   ===============================================  ============================  ========================  ==========================================
+   ``mayapple_cac_block_func_CORNER.sdc``           block as top, model or        as it stands              clocks, port delays and loads, functional
+                                                    routed netlist                                          exceptions by clock and port, output limit
+   ``mayapple_cac_block_shift_CORNER.sdc``          block as top, model           as it stands              clocks, port delays and loads, output limit
+   ``mayapple_cac_block_shift_netlist_CORNER.sdc``  block as top, routed netlist  as it stands              as above, and the shift exceptions between
+                                                                                                            the block's registers
+   ``mayapple_cac_instance_func.sdc``               chip, routed netlist as an    within the instance, at   functional crossings and reset bounds by
+                                                    instance                      every corner              point, output load limits
+   ``mayapple_cac_instance_shift.sdc``              chip, routed netlist as an    within the instance, at   shift crossings by point, output load
+                                                    instance                      every corner              limits
+   ===============================================  ============================  ========================  ==========================================
 
-The model files keep the names that they had before the netlist files were
-added. The shift constraints bound the paths between the registers of the
-two clocks by one tester period and take them out of hold (section 7.1). A
-model holds no such path, so the model files leave these exceptions out, but
-a session that times the routed netlist with the model file sees their hold:
--1.349 ns at the slow corner (run V9). The netlist files therefore add them,
-with the registers that the block's constraints select by clock written out
-as names of the routed netlist: the launch registers as cells and the
-capture points as pins. ``scripts/capture_points.tcl`` finds them in
-``mayapple_cac.v`` in an OpenROAD session, as the endpoints of the
-paths that each exception covers and the registers of the other clock that
-start them. The functional exceptions between the clocks are written from
-clock to clock, so the functional model files serve the netlist as well. The
-names are those of the netlist of the same views run, and a chip that reads
-the block under an instance of its own applies the netlist files within that
-instance.
+5.3.1 Block-level files
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each port delay of a block-level file is the budget of section 5.2 referred
+to the clock pin with that corner's mean latency. The driving cells are left
+out, and every output is given ``set_max_capacitance 0.1 [all_outputs]``, the
+load to which the models are checked (section 5.4). The functional
+exceptions between the clocks name the block's clocks ``pix_clk`` and
+``reg_clk``, and the reset bounds name its ports. These files must not be
+read in a chip session, where ``get_ports`` and ``all_outputs`` return the
+chip's ports and the clock names are the chip's, so that the clocks, loads
+and limits would fall on the chip's pads and the exceptions would match no
+clock.
+
+The shift constraints bound the paths between the registers of the two
+clocks by one tester period and take them out of hold (section 7.1). A model
+holds no such path, so the model files leave these exceptions out, but a
+session that times the routed netlist with the model file sees their hold:
+-1.349 ns at the slow corner (run V11). The netlist files therefore add them,
+with the launch registers as cells and the capture points as pins of the
+routed netlist, and only at the capture points whose hold fails without them
+at some corner (section 7.1). The names are those of the netlist of the same
+views run.
+
+5.3.2 Instance-context files
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An instance-context file holds no clock, port, port delay or load. Its
+names are those of cells and pins inside the block, relative to the block's
+instance, and one file serves every corner. The functional crossings are
+written from their launch registers to their capture pins and the reset
+bounds through the resets' port buffers, so that they hold whatever the chip
+names its clocks and ports. The points of each file are given in the
+following table.
+
+.. table:: Crossings of the instance-context files (run V11)
+
+   ======  =====================  ================  ==============
+   Mode    Crossing               Launch registers  Capture points
+   ======  =====================  ================  ==============
+   func    reg_clk to pix_clk     37                183
+   func    pix_clk to reg_clk     33                33
+   shift   reg_clk to pix_clk     37                167
+   shift   pix_clk to reg_clk     0                 0
+   ======  =====================  ================  ==============
+
+Each crossing has a ``set_max_delay -ignore_clock_latency`` of one period of
+the capturing clock (8.658 ns to ``pix_clk``, 20 ns to ``reg_clk`` and 40 ns
+in shift) and a ``set_false_path -hold``. The resets ``pix_rst_n`` and
+``reg_rst_n`` keep their bound of one period of their own clock, with no hold
+check, through their port buffers. Each output's driver is given
+``set_max_capacitance`` of 0.1 pF plus the block's own wire from the driver
+to its pin at the fast corner, which is the least of the three, so the
+chip's load on the pin is held to 0.1 pF at every corner.
+
+The chip's own constraints create its clocks on its own ports, give the
+budgets of section 5.2 on its own paths to the block's pins, and hold the
+block's mode inputs as the tables of section 5.2 give. The block's routed
+netlist and parasitics are then read under the instance (``read_spef -path
+u_cac``), and the file of the mode is applied in one of two ways:
+
+- Within the instance, with ``current_instance``::
+
+     current_instance u_cac
+     read_sdc mayapple_cac_instance_func.sdc
+     current_instance
+
+- By path prefix. Every name of the file stands on a line of its own in a
+  brace list, after eight spaces and before a backslash, so the instance
+  path and a slash are put in front of each such name and the file is read
+  at the chip's top. For ``u_cac``::
+
+     sed 's|^        \([^ ]*\) \\$|        u_cac/\1 \\|' mayapple_cac_instance_func.sdc
+
+The chip must not put the two clocks that reach ``pix_clk`` and ``reg_clk``
+in asynchronous clock groups, nor cut them apart by a false path from clock
+to clock, over the block. Either takes precedence over the file's
+``set_max_delay``, and leaves the crossings without the one-period bound that
+the handshake needs (the trial's case in section 9).
+
+OpenSTA reads ``set_max_capacitance`` on a pin without checking it, so a
+chip that times the block there must check each output's load against the
+file's limit by other means. The chip trial of section 9 does so.
 
 The models' setup and hold checks at the inputs carry the 5% derates, late
 data against the early capture clock, as the block was timed. Their
@@ -491,10 +555,10 @@ exceptions are made, which are listed in the following table.
                                                      sign-off's timer, with 27 ns of slack left
    ===========================  ===================  ==================================================
 
-The results of run V9 are listed in the following table, as the model's
+The results of run V11 are listed in the following table, as the model's
 slack less the block's, worst at any port and point.
 
-.. table:: Model check (run V9)
+.. table:: Model check (run V11)
 
    ======  ======  =============  ==========  ==========  ==========  ======
    Mode    Corner  Figures timed  Setup (ns)  Hold (ns)   Latency     Result
@@ -508,7 +572,7 @@ slack less the block's, worst at any port and point.
    shift   fast    1242           -0.0016     -0.0021     +0.0007     pass
    ======  ======  =============  ==========  ==========  ==========  ======
 
-Every figure of run V9 is within 10 ps, the setup of ``scan_out[0]`` to
+Every figure of run V11 is within 10 ps, the setup of ``scan_out[0]`` to
 ``scan_out[6]`` in shift mode included, which in run V1 had needed its
 exception (62 ps at the slow corner). The latency column is the worst of the
 clock tree paths and the mean latency. The check fails at each of the four
@@ -554,57 +618,75 @@ block.
 -----------------------------
 
 In a capture cycle (``scan_en`` low) the functional paths between the two
-clocks are live. The shift constraints bound them by one tester period and
-give them no hold check, because the two trees are not balanced against each
-other: at the slow corner the pixel-clock registers are clocked about 1.8 ns
-after the register-clock ones (section 5.1). A register-clock flop that
-launches on a capture pulse can therefore change a pixel-clock capture flop's
-input before that flop has sampled it, and the reverse holds for data that
-reaches the register-clock side. The capture flops of these paths, as
-the capture-point file of run V9 lists them, are given in the following
-table. Sign-off's crossing search of run F12 listed the same groups.
+clocks are live. At the slow corner the pixel-clock registers are clocked
+about 1.8 ns after the register-clock ones (section 5.1), because the two
+trees are not balanced against each other. When both clocks pulse on the
+same tester edge, a register-clock flop that launches on that pulse can
+change a pixel-clock flop's input before that flop has sampled it. The
+reverse does not happen: a pixel-clock flop launches about 1.8 ns after the
+register-clock flops have captured, so their hold is met without an
+exception.
 
-.. table:: Capture points of the paths between the clocks, shift mode (run V9)
+The paths between the clocks and their capture points come from the routed
+netlist (``scripts/capture_points.tcl``), and the routed netlist is timed at
+each corner under the shift constraints without their exceptions between
+registers. The capture points and those that miss hold are given by clock in
+the following table. The pixel-clock points of the slow and typical corners
+are among those of the fast corner.
 
-   ============  =====================================================  =====
-   Captured by   Capture points                                         Count
-   ============  =====================================================  =====
-   ``pix_clk``   ``u_regif.u_request_sync.meta``, first stage of the        1
-                 request synchronizer
-   ``pix_clk``   ``u_regif.read_data[*]``, the read data of a request      32
-   ``pix_clk``   ``u_regs``: the configuration registers                  143
-                 (``centre_x``, ``centre_y``, ``manual_k1_red``,
-                 ``manual_k1_blue``, ``manual_k2_red``,
-                 ``manual_k2_blue``, ``mode``, ``next_height_m1``,
-                 ``next_period``, ``next_width_m1``, ``threshold``)
-   ``pix_clk``   ``u_regs.status[*]``                                       6
-   ``pix_clk``   enable of the clock gate ``u_regs.u_config_gate``          1
-   ``reg_clk``   ``u_regif.u_ack_sync.meta``, first stage of the            1
-                 acknowledge synchronizer
-   ``reg_clk``   ``u_regif.reg_rdata[*]``                                  32
-   ============  =====================================================  =====
+.. table:: Capture points of the shift crossings (run V11)
 
-The capture points are handed off in ``mayapple_cac_capture_points.txt``,
-which ``scripts/capture_points.tcl`` writes from the routed netlist of the
-same views run (section 5.3). It holds one instance name of the netlist a
-line, under a header line for the clock that captures it, ``[pix_clk]``
-(183 names) or ``[reg_clk]`` (33 names), after comment lines that start with
-``#``. The clock gate appears as its cell, ``u_regs.u_config_gate.u_cell``.
+   ============  ========  ==========  ==========  ==========  ===========  ==========  ======
+   Captured by   Capture   Miss hold,  Miss hold,  Miss hold,  Within       Kept in     Masked
+                 points    slow        typ         fast        10 ps, any   exceptions
+   ============  ========  ==========  ==========  ==========  ===========  ==========  ======
+   ``pix_clk``   183       133         149         164         3            167         166
+   ``reg_clk``   33        0           0           0           0            0           0
+   ============  ========  ==========  ==========  ==========  ===========  ==========  ======
 
-A test pattern must keep to one of two rules in each capture cycle. Either
-it pulses one clock only, so that nothing launched in that cycle is captured
-by the other clock, or it pulses both and masks every capture point of
-``mayapple_cac_capture_points.txt``, which then unloads as unknown. The
-shift itself is not affected, since no chain crosses a clock. The block does
-not check that its patterns keep to this rule, which is left to the pattern
-generation at the chip.
+The shift exceptions between the clocks, a bound of one tester period and
+no hold check, are kept at the capture points that miss hold at some corner,
+and at those whose hold slack comes within 10 ps of it. The 10 ps is the
+tolerance to which the model check holds two timers together (section 5.4),
+so a chip's timer may read such a point on the other side. Three read-data
+flops of the register port are kept for this reason, at +0.2 to +2.5 ps at the
+fast corner. The other capture points are timed as any path between the two
+clocks, which both carry the tester clock in shift, and meet setup and hold.
+Among the kept points is the enable of the clock gate
+``u_regs.u_config_gate.u_cell``, which is not a scan cell and cannot be
+masked. The 143 configuration registers that it clocks miss hold themselves
+and are listed already, so the gate adds no flop to the masks.
 
-The netlist constraints of section 5.3 carry the exceptions of these paths.
-Without them the routed netlist misses hold at listed capture points and at
-no other endpoint, as the following table gives for each corner
-(``make check-crossing-cases``, run V9).
+The flops to mask are handed off in ``mayapple_cac_capture_points.txt``,
+which ``scripts/narrow_crossings.py`` writes from the same views run. It
+holds one instance name of the netlist a line, under a header line for the
+clock that captures it, ``[pix_clk]`` (166 names), after comment lines that
+start with ``#``. Every name is a scan flop. A clock none of whose flops
+needs a mask has a comment line and no header, which is the case of
+``reg_clk``.
 
-.. table:: Hold of the shift netlist without the crossing exceptions (run V9)
+A test pattern keeps to the rule of the chip's clocking in each capture
+cycle:
+
+- A chip that can pulse the two clocks apart pulses them at least one tester
+  period (40 ns) apart, in either order, or pulses one clock only. Nothing is
+  then masked, since every path between the clocks is timed for one period
+  of separation and no capture races a launch of the other clock.
+- A chip that cannot pulse them apart, because one tester clock drives both
+  ports on the same edge, masks every flop of
+  ``mayapple_cac_capture_points.txt``, which then unloads as unknown. The
+  register-clock flops need no mask.
+
+The shift itself is not affected, since no chain crosses a clock. The block
+does not check that its patterns keep to this rule, which is left to the
+pattern generation at the chip.
+
+The netlist constraints of section 5.3 carry the exceptions of the kept
+points. Without them the routed netlist misses hold at kept points and at no
+other endpoint, as the following table gives for each corner (``make
+check-crossing-cases``).
+
+.. table:: Hold of the shift netlist without the crossing exceptions (run V11)
 
    ======  ==============================  ===============  ================
    Corner  Capture points that miss hold   Worst hold (ns)  Other endpoints
@@ -696,18 +778,66 @@ slack, so every name that the netlist constraints list must be found
 (``make check-crossing-cases`` renames one capture pin and sees the trial
 fail). The worst slack of these sessions is given in the following table.
 
-.. table:: Routed netlist in the trial (run V9)
+.. table:: Routed netlist in the trial (run V11)
 
-   ======  ======  =====================================  ==========  =========
-   Mode    Corner  Constraints                            Setup (ns)  Hold (ns)
-   ======  ======  =====================================  ==========  =========
-   func    slow    ``mayapple_cac_func_CORNER.sdc``       +0.533      +0.405
-   func    typ     ``mayapple_cac_func_CORNER.sdc``       +3.445      +0.231
-   func    fast    ``mayapple_cac_func_CORNER.sdc``       +3.938      +0.127
-   shift   slow    ``mayapple_cac_shift_netlist_CORNER``  +23.179     +0.405
-   shift   typ     ``mayapple_cac_shift_netlist_CORNER``  +25.399     +0.231
-   shift   fast    ``mayapple_cac_shift_netlist_CORNER``  +26.649     +0.127
-   ======  ======  =====================================  ==========  =========
+   ======  ======  ===========================================  ==========  =========
+   Mode    Corner  Constraints                                  Setup (ns)  Hold (ns)
+   ======  ======  ===========================================  ==========  =========
+   func    slow    ``mayapple_cac_block_func_CORNER.sdc``       +0.533      +0.405
+   func    typ     ``mayapple_cac_block_func_CORNER.sdc``       +3.445      +0.231
+   func    fast    ``mayapple_cac_block_func_CORNER.sdc``       +3.938      +0.127
+   shift   slow    ``mayapple_cac_block_shift_netlist_CORNER``  +23.179     +0.405
+   shift   typ     ``mayapple_cac_block_shift_netlist_CORNER``  +25.399     +0.231
+   shift   fast    ``mayapple_cac_block_shift_netlist_CORNER``  +26.649     +0.127
+   ======  ======  ===========================================  ==========  =========
+
+9.1 Chip trial
+--------------
+
+A third trial times the routed netlist as a chip does, in OpenSTA, which
+keeps the hierarchy. The chip ``chip_top`` holds the block as the instance
+``u_cac``, and its ports have names of its own (``cam_*`` for ``vin_*``,
+``disp_*`` for ``vout_*``, ``apb_*`` for ``reg_*``, ``dft_*`` for
+``scan_*``, ``rx_pclk_pad`` and ``apb_clk_pad`` for the clocks, ``rx_rst_n``
+and ``apb_rst_n`` for the resets). Its constraints are the block-level file
+of the mode and corner with every port and clock renamed to the chip's, the
+clocks named ``rx_pclk`` and ``apb_clk``, and with the exceptions and the
+output load limit left out. The trial reads the block's parasitics under the
+instance and the instance-context file of the mode within it
+(``current_instance``), and once, in func mode at the slow corner, by path
+prefix. It fails on a line that warns, a negative slack, a capture point of
+the crossings that is not timed from the block's launch registers, and an
+output whose driver has no load limit in the file or carries more than it.
+The results are given in the following table, with the points at which the
+same session fails without the instance-context file (``make
+check-chip-cases``).
+
+.. table:: Chip trial (run V11)
+
+   ======  ======  ==========  =========  ===============  ==============  ==============
+   Mode    Corner  Setup (ns)  Hold (ns)  Without the      Of them setup,  Outputs
+                                          file, failing    hold            without a
+                                          capture points                   limit
+   ======  ======  ==========  =========  ===============  ==============  ==============
+   func    slow    +0.533      +0.405     217              216, 133        74
+   func    typ     +3.445      +0.231     217              216, 149        74
+   func    fast    +3.938      +0.127     217              216, 164        74
+   shift   slow    +23.179     +0.405     133              0, 133          74
+   shift   typ     +25.399     +0.231     149              0, 149          74
+   shift   fast    +26.649     +0.127     164              0, 164          74
+   ======  ======  ==========  =========  ===============  ==============  ==============
+
+Without the file every failing point is a capture point of the crossings,
+an endpoint of a reset bound or an output driver, and no other endpoint
+fails. With the file, a chip whose constraints put ``rx_pclk`` and
+``apb_clk`` in asynchronous groups left all 216 capture points untimed, and
+the trial fails on each.
+
+The block's parasitics at its own pins are not annotated under the instance,
+because OpenSTA cannot join a net of the SPEF file to a pin of the
+instance. The load at each output driver is then the chip's alone, and
+the block's own wire of up to 3.5 fF at the fast corner is left out of the
+comparison with the limit.
 
 A second trial, run by the flow's router, routes a chip net to every signal
 pin of the block and one chip net from the die's west edge to its east edge
@@ -721,14 +851,52 @@ Metal5) sees no reserved track as free, and takes such a net around the
 block, so the chip's router must widen them by the spacing that the
 obstruction's own width gives (0.24 um).
 
-The views are then gathered into ``build/handoff``, with the netlist
-constraints and the capture-point file of sections 5.3 and 7.1, the pin
-order file, the rule script's output and these notes. Its ``MANIFEST`` lists
-each file with its size and sha256, and the commit that the views were built
-from (``git describe --always --dirty``). A hand-off gathered from a tree
-with uncommitted changes, untracked files included, is not a release
-hand-off, and its manifest says so in its header, with the number of changed
-paths.
+9.2 Figures of the notes
+------------------------
+
+``scripts/views_figures.py`` writes the figures of the views run into
+``mayapple_cac_figures.txt``, one a line by name, and
+``scripts/check_note_figures.py`` compares every figure of these notes that
+is marked with the views run against it: each table whose title names the
+run, the worked budget of section 5.2, the hold of section 5.3, the
+capture-point count of section 7.1, the vias of section 4.1 and the routing
+of section 9. It fails on a figure that differs at the digits quoted, on a
+table or sentence that it cannot find, and on a title that names another
+run. It is seen to fail on a copy of these notes whose worked budget takes
+the latency of an older layout (``make check-note-cases``). A views run is
+named by ``VIEWS_RUN``, and its name in these notes is changed with it.
+
+9.3 Hand-off folder
+-------------------
+
+The views are then gathered into ``build/handoff``, which holds the files
+given in the following table.
+
+.. table:: Hand-off folder
+
+   ===============================================  =====  ==============================
+   Files                                            Count  Section
+   ===============================================  =====  ==============================
+   ``mayapple_cac.gds``, ``mayapple_cac.lef``       2      2, 3.1
+   ``mayapple_cac.v``, ``mayapple_cac_pg.v``        2      2
+   ``mayapple_cac_CORNER.spef``                     3      2
+   ``mayapple_cac_MODE_CORNER.lib``                 6      5.4
+   ``mayapple_cac_block_MODE_CORNER.sdc``           6      5.3.1
+   ``mayapple_cac_block_shift_netlist_CORNER.sdc``  3      5.3.1
+   ``mayapple_cac_instance_MODE.sdc``               2      5.3.2
+   ``mayapple_cac_capture_points.txt``              1      7.1
+   ``mayapple_cac_figures.txt``                     1      9.2
+   ``mayapple_cac.pins``                            1      3
+   ``rules.tcl``, ``rules.rst``                     2      8
+   ``integration.rst``                              1      these notes
+   ``MANIFEST``                                     1      below
+   ===============================================  =====  ==============================
+
+The ``MANIFEST`` lists each file with its size and sha256, and the commit
+that the views were built from (``git describe --always --dirty``). A
+hand-off gathered from a tree with uncommitted changes, untracked files
+included, is not a release hand-off, and its manifest says so in its header,
+with the number of changed paths.
 
 10. Open items
 ==============
@@ -740,9 +908,9 @@ sign-off pending list. Those that touch the top are:
 - TopMetal2 density: TM2.c is met at the chip only, by its grid and fill over
   the block (section 8.1).
 - Verification: mutants 27 and 105 of the sign-off survive, reached by no
-  input that keeps the blanking rule. A shift-mode capture across ``pix_clk``
-  and ``reg_clk`` is not timed for hold, so the test patterns must keep to
-  the rule of section 7.1. The Mayapple-CAC verification document lists these
+  input that keeps the blanking rule. A shift-mode capture that pulses
+  ``pix_clk`` and ``reg_clk`` on the same edge misses hold at 164 capture
+  points, so the test patterns must keep to the rule of section 7.1. The Mayapple-CAC verification document lists these
   and the bench's other known weaknesses.
 - The memories are not scanned, and their wrappers tie the macros' own test
   inputs low, so the memories can't be tested through the block's ports.
@@ -750,6 +918,10 @@ sign-off pending list. Those that touch the top are:
   grid of another pitch or offset must be fed to the block's analysis again.
 - Antenna areas: the abstract carries the block's pin antenna areas, but a
   top's own antenna check over the block's edge is not run here.
+- Chip sessions: the instance-context files are tried in OpenSTA only, with
+  the chip's constraints made from the block's. The block's wires at its own
+  pins lose their parasitics under the instance there, and OpenSTA does not
+  check a load limit on a pin (section 9.1).
 - The models read the resets' setup kinder than the block's bound by the
   capture clock's latency, and the shift-mode setup of ``scan_out[0]`` to
   ``scan_out[6]`` up to 62 ps kinder than sign-off, and they are checked up
@@ -761,4 +933,4 @@ sign-off pending list. Those that touch the top are:
   gives. Sign-off's extraction reads the strips, which are supply wires, but
   not the fill, so the signed-off slack leaves the fill out. The hand-off
   parasitics and models hold the fill, from the router's extraction, and the
-  block's worst slack on them is given in section 2 (run V9).
+  block's worst slack on them is given in section 2 (run V11).

@@ -170,8 +170,9 @@ The following weaknesses are known and are not covered by any test:
 The following rule binds the block's users and is checked by no test,
 bench or sign-off run of the project:
 
-- Shift-mode capture across the clocks. In a capture cycle the paths between
-  ``pix_clk`` and ``reg_clk`` have no hold check, so a test pattern must
-  pulse one clock only in that cycle, or mask the 216 capture points that
-  the Mayapple-CAC integration notes, section 7.1, list. The patterns are
-  generated at the chip, and nothing here reads them.
+- Shift-mode capture across the clocks. A capture that pulses ``pix_clk`` and
+  ``reg_clk`` on the same edge misses hold at pixel-clock capture points, so
+  a test pattern must pulse the clocks one tester period apart or one only,
+  or mask the scan flops that the Mayapple-CAC integration notes, section
+  7.1, list. The patterns are generated at the chip, and nothing here reads
+  them.

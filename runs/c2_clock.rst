@@ -42,7 +42,7 @@ groups lay up to 0.3 ns apart. Arrivals through the tree showed three causes:
 
 - The middle spine tap clocked 3,077 sinks over about 1,000 by 650 um, and its
   tree took 1.3 ns below the tap. Every other tap was padded up to it.
-- The trees behind the 36 clock gates sat up to 0.2 ns away from the free
+- The trees behind the 33 clock gates sat up to 0.2 ns away from the free
   trees of their tap. The kit has one clock gate, ``sg13g2_slgcp_1``, whose
   output took 0.36 ns into the root of the window gate's tree, and that gate
   stood at the west end of its 590 registers.

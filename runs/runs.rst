@@ -97,7 +97,7 @@ standard-cell area without macros.
                                                                                               2 fs of Liberty rounding
    V8      f386925   views                                                                    views of the F16 build with the
                                                                                               rounding allowed
-   C2      8b5b0ff   GDS          +0.77     0         +0.14     0         0                   10 logic taps, gate drivers, leaf
+   C2      8b5b0ff   final        +0.77     0         +0.14     0         0                   10 logic taps, gate drivers, leaf
                                                                                               balance: 2.465, 0.469 ns at the true
                                                                                               corner
    P4      8b5b0ff   final                                                                    pix_rst_n moved 20 um: 2.493, 0.469 ns
