@@ -70,7 +70,7 @@ def main():
                           if row[:3] == [kind, clock, "min_slew,min_load"]]
                 if len(values) != 1:
                     raise Missing(f"{path} has no {kind} of {clock} at min_slew,min_load")
-                put(f"latency.{corner}.{clock}.{name}", f"{float(values[0]):.3f}")
+                put(f"latency.{corner}.{clock}.{name}", values[0])
     slow_mean = float(dict(figures)["latency.slow.pix_clk.mean"])
     put("budget.slow.vin.latest", f"{3.5 + slow_mean:.3f}")
 
