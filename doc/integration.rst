@@ -778,6 +778,12 @@ slack, so every name that the netlist constraints list must be found
 (``make check-crossing-cases`` renames one capture pin and sees the trial
 fail). The worst slack of these sessions is given in the following table.
 
+The shift hold of the netlist files is below the block's own figure of
+section 2 at the typical and fast corners, because they time the capture
+points between the clocks that meet hold without an exception (section 7.1),
+which the block's own constraints take out of hold. The worst of them is
++0.012 ns at the fast corner, just outside the 10 ps margin.
+
 .. table:: Routed netlist in the trial (run V11)
 
    ======  ======  ===========================================  ==========  =========
@@ -787,8 +793,8 @@ fail). The worst slack of these sessions is given in the following table.
    func    typ     ``mayapple_cac_block_func_CORNER.sdc``       +3.445      +0.231
    func    fast    ``mayapple_cac_block_func_CORNER.sdc``       +3.938      +0.127
    shift   slow    ``mayapple_cac_block_shift_netlist_CORNER``  +23.179     +0.405
-   shift   typ     ``mayapple_cac_block_shift_netlist_CORNER``  +25.399     +0.231
-   shift   fast    ``mayapple_cac_block_shift_netlist_CORNER``  +26.649     +0.127
+   shift   typ     ``mayapple_cac_block_shift_netlist_CORNER``  +25.399     +0.208
+   shift   fast    ``mayapple_cac_block_shift_netlist_CORNER``  +26.649     +0.012
    ======  ======  ===========================================  ==========  =========
 
 9.1 Chip trial
@@ -817,26 +823,29 @@ check-chip-cases``).
    ======  ======  ==========  =========  ===============  ==============  ==============
    Mode    Corner  Setup (ns)  Hold (ns)  Without the      Of them setup,  Outputs
                                           file, failing    hold            without a
-                                          capture points                   limit
+                                          timing points                    limit
    ======  ======  ==========  =========  ===============  ==============  ==============
    func    slow    +0.533      +0.405     217              216, 133        74
    func    typ     +3.445      +0.231     217              216, 149        74
-   func    fast    +3.938      +0.127     217              216, 164        74
-   shift   slow    +23.179     +0.405     133              0, 133          74
-   shift   typ     +25.399     +0.231     149              0, 149          74
-   shift   fast    +26.649     +0.127     164              0, 164          74
+   func    fast    +3.945      +0.127     217              216, 163        74
+   shift   slow    +23.176     +0.405     133              0, 133          74
+   shift   typ     +25.396     +0.209     149              0, 149          74
+   shift   fast    +26.646     +0.013     163              0, 163          74
    ======  ======  ==========  =========  ===============  ==============  ==============
 
 Without the file every failing point is a capture point of the crossings,
-an endpoint of a reset bound or an output driver, and no other endpoint
-fails. With the file, a chip whose constraints put ``rx_pclk`` and
+an endpoint of a reset bound (``u_regif.u_pix_reset_sync.meta``, which fails
+setup in func mode) or an output driver, and no other endpoint fails. With the file, a chip whose constraints put ``rx_pclk`` and
 ``apb_clk`` in asynchronous groups left all 216 capture points untimed, and
 the trial fails on each.
 
 The block's parasitics at its own pins are not annotated under the instance,
 because OpenSTA cannot join a net of the SPEF file to a pin of the
-instance. The load at each output driver is then the chip's alone, and
-the block's own wire of up to 3.5 fF at the fast corner is left out of the
+instance. The clock entry wires are among them, so the trees arrive a few
+picoseconds apart from the flat netlist's, and one capture point that
+misses hold by a few picoseconds at the fast corner in the flat session
+meets it here. The load at each output driver is the chip's alone, and the
+block's own wire of up to 3.5 fF at the fast corner is left out of the
 comparison with the limit.
 
 A second trial, run by the flow's router, routes a chip net to every signal
