@@ -90,17 +90,15 @@ close $handle
 if {![regexp -indices "module $top\\s*\\(" $netlist_text start]} {
     error "$::env(CHIP_NETLIST) has no module $top"
 }
-set header [string range $netlist_text [lindex $start 0] [string first "\n " [string range $netlist_text 0 end] [lindex $start 1]]]
 set ports {}
 foreach {- direction range name} [regexp -all -inline -line \
         {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?\\?([A-Za-z_][\w]*)\s*;} \
-        [string range $netlist_text [lindex $start 0] [expr {[lindex $start 0] + 20000}]]] {
+        [string range $netlist_text [lindex $start 0] [string first endmodule $netlist_text [lindex $start 0]]]] {
     lappend ports [list $name $direction [string trim $range]]
 }
 if {![llength $ports]} {
     error "no port of $top was found"
 }
-set outputs [lmap port $ports { expr {[lindex $port 1] eq "output" ? [lindex $port 0] : [continue]} }]
 
 set chip_netlist $out/chip_top.v
 set handle [open $chip_netlist w]
@@ -230,7 +228,6 @@ foreach file $::env(CHIP_CROSSINGS) {
     }
     close $handle
 }
-set untimed 0
 dict for {key names} $crossings {
     lassign $key from to kind
     if {$kind ni {capture entry_capture}} { continue }
@@ -250,7 +247,6 @@ dict for {key names} $crossings {
     }
     foreach name $names {
         if {![dict exists $reached $name]} {
-            incr untimed
             fail bound $name "$mode $corner: $name is not timed from the $from side of the block"
         }
     }

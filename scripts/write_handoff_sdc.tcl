@@ -318,7 +318,7 @@ $rule
         } elseif {$use eq "model"} {
             puts $handle "# For the block's timing model and its routed netlist alike, since no\n# exception of this mode names the block's registers."
         } else {
-            puts $handle "# For the block's routed netlist. The exceptions between the block's\n# registers name their launch registers and capture pins, as\n# scripts/capture_points.tcl found them in the routed netlist, and are\n# kept where hold fails without them (scripts/narrow_crossings.py)."
+            puts $handle "# For the block's routed netlist. The exceptions between the block's\n# registers name their launch registers and capture pins, as\n# scripts/capture_points.tcl found them in the routed netlist, and are\n# kept where hold fails without them, or comes within 10 ps of it, at some\n# corner (scripts/narrow_crossings.py)."
         }
         puts $handle ""
 
