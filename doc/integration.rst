@@ -763,26 +763,25 @@ else. It places the block in a die of 2568.32 x 2053.88 um, at
 of the block lies on the chip's reserved grid and that every pin stands where
 the pin order file puts it. It joins the supplies as section 4.1 gives, then
 times the ports in func and in shift mode at each corner, each session with
-the one hand-off file of its mode and corner. The trial fails on a view that
+the one block-level file of its mode and corner. The trial fails on a view that
 can't be read, a line of the constraints that is not plain SDC, sources a
 file or warns, a pin off its place, a port that is neither constrained nor held
 constant, a corner that times no path, or a negative slack.
 
-The trial then times the routed netlist flat, as a chip's netlist session
-does, in one session for each mode and corner. Each session reads the kit's
+The trial then times the routed netlist flat with the block as top, in one
+session for each mode and corner. Each session reads the kit's
 LEF and Liberty of its corner, ``mayapple_cac.v``, the constraints for the
 netlist of that mode and corner (section 5.3) and the corner's SPEF file.
 It fails on a view that can't be read, constraints that are not plain SDC
 or warn, an unconstrained port, a corner that times no path, or a negative
 slack, so every name that the netlist constraints list must be found
 (``make check-crossing-cases`` renames one capture pin and sees the trial
-fail). The worst slack of these sessions is given in the following table.
-
-The shift hold of the netlist files is below the block's own figure of
-section 2 at the typical and fast corners, because they time the capture
+fail). The shift hold of the netlist files is below the block's own figure
+of section 2 at the typical and fast corners, because they time the capture
 points between the clocks that meet hold without an exception (section 7.1),
 which the block's own constraints take out of hold. The worst of them is
-+0.012 ns at the fast corner, just outside the 10 ps margin.
++0.012 ns at the fast corner, just outside the 10 ps margin. The worst slack
+of these sessions is given in the following table.
 
 .. table:: Routed netlist in the trial (run V11)
 
