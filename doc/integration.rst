@@ -417,9 +417,9 @@ holds no such path, so the model files leave these exceptions out, but a
 session that times the routed netlist with the model file sees their hold:
 -1.349 ns at the slow corner (run V11). The netlist files therefore add them,
 with the launch registers as cells and the capture points as pins of the
-routed netlist, and only at the capture points whose hold fails without them
-at some corner (section 7.1). The names are those of the netlist of the same
-views run.
+routed netlist, and only at the capture points whose hold fails without them,
+or comes within 10 ps of it, at some corner (section 7.1). The names are
+those of the netlist of the same views run.
 
 5.3.2 Instance-context files
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -447,7 +447,8 @@ Each crossing has a ``set_max_delay -ignore_clock_latency`` of one period of
 the capturing clock (8.658 ns to ``pix_clk``, 20 ns to ``reg_clk`` and 40 ns
 in shift) and a ``set_false_path -hold``. The resets ``pix_rst_n`` and
 ``reg_rst_n`` keep their bound of one period of their own clock, with no hold
-check, through their port buffers. Each output's driver is given
+check, through their port buffers. The shift file has no reset bound, since
+both resets are held inactive in shift. Each output's driver is given
 ``set_max_capacitance`` of 0.1 pF plus the block's own wire from the driver
 to its pin at the fast corner, which is the least of the three, so the
 chip's load on the pin is held to 0.1 pF at every corner.
@@ -475,11 +476,11 @@ The chip must not put the two clocks that reach ``pix_clk`` and ``reg_clk``
 in asynchronous clock groups, nor cut them apart by a false path from clock
 to clock, over the block. Either takes precedence over the file's
 ``set_max_delay``, and leaves the crossings without the one-period bound that
-the handshake needs (the trial's case in section 9).
+the handshake needs (the trial's case in section 9.1).
 
 OpenSTA reads ``set_max_capacitance`` on a pin without checking it, so a
 chip that times the block there must check each output's load against the
-file's limit by other means. The chip trial of section 9 does so.
+file's limit by other means. The chip trial of section 9.1 does so.
 
 The models' setup and hold checks at the inputs carry the 5% derates, late
 data against the early capture clock, as the block was timed. Their

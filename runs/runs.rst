@@ -115,6 +115,9 @@ standard-cell area without macros.
                                                                                               without --record, record 18 of 18
    F21     1d50c84   release      +0.793    0         +0.142    0         0      891,605      every release bar passes; release 1.1
                                                                                               is 1d50c84
+   V11     1420c1a   views                                                                    instance-context constraints, shift
+                                                                                              crossings cut to 167 points, chip trial
+                                                                                              and notes check pass
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their

@@ -44,16 +44,17 @@ notes' figures of the run are compared with it.
 3. Run
 ======
 
-Run V11 is ``make views PNR_THREADS=4`` at commit ``cdcf0b1``, from a clean
+Run V11 is ``make views PNR_THREADS=4`` at commit ``1420c1a``, from a clean
 tree, on a copy of the integration build's synthesis, rules and flow folders
 taken after its GDS. Every stage's stamp matched the clone's inputs, so no
 stage ran again. The layout is that of run C2. The run took 15 minutes and
-passed every check of the views, the new ones included. Its manifest reads:
+passed every check of the views, the new ones included, and all 29 bad cases
+failed as expected. Its manifest reads:
 
 .. code-block:: text
 
    # Mayapple-CAC hand-off views
-   # built from commit cdcf0b1 on 2026-12-24T01:05:40Z
+   # built from commit 1420c1a on 2026-12-24T01:07:35Z
 
 The routed netlist has the SHA-256 ``a84bb292...53fe1``, as in runs V9 and
 V10, and every figure of run V10 came out the same: the latencies, the
