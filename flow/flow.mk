@@ -540,7 +540,7 @@ check-notes:
 
 check-note-cases:
 	mkdir -p $(VIEWS_OUT)/cases
-	sed 's/3\.5 + 2\.198 = 5\.698/3.5 + 2.360 = 5.860/' $(NOTES) >$(VIEWS_OUT)/cases/integration_old_latency.rst
+	sed -E 's/3\.5 \+ [0-9.]+ = [0-9.]+ ns/3.5 + 2.360 = 5.860 ns/' $(NOTES) >$(VIEWS_OUT)/cases/integration_old_latency.rst
 	! cmp -s $(NOTES) $(VIEWS_OUT)/cases/integration_old_latency.rst
 	if python3 scripts/check_note_figures.py $(VIEWS_OUT)/cases/integration_old_latency.rst \
 	        $(VIEWS_OUT)/$(TOP)_figures.txt >$(VIEWS_OUT)/cases/notes_old_latency.log 2>&1; then \
