@@ -28,7 +28,7 @@ repository. The figures that these notes give from a views run are those of
 run V11, on the layout of run C2. The run writes every figure that it
 measures into ``mayapple_cac_figures.txt`` in the views folder, and ends by
 comparing each figure that these notes quote from it with that file (section
-9). The views and the check that each has had are listed in the following
+9.2). The views and the check that each has had are listed in the following
 table, where ``CORNER`` stands for ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
 ``fast_1p32V_m40C`` and ``MODE`` for ``func`` or ``shift``.
 
@@ -43,7 +43,7 @@ table, where ``CORNER`` stands for ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
    ``mayapple_cac.lef``                             abstract: pins with antenna areas,      abstract check, routing trial and
                                                     obstructions that leave the reserved    top-level trial (sections 3.2 and 9)
                                                     tracks open (section 3.1)
-   ``mayapple_cac.v``                               routed netlist                          netlist trial and chip trial (section 9)
+   ``mayapple_cac.v``                               routed netlist                          netlist trial and chip trial (section 9.1)
    ``mayapple_cac_pg.v``                            routed netlist with supply connections  none
    ``mayapple_cac_slow_1p08V_125C.spef``            parasitics with the metal fill, at      the router's extraction, which reads
                                                     1.12 times the extraction rules'        the fill
@@ -56,12 +56,12 @@ table, where ``CORNER`` stands for ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
                                                     block as top, one a mode and corner     top, model check (section 5.3)
    ``mayapple_cac_block_shift_netlist_CORNER.sdc``  shift constraints for the routed        netlist trial at each corner, crossing
                                                     netlist with the block as top           cases (sections 5.3 and 9)
-   ``mayapple_cac_instance_MODE.sdc``               exceptions and output load limits for   chip trial and its cases (section 9)
+   ``mayapple_cac_instance_MODE.sdc``               exceptions and output load limits for   chip trial and its cases (section 9.1)
                                                     the routed netlist within a chip's
                                                     instance, one a mode
    ``mayapple_cac_capture_points.txt``              scan flops to mask in a capture that    generated with the shift exceptions
                                                     pulses both clocks (section 7.1)        (section 7.1)
-   ``mayapple_cac_figures.txt``                     figures that the views run measured     compared with these notes (section 9)
+   ``mayapple_cac_figures.txt``                     figures that the views run measured     compared with these notes (section 9.2)
    ``mayapple_cac_MODE_CORNER.lib``                 timing model, one a mode and corner     model check (section 5.4)
    ===============================================  ======================================  ==========================================
 
@@ -797,6 +797,18 @@ of these sessions is given in the following table.
    shift   fast    ``mayapple_cac_block_shift_netlist_CORNER``  +26.649     +0.012
    ======  ======  ===========================================  ==========  =========
 
+A second trial, run by the flow's router, routes a chip net to every signal
+pin of the block and one chip net from the die's west edge to its east edge
+on Metal2 to Metal5 only, whose pins stand at the height of a reserved track.
+It fails on a net left open, a router violation, or a crossing net that does
+not run over the block on one reserved track. All 164 nets were routed
+without a violation, and the crossing net ran straight over the block on the
+reserved track at y = 865.20 um in the block. A global router that widens a
+block's obstructions by the largest spacing of the layer's table (0.6 um on
+Metal5) sees no reserved track as free, and takes such a net around the
+block, so the chip's router must widen them by the spacing that the
+obstruction's own width gives (0.24 um).
+
 9.1 Chip trial
 --------------
 
@@ -847,18 +859,6 @@ misses hold by a few picoseconds at the fast corner in the flat session
 meets it here. The load at each output driver is the chip's alone, and the
 block's own wire of up to 3.5 fF at the fast corner is left out of the
 comparison with the limit.
-
-A second trial, run by the flow's router, routes a chip net to every signal
-pin of the block and one chip net from the die's west edge to its east edge
-on Metal2 to Metal5 only, whose pins stand at the height of a reserved track.
-It fails on a net left open, a router violation, or a crossing net that does
-not run over the block on one reserved track. All 164 nets were routed
-without a violation, and the crossing net ran straight over the block on the
-reserved track at y = 865.20 um in the block. A global router that widens a
-block's obstructions by the largest spacing of the layer's table (0.6 um on
-Metal5) sees no reserved track as free, and takes such a net around the
-block, so the chip's router must widen them by the spacing that the
-obstruction's own width gives (0.24 um).
 
 9.2 Figures of the notes
 ------------------------
