@@ -43,7 +43,7 @@ table, where ``CORNER`` stands for ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
    ``mayapple_cac.lef``                             abstract: pins with antenna areas,      abstract check, routing trial and
                                                     obstructions that leave the reserved    top-level trial (sections 3.2 and 9)
                                                     tracks open (section 3.1)
-   ``mayapple_cac.v``                               routed netlist                          netlist trial and chip trial (section 9.1)
+   ``mayapple_cac.v``                               routed netlist                          netlist and chip trials (sections 9, 9.1)
    ``mayapple_cac_pg.v``                            routed netlist with supply connections  none
    ``mayapple_cac_slow_1p08V_125C.spef``            parasitics with the metal fill, at      the router's extraction, which reads
                                                     1.12 times the extraction rules'        the fill
