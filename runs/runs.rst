@@ -115,7 +115,7 @@ standard-cell area without macros.
                                                                                               without --record, record 18 of 18
    F21     1d50c84   release      +0.793    0         +0.142    0         0      891,605      every release bar passes; release 1.1
                                                                                               is 1d50c84
-   V11     1420c1a   views                                                                    instance-context constraints, shift
+   V11     611a362   views                                                                    instance-context constraints, shift
                                                                                               crossings cut to 167 points, chip trial
                                                                                               and notes check pass
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================

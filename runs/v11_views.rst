@@ -44,9 +44,10 @@ notes' figures of the run are compared with it.
 3. Run
 ======
 
-Run V11 is ``make views PNR_THREADS=4`` at commit ``1420c1a``, from a clean
-tree, on a copy of the integration build's synthesis, rules and flow folders
-taken after its GDS. Every stage's stamp matched the clone's inputs, so no
+Run V11 is ``make views PNR_THREADS=4`` on a branch from release 1.1 that
+held the hand-off changes of commits ``7a3f94c`` to ``611a362`` alone (its
+commit ``1420c1a`` is not on main), from a clean tree, on a copy of a build
+of release 1.1's synthesis, rules and flow folders taken after its GDS. Every stage's stamp matched the clone's inputs, so no
 stage ran again. The layout is that of run C2. The run took 15 minutes and
 passed every check of the views, the new ones included, and all 29 bad cases
 failed as expected. Its manifest reads:
