@@ -81,6 +81,7 @@ FORCE:
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
+include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Timing exceptions
@@ -225,8 +226,8 @@ pairing-cases:
 CI_FUNCTION_DIR := $(BUILD)/signoff/$(TOP).ci-function
 
 .PHONY: ci ci-function ci-exceptions
-ci: ci-function bench-sim bench-sim-faults ci-flow check-cases fourstate fourstate-faults scan-shift scan-shift-cases \
-    feed-cases check-chip-layer-cases pairing-cases ci-exceptions
+ci: ci-function ci-eco-function bench-sim bench-sim-faults ci-flow check-cases fourstate fourstate-faults scan-shift \
+    scan-shift-cases feed-cases check-chip-layer-cases pairing-cases ci-exceptions
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_FUNCTION_DIR)
