@@ -40,6 +40,29 @@ $(ECO_DESIGN): $(ECO_DIR)/inputs.sha256
 
 $(ECO_SOURCES): $(ECO_DESIGN) ;
 
+# The copy must fail on a register-file patch whose first hunk lands three
+# lines off, and on one whose context no longer matches the frozen RTL
+ECO_CASES_DIR := $(BUILD)/eco_cases
+
+.PHONY: eco-cases
+eco-cases:
+	mkdir -p $(ECO_CASES_DIR)
+	sed '0,/^@@ -75,7 +75,7 @@/s//@@ -72,7 +72,7 @@/' eco/rtl.patch >$(ECO_CASES_DIR)/offset.patch
+	sed 's/^ \(  localparam logic \[7:0\]  ADDR_STATUS  \)/ \1 /' eco/rtl.patch >$(ECO_CASES_DIR)/context.patch
+	status=0; \
+	for case in offset context; do \
+	    cmp -s eco/rtl.patch $(ECO_CASES_DIR)/$$case.patch && { echo "eco-cases: $$case: no change made"; status=1; continue; }; \
+	    if $(MAKE) --no-print-directory eco BUILD=$(ECO_CASES_DIR)/$$case \
+	        ECO_PATCHES="$(ECO_CASES_DIR)/$$case.patch eco/model.patch eco/bench.patch" >$(ECO_CASES_DIR)/$$case.log 2>&1; then \
+	        echo "eco-cases: $$case: FAIL (the copy was made)"; status=1; \
+	    elif grep -q "eco: $(ECO_CASES_DIR)/$$case.patch does not apply" $(ECO_CASES_DIR)/$$case.log; then \
+	        echo "eco-cases: $$case: PASS ($$(grep -m 1 '^eco: ' $(ECO_CASES_DIR)/$$case.log))"; \
+	    else \
+	        echo "eco-cases: $$case: FAIL (no refusal in $(ECO_CASES_DIR)/$$case.log)"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
 # ------------------------------------------------------------------------------
 # Synthesis of revision B
 # ------------------------------------------------------------------------------
