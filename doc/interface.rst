@@ -238,3 +238,75 @@ each reset during an access is given in the following table.
 No port accepts a transfer while the logic behind it is in reset: the video
 input is ignored while ``pix_rst_n`` is asserted, and no request is started or
 acknowledged while either reset is asserted.
+
+5. Revision B
+=============
+
+Revision B changes the function of ``CONTROL.MODE`` code 3 and the value of
+``ID``. The ports, the register port protocol, the register map and every other
+field and reset value are those of revision A, given in sections 1 to 4. The
+changes are listed in the following table.
+
+.. table:: Changes in revision B
+
+   ======  =====================  ========  ===========================  ===========================
+   Addr    Name                   Bits      Revision A                   Revision B
+   ======  =====================  ========  ===========================  ===========================
+   0x00    ``ID``                 31:0      0x4341_4301                  0x4341_4302
+   0x01    ``CONTROL``            1:0       ``MODE`` 3: bypass           ``MODE`` 3: hold
+   ======  =====================  ========  ===========================  ===========================
+
+5.1 Hold mode
+-------------
+
+The mode is taken at a frame's input start of frame, as in revision A, and the
+active model is chosen at the coordinate generator's start of frame. In hold
+mode the active model and the bypass state keep the values that they have at
+that point. After a frame in automatic or manual mode the model in use stays
+in use, and neither a later solve nor a write to ``MANUAL_*`` reaches the output
+until a frame starts in mode 1 or 2. Straight after ``pix_rst_n`` the block
+stays in bypass with a zero model. ``ACTIVE_*`` read the held coefficients.
+Measurement and the solve run in hold mode as in every other mode, so
+``SOLVED_*``, ``SAMPLES_*``, ``DROPPED_*``, ``FRAME_COUNT`` and ``STATUS`` update
+as in section 3. The model that each mode gives a frame is listed in the
+following table.
+
+.. table:: Model of a frame in revision B
+
+   ====  ===================  =================================  ==========================
+   Mode  Name                 Active model                       Red and blue
+   ====  ===================  =================================  ==========================
+   0     bypass               zero                               unchanged
+   1     automatic            ``SOLVED_*``                       corrected
+   2     manual               ``MANUAL_*``                       corrected
+   3     hold                 that of the frame before, zero     as in the frame before,
+                              after ``pix_rst_n``                unchanged after
+                                                                 ``pix_rst_n``
+   ====  ===================  =================================  ==========================
+
+5.2 Accesses and resets in hold mode
+------------------------------------
+
+The outcomes of section 3.1 and of the resets in section 4 hold in revision B.
+The cases that involve hold mode are given in the following table. The
+start-of-frame cycle is the last cycle in which a read of ``FRAME_COUNT``
+returns the count from before the frame.
+
+.. table:: Outcomes in hold mode
+
+   ========================================  ==========================================
+   Case                                      Outcome
+   ========================================  ==========================================
+   ``CONTROL`` write into or out of mode 3   taken by the next frame, the running frame
+   in the start-of-frame cycle               keeps its mode and model (a write one
+                                             cycle earlier is taken by this frame)
+   change into mode 3 in mid-frame, before   the running frame keeps its mode and
+   or after the frame's model is loaded      model, and the next frame holds that model
+   change out of mode 3 in mid-frame         the running frame keeps the held model,
+                                             and the next frame loads the model of the
+                                             new mode
+   ``pix_rst_n`` in mode 3                   ``CONTROL`` reads 0 and the held model is
+                                             lost: bypass with a zero model, also when
+                                             mode 3 is written again
+   ``reg_rst_n`` in mode 3                   mode and held model are unchanged
+   ========================================  ==========================================
