@@ -213,6 +213,8 @@ the last one that still returns the count from before the frame. The
 side. The request is raised only on a ``reg_clk`` edge that lies at least
 0.5 ns from a pixel-clock edge, so that the placement is exact.
 
+All twelve runs pass on revision B in the sign-off command's simulator and in
+the four-state simulator, where the design's assertions are judged as well.
 On revision A's register file, where mode 3 is bypass, the ``hold`` run fails
 with 7,381 errors and a pixel rate of 61.5%, on ``ID`` and on the frames and
 ``ACTIVE_*`` reads of hold mode.
