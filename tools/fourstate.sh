@@ -5,6 +5,7 @@
 # ==============================================================================
 
 # Usage: tools/fourstate.sh OUT_DIR RTL_FILE...
+# FOURSTATE_BENCH names another copy of the bench, such as a revision's
 set -uo pipefail
 
 out=$1
@@ -13,7 +14,7 @@ mkdir -p "$out"
 log=$out/fourstate.log
 limit=${FOURSTATE_TIMEOUT_S:-600}
 
-bench=tests/fourstate/fourstate_tb.sv
+bench=${FOURSTATE_BENCH:-tests/fourstate/fourstate_tb.sv}
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 models=(
