@@ -25,7 +25,7 @@ proc flow_spare_inside {x y boxes} {
 # place of the cell's register nearest to it, and a centre within clearance
 # of a trunk column or of the spine moves off it. Centres keep inset from the
 # core's edges.
-proc flow_spare_points {registers pitch_x pitch_y band_low weights per_group keepouts trunk_xs trunk_ys clearance inset} {
+proc flow_spare_points {registers pitch_x pitch_y band_low weights per_group keepouts trunk_xs trunk_ys clearance inset separation} {
     set core [[ord::get_db_block] getCoreArea]
     set core_x1 [flow_um [$core xMin]]
     set core_x2 [flow_um [$core xMax]]
@@ -83,10 +83,33 @@ proc flow_spare_points {registers pitch_x pitch_y band_low weights per_group kee
                 }
                 lassign $nearest x y
             }
+            # Two centres that fell back on nearby registers would put their
+            # groups on one another, so a later one steps north or south
+            # until it stands clear of the others and of the keep-outs
+            set step 0
+            while {[flow_spare_crowded $x $y $points $separation] || [flow_spare_inside $x $y $keepouts]} {
+                incr step
+                if {$step > 20} {
+                    error "spares: no free place near ($x, $y)"
+                }
+                set y [expr {$y + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * [lindex $separation 1]}]
+            }
             lappend points [list $x $y [llength $members] $total]
         }
     }
     return $points
+}
+
+# Whether a centre lies within the separation (x and y, in um) of another
+proc flow_spare_crowded {x y points separation} {
+    lassign $separation dx dy
+    foreach point $points {
+        lassign $point px py
+        if {abs($px - $x) < $dx && abs($py - $y) < $dy} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # ------------------------------------------------------------------------------

@@ -133,7 +133,7 @@ set pitch_x [expr {[flow_um [$core dx]] / $spare_columns}]
 set pitch_y [expr {([dict get $geometry band_high] - [dict get $geometry band_low]) / $spare_band_rows}]
 set points [flow_spare_points $registers $pitch_x $pitch_y [dict get $geometry band_low] $weights $spare_per_group \
     $keepouts [dict get $geometry columns] [list [dict get $geometry y_spine]] $spare_trunk_clearance \
-    $spare_keepout]
+    $spare_keepout $spare_separation]
 
 set clock_net  [[[ord::get_db_block] findBTerm $clock_port] getNet]
 set enable_net [[[ord::get_db_block] findBTerm $scan_enable_port] getNet]

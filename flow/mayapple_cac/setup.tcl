@@ -164,6 +164,7 @@ set spare_weight          2
 set spare_keepout         20.0
 set spare_trunk_clearance 40.0
 set spare_row_width       20.0
+set spare_separation      {45.0 15.0}
 set spare_reach           150.0
 
 # ------------------------------------------------------------------------------
