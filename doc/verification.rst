@@ -182,7 +182,7 @@ bench or sign-off run of the project:
 
 Revision B is built from revision A's frozen tree by three patches, one each
 for the register file, the reference model and the testbench, which
-``make eco`` applies to a copy in ``build/eco``. The copy fails if a hunk does
+``make eco-sources`` applies to a copy in ``build/eco``. The copy fails if a hunk does
 not apply line for line, and ``make eco-cases`` shows it failing on a patch
 whose hunk lands three lines off and on one whose context has changed. The
 reference model holds the active model and the bypass state across frames in

@@ -6,35 +6,36 @@
 # Revision A in rtl/ and tb/ is frozen. Revision B is the same tree with the
 # patches below applied in build/eco, and synthesized there on its own.
 ECO_DIR       := $(BUILD)/eco
-ECO_PATCHES   ?= eco/rtl.patch eco/model.patch eco/bench.patch
+ECO_PATCHES   ?= eco/rtl.patch eco/model.patch eco/bench.patch eco/fourstate.patch
 ECO_DESIGN    := $(ECO_DIR)/design.json
 ECO_SOURCES   := $(addprefix $(ECO_DIR)/,$(filter %_pkg.sv,$(RTL_FILES)) $(filter-out %_pkg.sv,$(RTL_FILES)))
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_CONFIG    := signoff/$(TOP)_eco.toml
 
-.PHONY: eco eco-synth eco-bench-sim ci-eco-function eco-mutants
-eco: $(ECO_DESIGN)
+.PHONY: eco-sources eco-synth eco-bench-sim ci-eco-function eco-mutants
+eco-sources: $(ECO_DESIGN)
 
 # ------------------------------------------------------------------------------
 # Patched copy
 # ------------------------------------------------------------------------------
 
-$(ECO_DIR)/inputs.sha256: $(RTL_FILES) $(wildcard tb/*) design.json $(ECO_PATCHES) eco/relocate.py eco/eco.mk FORCE
+$(ECO_DIR)/inputs.sha256: $(RTL_FILES) $(wildcard tb/*) $(wildcard tests/fourstate/*) design.json $(ECO_PATCHES) eco/relocate.py eco/eco.mk FORCE
 	$(STAMP)
 
 # A hunk that lands with an offset or fuzz fails, because the patches are
 # written against the frozen tree line for line
 $(ECO_DESIGN): $(ECO_DIR)/inputs.sha256
-	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/patched
-	mkdir -p $(ECO_DIR)/patched
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests $(ECO_DIR)/patched
+	mkdir -p $(ECO_DIR)/patched/tests
 	cp -r rtl tb design.json $(ECO_DIR)/patched/
+	cp -r tests/fourstate $(ECO_DIR)/patched/tests/
 	for file in $(ECO_PATCHES); do \
 	    log=$$(patch -d $(ECO_DIR)/patched -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch \
 	        -i $(CURDIR)/$$file 2>&1) || { echo "$$log"; echo "eco: $$file does not apply"; exit 1; }; \
 	    echo "$$log"; \
 	    if grep -q -e offset -e fuzz <<<"$$log"; then echo "eco: $$file does not apply exactly"; exit 1; fi; \
 	done
-	mv $(ECO_DIR)/patched/rtl $(ECO_DIR)/patched/tb $(ECO_DIR)/
+	mv $(ECO_DIR)/patched/rtl $(ECO_DIR)/patched/tb $(ECO_DIR)/patched/tests $(ECO_DIR)/
 	python3 eco/relocate.py $(ECO_DIR)/patched/design.json $@ $(ECO_DIR)
 	rm -rf $(ECO_DIR)/patched
 
@@ -52,7 +53,7 @@ eco-cases:
 	status=0; \
 	for case in offset context; do \
 	    cmp -s eco/rtl.patch $(ECO_CASES_DIR)/$$case.patch && { echo "eco-cases: $$case: no change made"; status=1; continue; }; \
-	    if $(MAKE) --no-print-directory eco BUILD=$(ECO_CASES_DIR)/$$case \
+	    if $(MAKE) --no-print-directory eco-sources BUILD=$(ECO_CASES_DIR)/$$case \
 	        ECO_PATCHES="$(ECO_CASES_DIR)/$$case.patch eco/model.patch eco/bench.patch" >$(ECO_CASES_DIR)/$$case.log 2>&1; then \
 	        echo "eco-cases: $$case: FAIL (the copy was made)"; status=1; \
 	    elif grep -q "eco: $(ECO_CASES_DIR)/$$case.patch does not apply" $(ECO_CASES_DIR)/$$case.log; then \

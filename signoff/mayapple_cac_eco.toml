@@ -84,9 +84,47 @@ reason    = "bit 2 of each color's divider centre tells centre 0 from 4, which t
 registers = ["u_corr.fit_centre[2]", "u_corr.fit_centre[5]"]
 reason    = "bit 2 of each color's fit centre feeds only bit 2 of the divider centre, so synthesis removes it with that bit"
 
-# ==============================================================================
-# ECO: frozen table and goals
-# ==============================================================================
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
 
-# Filled in at the ECO stage, with the start layout of revision A, what it
-# keeps, and the goals of the changed layout
+# The block's share of the specification's 3% static drop, since the chip's
+# own drop adds to it (Mayapple-CAC specification, section 10.5.1)
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.0
+
+# ------------------------------------------------------------------------------
+# Metal-only change from revision A
+# ------------------------------------------------------------------------------
+
+# Revision B is revision A's final layout with spare cells rewired in Metal1
+# to Metal3 alone (Mayapple-CAC specification, section 10.8)
+[frozen]
+start  = "build/flow/final.def"
+keep   = ["placement", "base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "revision B changes the metal masks below Metal4 alone, so that the chip's base layers, the clock trunks, the reserved Metal5 tracks and the grid stay as revision A has them"
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+# The ECO stage routes 64 nets again, the 15 whose pins changed and 49 with
+# lower wires alone beside the changed cells, and 45 of them come out with
+# other wires (run M1)
+[[goal]]
+figure = "nets_rerouted"
+max    = 45
