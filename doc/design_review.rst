@@ -190,6 +190,29 @@ its hand-off (runs F16 and V8).
                     utilization of run F12, and run C2's record   with it; the other figures corrected from the
                     and the runs table miscounted its gates and   records.
                     its stage.
+   IR-25  serious   Release 1.1 held no spare cells, so no late   77 groups of 24 spare cells on a register-      ``check-spares`` on the placed and final
+                    fix could be made in the metal masks alone.   weighted grid, tied, dont_touch, a scan flop    layouts and its case with one kind taken
+                                                                  each on the pixel clock (specification 10.7).   out of a quarter (runs C3, F22)
+   IR-26  moderate  A leaf pad stood at its load's origin, 386    Pads at the pin they drive, each pad delay      ``check-clock`` on the final layout, runs
+                    um from an SRAM's ``A_CLK``; pad delays       measured, and the route stage's balance at the  C3 and F22 (2.526 and 0.424 ns), and run
+                    were assumed; the balance ran without the     check's view with the fill drawn for it         P5 (2.483 and 0.410 ns with ``pix_rst_n``
+                    fill and capacitance scale, leaving 31 ps of  (specification 10.6).                           moved)
+                    skew margin.
+   IR-27  moderate  Two spare groups whose centres fell back on   A later centre steps clear of the others by     placement of revision B's netlist, which
+                    nearby registers landed on one another with   45 by 15 um.                                    failed before and passes; revision A's
+                    revision B's netlist, and legalization                                                        placement unchanged
+                    failed.
+   IR-28  serious   A metal-only change routed whole changed the  Changed nets on Metal2 and Metal3, other nets   sign-off's frozen check on revision B,
+                    upper masks: the router moved a held net      held as fixed metal, and a net with upper       13 of 13 unchanged (run M1, attempt 3),
+                    onto Metal4, and the model load net lost its  wires keeps them, cut at its lost pin and       failing on attempt 2's layout
+                    Metal4 and Metal5 (run M1, attempts 1 and     joined to its new one (specification 10.8).
+                    2).
+   IR-29  moderate  Overriding the RTL for the equivalence of     The equivalence target takes its own            ``make signoff-eco`` in run F23
+                    revision B's netlist resynthesized revision   sources (``EQUIV_SOURCES``).
+                    A with revision B's RTL.
+   IR-30  moderate  Release 1.1's commit held release 1.0's       Release 1.1 named as ``1d50c84``; from 1.2 on   runs F20 and F21
+                    record, against which it moves power by       the release commit holds its renewed record.
+                    8.5%, beyond the record bar.
    =====  ========  ============================================  ==============================================  ============================================
 
 3. Open points

@@ -907,7 +907,55 @@ hand-off gathered from a tree with uncommitted changes, untracked files
 included, is not a release hand-off, and its manifest says so in its header,
 with the number of changed paths.
 
-10. Open items
+10. Revision B
+==============
+
+Revision B is a metal-only change of revision A. Its base layers, cells,
+placement, clock tree, pins, pin order, outline and abstract are those of
+revision A, and only the masks below Metal4 differ. The changes at the
+ports and registers are listed in the following table (Mayapple-CAC
+interface, revision B).
+
+.. table:: Revision B against revision A
+
+   ====================  ==========================================  ==========================================
+   Item                  Revision A                                  Revision B
+   ====================  ==========================================  ==========================================
+   ``ID``                0x4341_4301                                 0x4341_4302
+   ``CONTROL.MODE`` 3    bypass, as 0                                hold: the active model and the bypass
+                                                                     state keep their values at each start of
+                                                                     frame
+   Ports, pins, timing   as in sections 3 and 5                      the same ports and pins; timing from its
+   arcs                                                              own views
+   ====================  ==========================================  ==========================================
+
+The masks are given in the following table, as sign-off's frozen check
+compares revision B's final layout with revision A's (run M1).
+
+.. table:: Masks of revision B
+
+   ========================================  ====================================
+   Layers                                    Revision B against revision A
+   ========================================  ====================================
+   Base layers, cells and their places       unchanged (Activ and GatPoly fill
+                                             copied from revision A's GDS)
+   Metal1, Via1, Metal2, Via2, Metal3        changed: 45 nets' wires and the fill
+                                             of Metal2 and Metal3
+   Via3, Metal4, Via4, Metal5, TopVia1,      unchanged, fill included
+   TopMetal1
+   TopVia2, TopMetal2                        nothing drawn, as in revision A
+   ========================================  ====================================
+
+``make views`` builds revision B's views after revision A's, from revision
+B's final layout, into ``build/eco/views``, and gathers them into
+``build/eco/handoff``, whose manifest names revision B and the commit. The
+same checks and trials run on them as on revision A's, but the figures of
+these notes are revision A's and are not compared with revision B's run.
+Revision B's figures are in its own figures file in its hand-off folder.
+A chip that takes revision B replaces every view of revision A, the GDS
+above all, and keeps its floorplan, grid and routing over the block.
+
+11. Open items
 ==============
 
 The block's sign-off and release, and the items that are still open with
