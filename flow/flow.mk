@@ -279,17 +279,19 @@ ci-flow: check-layout early-place
 # between the block's registers. Those name the capture points that the
 # capture-point search finds in the routed netlist. Every model is checked
 # against the routed block.
-VIEWS_OUT     := $(BUILD)/views
-VIEWS_CORNERS := slow typ fast
-VIEWS_MODES   := func shift
-VIEWS_ENV      = $(FLOW_ENV) VIEWS_OUT=$(VIEWS_OUT)
-EXTRACT_ENV    = EXTRACT_DEF=$(FLOW_OUT)/final.def EXTRACT_LEFS="$(LAYOUT_LEFS)" \
+VIEWS_OUT      ?= $(BUILD)/views
+VIEWS_LAYOUT   ?= $(FLOW_OUT)
+VIEWS_REVISION ?= A
+VIEWS_CORNERS  := slow typ fast
+VIEWS_MODES    := func shift
+VIEWS_ENV       = $(FLOW_ENV) FLOW_OUT=$(VIEWS_LAYOUT) VIEWS_OUT=$(VIEWS_OUT)
+EXTRACT_ENV     = EXTRACT_DEF=$(VIEWS_LAYOUT)/final.def EXTRACT_LEFS="$(LAYOUT_LEFS)" \
                  EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_OUT=$(VIEWS_OUT)/parasitics
 # The largest load that the top may put on an output, in pF, to which the
 # model check times the models, and which the models and the hand-off
 # constraints give as the outputs' limit
 VIEWS_MAX_LOAD  := 0.1
-MODEL_CHECK_ENV = CHECK_DEF=$(FLOW_OUT)/final.def CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_VIEWS=$(VIEWS_OUT) \
+MODEL_CHECK_ENV = CHECK_DEF=$(VIEWS_LAYOUT)/final.def CHECK_LEFS="$(LAYOUT_LEFS)" CHECK_VIEWS=$(VIEWS_OUT) \
                   CHECK_KIT=$(KIT_LIB_DIR) CHECK_LOAD_END=$(VIEWS_MAX_LOAD)
 # The crossings between the clocks and the bounded resets of each mode, found
 # in the routed netlist at the slow corner, with the outputs' own wire at the
@@ -301,10 +303,21 @@ CAPTURE_ENV     = CAPTURE_LEFS="$(LAYOUT_LEFS)" CAPTURE_LIBS="$(SLOW_LIBS)" CAPT
 VIEWS_RUN ?= V11
 
 .PHONY: views check-models check-model-cases
-views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
+# Revision A's views, then revision B's from its own layout into folders of
+# its own. The integration notes quote revision A's run, so revision B's
+# views are not checked against them.
+views:
+	$(MAKE) --no-print-directory views-revision
+	$(MAKE) --no-print-directory views-revision VIEWS_LAYOUT=$(ECO_OUT) VIEWS_OUT=$(BUILD)/eco/views \
+	    HANDOFF_OUT=$(BUILD)/eco/handoff VIEWS_REVISION=B VIEWS_NOTES_CHECK=
+
+VIEWS_NOTES_CHECK ?= check-notes check-note-cases
+
+.PHONY: views-revision
+views-revision: $(VIEWS_LAYOUT)/final.odb $(VIEWS_LAYOUT)/final.gds
 	rm -rf $(VIEWS_OUT)
 	mkdir -p $(VIEWS_OUT)
-	cp $(FLOW_OUT)/final.gds $(VIEWS_OUT)/$(TOP).gds
+	cp $(VIEWS_LAYOUT)/final.gds $(VIEWS_OUT)/$(TOP).gds
 	$(VIEWS_ENV) VIEWS_PART=common $(PNR_RUN) $(BLOCK_DIR)/views.tcl 2>&1 | tee $(VIEWS_OUT)/common.log
 	$(EXTRACT_ENV) $(PNR_RUN) scripts/extract_corners.tcl 2>&1 | tee $(VIEWS_OUT)/extract.log
 	mv $(VIEWS_OUT)/parasitics/slow.spef $(VIEWS_OUT)/$(TOP)_slow_1p08V_125C.spef
@@ -333,7 +346,7 @@ views: $(FLOW_OUT)/final.odb $(FLOW_OUT)/final.gds
 	    $(VIEWS_OUT)/crossings_shift_hold.tsv
 	$(MAKE) --no-print-directory abstract check-models fill-slack check-model-cases check-abstract check-abstract-cases \
 	    check-trial-cases check-crossing-cases top-route-trial top-trial chip-trial check-chip-cases figures \
-	    check-notes check-note-cases handoff
+	    $(VIEWS_NOTES_CHECK) handoff
 	ls -l $(VIEWS_OUT)
 
 # Each model against the routed block, at its mode and corner, and the
@@ -354,7 +367,7 @@ check-models:
 
 # The block's worst slack with the fill, on the views' parasitics and with
 # its own constraints of each mode, six sessions side by side
-SLACK_ENV = SLACK_DEF=$(FLOW_OUT)/final.def SLACK_LEFS="$(LAYOUT_LEFS)" SLACK_KIT=$(KIT_LIB_DIR)
+SLACK_ENV = SLACK_DEF=$(VIEWS_LAYOUT)/final.def SLACK_LEFS="$(LAYOUT_LEFS)" SLACK_KIT=$(KIT_LIB_DIR)
 
 .PHONY: fill-slack
 fill-slack:
@@ -412,7 +425,7 @@ TRIAL_ENV          = TRIAL_TECH_LEF=$(KIT_TECH_LEF) TRIAL_ABSTRACT=$(VIEWS_OUT)/
 .PHONY: abstract check-abstract check-abstract-cases check-trial-cases check-crossing-cases top-trial top-route-trial \
         handoff
 
-abstract: $(FLOW_OUT)/final.odb $(RULES_TCL)
+abstract: $(VIEWS_LAYOUT)/final.odb $(RULES_TCL)
 	$(VIEWS_ENV) $(PNR_RUN) $(BLOCK_DIR)/abstract.tcl 2>&1 | tee $(VIEWS_OUT)/abstract.log
 
 check-abstract:
@@ -558,7 +571,7 @@ top-route-trial:
 	    | tee $(VIEWS_OUT)/trial_route.log
 
 handoff:
-	scripts/gather_handoff.sh $(HANDOFF_OUT) \
+	HANDOFF_REVISION=$(VIEWS_REVISION) scripts/gather_handoff.sh $(HANDOFF_OUT) \
 	    $(addprefix $(VIEWS_OUT)/$(TOP),.gds .lef .v _pg.v) \
 	    $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_block_$(mode)_$(corner).sdc)) \
 	    $(foreach mode,$(NETLIST_SDC_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_block_$(mode)_netlist_$(corner).sdc)) \

@@ -6,12 +6,14 @@
 
 # Usage: scripts/gather_handoff.sh OUT_DIR FILE...
 # Copies each file into OUT_DIR, emptied first, and lists it in
-# OUT_DIR/MANIFEST with its size, its sha256 and the commit of the build. A
-# tree with uncommitted changes is named in the manifest as no release.
+# OUT_DIR/MANIFEST with its size, its sha256, the commit of the build and
+# the revision in HANDOFF_REVISION. A tree with uncommitted changes is named
+# in the manifest as no release.
 set -euo pipefail
 
 out=$1
 shift
+revision=${HANDOFF_REVISION:?handoff: HANDOFF_REVISION names no revision}
 if [[ $# -eq 0 ]]; then
     echo "handoff: no files given" >&2
     exit 1
@@ -57,7 +59,7 @@ done
 commit=$(git describe --always --dirty)
 changes=$(git status --porcelain | wc -l)
 {
-    echo "# Mayapple-CAC hand-off views"
+    echo "# Mayapple-CAC hand-off views, revision $revision"
     echo "# built from commit $commit on $(date -u +%Y-%m-%dT%H:%M:%SZ)"
     if [[ $changes -gt 0 ]]; then
         echo "#"
@@ -74,5 +76,5 @@ changes=$(git status --porcelain | wc -l)
 if [[ $changes -gt 0 ]]; then
     echo "handoff: $# files in $out, built from $commit with $changes uncommitted changes, NOT A RELEASE HAND-OFF"
 else
-    echo "handoff: $# files in $out, built from $commit"
+    echo "handoff: $# files in $out, revision $revision, built from $commit"
 fi
