@@ -85,6 +85,7 @@ which is the margin's scale.
 The balance's view of the fill is drawn before the supply strips and the
 filler cells, so the last fill differs from it near them. The clock check
 on the final layout is the judge. Run P5 is ``make perturb-clock`` on the
-same tree (``pix_rst_n`` moved 20.16 um, as in run P4), and its final
-layout reads 2.483 ns and 0.410 ns, so the margin holds for that move. P5
-had the clock check and the flow's timing only, not a sign-off.
+flow of this run at commit ``a5e1c49`` (``pix_rst_n`` moved 20.16 um, as
+in run P4), and its final layout reads 2.483 ns and 0.410 ns, so the
+margin holds for that move. P5 had the clock check and the flow's timing
+only, not a sign-off.

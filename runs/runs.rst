@@ -118,6 +118,16 @@ standard-cell area without macros.
    V11     611a362   views                                                                    instance-context constraints, shift
                                                                                               crossings cut to 167 points, chip trial
                                                                                               and notes check pass
+   C3      3df226f   final        +0.65     0         +0.13     0         0                   77 spare groups, tree balanced at the
+                                                                                              check's view: 2.526 and 0.424 ns
+   P5      a5e1c49   final                                                                    pix_rst_n moved 20 um: 2.483, 0.410 ns
+   M1      f3d5c96   ECO          +0.65     0         +0.13               0                   revision B from 4 spares; Via3 to
+                                                                                              TopMetal1 held in attempt 3 of 3
+   F22     3df226f   sign-off     +0.731    0         +0.131    0         0      916,836      revision A with spares: every check
+                                                                                              passes but the record (area +2.8%,
+                                                                                              power +3.1%)
+   F23     d7f2582   sign-off     +0.731    0         +0.131    0         0      916,836      revision B: SIGNOFF PASS, frozen 13 of
+                                                                                              13, record renewed
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their

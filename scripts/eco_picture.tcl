@@ -45,7 +45,8 @@ set margin [expr {20 * $units}]
 set area [lmap value [list [expr {$x1 - $margin}] [expr {$y1 - $margin}] [expr {$x2 + $margin}] [expr {$y2 + $margin}]] \
     {expr {$value / double($units)}}]
 puts "picture: [llength $names] nets in ([join $area {, }]) um"
-save_image -area $area -width 1600 \
+set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -area $area -width $width \
     -display_option {Layers/TopMetal1 false} \
     -display_option {Layers/TopVia1 false} \
     -display_option {Layers/TopMetal2 false} \
