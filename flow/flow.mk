@@ -118,7 +118,8 @@ $(FLOW_OUT)/final.gds: $(FLOW_OUT)/gds.sha256
 # ------------------------------------------------------------------------------
 
 # Revision B is made from revision A's final database by a metal-only change
-# from spare cells, and streamed alike
+# from spare cells, with its netlist, DEF and parasitics beside its database,
+# and streamed alike
 ECO_OUT := $(BUILD)/eco/flow
 
 .PHONY: eco eco-gds
@@ -134,6 +135,7 @@ $(ECO_OUT)/final.odb: $(ECO_OUT)/eco.sha256
 
 $(ECO_OUT)/final.def: $(ECO_OUT)/final.odb ;
 $(ECO_OUT)/final.v: $(ECO_OUT)/final.odb ;
+$(ECO_OUT)/final.spef: $(ECO_OUT)/final.odb ;
 
 # Its base layers are revision A's, so its Activ and GatPoly fill is copied
 # from revision A's GDS, shape for shape, where a new run of the filler

@@ -390,7 +390,10 @@ set handle [open $eco_out/spares_used.txt w]
 puts $handle [join [lsort [lmap gate $used_spares {$gate getName}]] \n]
 close $handle
 
+# Parasitics of the router's extraction with the fill, at the rules' nominal
+# values, as the stage's own output beside the database
 flow_hook_extract $flow_rcx
+write_spef $eco_out/final.spef
 foreach mode [dict keys $flow_mode_sdcs] {
     set_mode $mode
     puts "eco: mode $mode"
