@@ -128,6 +128,8 @@ standard-cell area without macros.
                                                                                               power +3.1%)
    F23     d7f2582   sign-off     +0.731    0         +0.131    0         0      916,836      revision B: SIGNOFF PASS, frozen 13 of
                                                                                               13, record renewed
+   F24     d7f2582   sign-off     +0.731    0         +0.131    0         0      916,836      revision A: SIGNOFF PASS with the record
+                                                                                              renewed
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
