@@ -25,7 +25,8 @@ that made them; the runs are listed in the runs table.
 ``make views`` builds the views from the final database into
 ``build/views``. None of them is committed, and each is rebuilt from the
 repository. The figures that these notes give from a views run are those of
-run V11, on the layout of run C2. The run writes every figure that it
+run V12, on revision A's layout of run C3, whose final DEF runs F22 to F24
+rebuild byte for byte. The run writes every figure that it
 measures into ``mayapple_cac_figures.txt`` in the views folder, and ends by
 comparing each figure that these notes quote from it with that file (section
 9.2). The views and the check that each has had are listed in the following
@@ -37,7 +38,7 @@ table, where ``CORNER`` stands for ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
    ===============================================  ======================================  ==========================================
    File                                             Content                                 Check
    ===============================================  ======================================  ==========================================
-   ``mayapple_cac.gds``                             layout with the kit's cell and SRAM     the final GDS of run C2; LVS, DRC and
+   ``mayapple_cac.gds``                             layout with the kit's cell and SRAM     the final GDS of run C3; LVS, DRC and
                                                     layouts merged, and fill                the density rules in the release's
                                                                                             sign-off run (section 8.1)
    ``mayapple_cac.lef``                             abstract: pins with antenna areas,      abstract check, routing trial and
@@ -82,13 +83,13 @@ it reads the block's metal fill and sign-off's extraction does not. The wire
 capacitance of the final layout at the rules' capacitance, summed over the
 nets, is given in the following table.
 
-.. table:: Wire capacitance of the final layout of run C2 (pF)
+.. table:: Wire capacitance of the final layout of run C3 (pF)
 
    =======================  ==========  ======
    Extraction               Fill read   Total
    =======================  ==========  ======
-   Sign-off's (run E2)      no          377.15
-   The router's (run V11)   yes         421.33
+   Sign-off's (run F24)     no          380.61
+   The router's (run V12)   yes         424.63
    =======================  ==========  ======
 
 Sign-off's extraction writes the same SPEF file with the fill and without it.
@@ -99,17 +100,17 @@ counts. Resistance is the same at every corner. The block's
 worst slack on the views' parasitics, timed with its own constraints of each
 mode (``make fill-slack``), is given in the following table.
 
-.. table:: Worst slack with the fill (run V11)
+.. table:: Worst slack with the fill (run V12)
 
    ======  ======  ==========  =========
    Mode    Corner  Setup (ns)  Hold (ns)
    ======  ======  ==========  =========
-   func    slow    +0.533      +0.405
-   func    typ     +3.445      +0.231
-   func    fast    +3.971      +0.127
-   shift   slow    +23.062     +0.405
-   shift   typ     +25.214     +0.231
-   shift   fast    +26.605     +0.127
+   func    slow    +0.500      +0.409
+   func    typ     +3.450      +0.216
+   func    fast    +3.953      +0.118
+   shift   slow    +22.844     +0.409
+   shift   typ     +25.212     +0.216
+   shift   fast    +26.471     +0.116
    ======  ======  ==========  =========
 
 Sign-off's figures of this layout (run E2), from its own extraction without
@@ -122,7 +123,7 @@ parasitics at +0.751 ns of setup, 0.08 ns below sign-off's timer.
 3. Outline and pins
 ===================
 
-.. table:: Outline (run F18)
+.. table:: Outline (run F24)
 
    ====================  ====================================================
    Item                  Value
@@ -130,7 +131,7 @@ parasitics at +0.751 ns of setup, 0.08 ns below sign-off's timer.
    Die                   2248.32 x 1732.92 um, origin at (0, 0)
    Core                  2228.16 x 1712.34 um, 10.08 um in x and 10.29 um in
                          y inside the die
-   Utilization           0.548 of the core in the final layout (cells and
+   Utilization           0.555 of the core in the final layout (cells and
                          macros, fill cells left out)
    Macros                eight RM_IHPSG13_1P_512x64_c2_bm_bist, in four line
                          buffer pairs along the north and south edges
@@ -257,7 +258,7 @@ stripes cross them, and connects the block's pins to its nets by name. The
 trial top of section 9 lays TopMetal2 stripes 10 um wide at a 40 um pitch,
 alternating ``VDD`` and ``VSS``, across the placed block. This gave 2365 vias
 on ``VDD`` and 2464 on ``VSS``, with every one of the 111 stripes joined, in
-both R0 and MY (run V11).
+both R0 and MY (run V12).
 
 The sign-off command feeds each rail at the points where a chip TopMetal2
 grid of 10 um straps at an 80 um pitch for each net (``VDD`` at y = 40 + 80k
@@ -276,9 +277,9 @@ the feed points, and the block's figure must then be rerun.
 ``pix_clk`` (8.658 ns) and ``reg_clk`` (20 ns) are asynchronous to each
 other. In scan shift both ports carry the tester clock (40 ns). The block's
 trees are built and balanced inside it: the pixel-clock insertion delay is
-2.465 ns and the skew 0.469 ns over every sink, the macros' clock pins
-included, at the slow corner with the fill and the 5% derates (run C2).
-With ``pix_rst_n`` moved 20 um they are 2.493 and 0.469 ns (run P4).
+2.526 ns and the skew 0.424 ns over every sink, the macros' clock pins
+included, at the slow corner with the fill and the 5% derates (runs C3 and
+F22). With ``pix_rst_n`` moved 20 um they are 2.483 and 0.410 ns (run P5).
 
 5.1 Clock latency
 -----------------
@@ -292,15 +293,15 @@ rising-edge flops that clock nothing, as sign-off takes it. The earliest and
 latest arrivals are without derates, over every register and macro, and are
 the models' clock tree paths.
 
-.. table:: Clock latency after the clock pin (run V11)
+.. table:: Clock latency after the clock pin (run V12)
 
    ======  ============  ==================  ============  ==================
    Corner  ``pix_clk``   ``pix_clk``         ``reg_clk``   ``reg_clk``
            mean (ns)     earliest, latest    mean (ns)     earliest, latest
    ======  ============  ==================  ============  ==================
-   slow    2.198         2.072, 2.316        0.360         0.351, 0.368
-   typ     1.416         1.329, 1.510        0.231         0.224, 0.237
-   fast    0.982         0.910, 1.064        0.161         0.155, 0.166
+   slow    2.286         2.183, 2.375        0.358         0.350, 0.364
+   typ     1.469         1.393, 1.539        0.229         0.224, 0.234
+   fast    1.018         0.952, 1.078        0.160         0.155, 0.164
    ======  ============  ==================  ============  ==================
 
 The latency is taken on the views' parasitics, which hold the fill (section
@@ -317,8 +318,8 @@ The port budgets of the block's constraints count from the block's mean
 clock arrival at its registers, not from its clock pin. Referred to the clock
 pin, an input delay is the budget plus the mean latency of the corner
 (section 5.1), and an output delay is the budget minus it. At the slow
-corner the latest input delay of ``vin_*`` is thus 3.5 + 2.198 = 5.698 ns
-after the edge at ``pix_clk``, and the earliest 2.198 ns (run V11). The hand-off
+corner the latest input delay of ``vin_*`` is thus 3.5 + 2.286 = 5.786 ns
+after the edge at ``pix_clk``, and the earliest 2.286 ns (run V12). The hand-off
 constraints of section 5.3 give the budgets in this form. The budgets of the
 functional mode are listed in the following table.
 
@@ -415,7 +416,7 @@ The shift constraints bound the paths between the registers of the two
 clocks by one tester period and take them out of hold (section 7.1). A model
 holds no such path, so the model files leave these exceptions out, but a
 session that times the routed netlist with the model file sees their hold:
--1.349 ns at the slow corner (run V11). The netlist files therefore add them,
+-1.471 ns at the slow corner (run V12). The netlist files therefore add them,
 with the launch registers as cells and the capture points as pins of the
 routed netlist, and only at the capture points whose hold fails without them,
 or comes within 10 ps of it, at some corner (section 7.1). The names are
@@ -432,14 +433,14 @@ bounds through the resets' port buffers, so that they hold whatever the chip
 names its clocks and ports. The points of each file are given in the
 following table.
 
-.. table:: Crossings of the instance-context files (run V11)
+.. table:: Crossings of the instance-context files (run V12)
 
    ======  =====================  ================  ==============
    Mode    Crossing               Launch registers  Capture points
    ======  =====================  ================  ==============
    func    reg_clk to pix_clk     37                183
    func    pix_clk to reg_clk     33                33
-   shift   reg_clk to pix_clk     37                167
+   shift   reg_clk to pix_clk     37                170
    shift   pix_clk to reg_clk     0                 0
    ======  =====================  ================  ==============
 
@@ -556,24 +557,24 @@ exceptions are made, which are listed in the following table.
                                                      sign-off's timer, with 27 ns of slack left
    ===========================  ===================  ==================================================
 
-The results of run V11 are listed in the following table, as the model's
+The results of run V12 are listed in the following table, as the model's
 slack less the block's, worst at any port and point.
 
-.. table:: Model check (run V11)
+.. table:: Model check (run V12)
 
    ======  ======  =============  ==========  ==========  ==========  ======
    Mode    Corner  Figures timed  Setup (ns)  Hold (ns)   Latency     Result
                                                           (ns)
    ======  ======  =============  ==========  ==========  ==========  ======
-   func    slow    1114           -0.0037     -0.0083     -0.0007     pass
-   func    typ     1114           -0.0021     -0.0033     +0.0004     pass
-   func    fast    1114           -0.0016     -0.0021     +0.0007     pass
-   shift   slow    1242           -0.0037     -0.0083     -0.0007     pass
-   shift   typ     1242           -0.0021     -0.0033     +0.0004     pass
-   shift   fast    1242           -0.0016     -0.0021     +0.0007     pass
+   func    slow    1114           -0.0033     -0.0085     0.0006      pass
+   func    typ     1114           -0.0028     -0.0040     +0.0003     pass
+   func    fast    1114           -0.0017     -0.0016     +0.0004     pass
+   shift   slow    1242           -0.0069     -0.0085     0.0006      pass
+   shift   typ     1242           -0.0028     -0.0040     +0.0003     pass
+   shift   fast    1242           -0.0017     -0.0016     +0.0004     pass
    ======  ======  =============  ==========  ==========  ==========  ======
 
-Every figure of run V11 is within 10 ps, the setup of ``scan_out[0]`` to
+Every figure of run V12 is within 10 ps, the setup of ``scan_out[0]`` to
 ``scan_out[6]`` in shift mode included, which in run V1 had needed its
 exception (62 ps at the slow corner). The latency column is the worst of the
 clock tree paths and the mean latency. The check fails at each of the four
@@ -600,8 +601,8 @@ and video output resumes with the first frame that starts after the release.
 =======
 
 Every flip-flop is a scan flop, in eight chains: seven on ``pix_clk``
-(943 or 944 flops each) and one on ``reg_clk`` (76 flops), run C2, whose
-placement is that of release 1.0. Chain
+(954 or 955 flops each, spare flops included) and one on ``reg_clk`` (76
+flops), run F22. Chain
 ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In scan mode
 ``scan_mode`` is high, which bypasses both reset synchronizers so that the
 tester drives the resets, and ``scan_en`` selects shift. The chains cross no
@@ -635,13 +636,13 @@ registers. The capture points and those that miss hold are given by clock in
 the following table. The pixel-clock points of the slow and typical corners
 are among those of the fast corner.
 
-.. table:: Capture points of the shift crossings (run V11)
+.. table:: Capture points of the shift crossings (run V12)
 
    ============  ========  ==========  ==========  ==========  ===========  ==========  ======
    Captured by   Capture   Miss hold,  Miss hold,  Miss hold,  Within       Kept in     Masked
                  points    slow        typ         fast        10 ps, any   exceptions
    ============  ========  ==========  ==========  ==========  ===========  ==========  ======
-   ``pix_clk``   183       133         149         164         3            167         166
+   ``pix_clk``   183       147         151         170         0            170         169
    ``reg_clk``   33        0           0           0           0            0           0
    ============  ========  ==========  ==========  ==========  ===========  ==========  ======
 
@@ -649,9 +650,9 @@ The shift exceptions between the clocks, a bound of one tester period and
 no hold check, are kept at the capture points that miss hold at some corner,
 and at those whose hold slack comes within 10 ps of it. The 10 ps is the
 tolerance to which the model check holds two timers together (section 5.4),
-so a chip's timer may read such a point on the other side. Three read-data
-flops of the register port are kept for this reason, at +0.2 to +2.5 ps at the
-fast corner. The other capture points are timed as any path between the two
+so a chip's timer may read such a point on the other side. In run V12 no
+point comes that close, so none is kept for this reason alone. The other
+capture points are timed as any path between the two
 clocks, which both carry the tester clock in shift, and meet setup and hold.
 Among the kept points is the enable of the clock gate
 ``u_regs.u_config_gate.u_cell``, which is not a scan cell and cannot be
@@ -661,7 +662,7 @@ and are listed already, so the gate adds no flop to the masks.
 The flops to mask are handed off in ``mayapple_cac_capture_points.txt``,
 which ``scripts/narrow_crossings.py`` writes from the same views run. It
 holds one instance name of the netlist a line, under a header line for the
-clock that captures it, ``[pix_clk]`` (166 names), after comment lines that
+clock that captures it, ``[pix_clk]`` (169 names), after comment lines that
 start with ``#``. Every name is a scan flop. A clock none of whose flops
 needs a mask has a comment line and no header, which is the case of
 ``reg_clk``.
@@ -687,14 +688,14 @@ points. Without them the routed netlist misses hold at kept points and at no
 other endpoint, as the following table gives for each corner (``make
 check-crossing-cases``).
 
-.. table:: Hold of the shift netlist without the crossing exceptions (run V11)
+.. table:: Hold of the shift netlist without the crossing exceptions (run V12)
 
    ======  ==============================  ===============  ================
    Corner  Capture points that miss hold   Worst hold (ns)  Other endpoints
    ======  ==============================  ===============  ================
-   slow    133 of 216                      -1.349           none
-   typ     149 of 216                      -0.898           none
-   fast    164 of 216                      -0.667           none
+   slow    147 of 216                      -1.471           none
+   typ     151 of 216                      -0.969           none
+   fast    170 of 216                      -0.712           none
    ======  ==============================  ===============  ================
 
 8. Manufacturability rules
@@ -784,17 +785,17 @@ which the block's own constraints take out of hold. The worst of them is
 +0.012 ns at the fast corner, just outside the 10 ps margin. The worst slack
 of these sessions is given in the following table.
 
-.. table:: Routed netlist in the trial (run V11)
+.. table:: Routed netlist in the trial (run V12)
 
    ======  ======  ===========================================  ==========  =========
    Mode    Corner  Constraints                                  Setup (ns)  Hold (ns)
    ======  ======  ===========================================  ==========  =========
-   func    slow    ``mayapple_cac_block_func_CORNER.sdc``       +0.533      +0.405
-   func    typ     ``mayapple_cac_block_func_CORNER.sdc``       +3.445      +0.231
-   func    fast    ``mayapple_cac_block_func_CORNER.sdc``       +3.938      +0.127
-   shift   slow    ``mayapple_cac_block_shift_netlist_CORNER``  +23.179     +0.405
-   shift   typ     ``mayapple_cac_block_shift_netlist_CORNER``  +25.399     +0.208
-   shift   fast    ``mayapple_cac_block_shift_netlist_CORNER``  +26.649     +0.012
+   func    slow    ``mayapple_cac_block_func_CORNER.sdc``       +0.500      +0.409
+   func    typ     ``mayapple_cac_block_func_CORNER.sdc``       +3.450      +0.216
+   func    fast    ``mayapple_cac_block_func_CORNER.sdc``       +3.938      +0.118
+   shift   slow    ``mayapple_cac_block_shift_netlist_CORNER``  +22.969     +0.409
+   shift   typ     ``mayapple_cac_block_shift_netlist_CORNER``  +25.287     +0.216
+   shift   fast    ``mayapple_cac_block_shift_netlist_CORNER``  +26.509     +0.025
    ======  ======  ===========================================  ==========  =========
 
 A second trial, run by the flow's router, routes a chip net to every signal
@@ -830,19 +831,19 @@ The results are given in the following table, with the points at which the
 same session fails without the instance-context file (``make
 check-chip-cases``).
 
-.. table:: Chip trial (run V11)
+.. table:: Chip trial (run V12)
 
    ======  ======  ==========  =========  ===============  ==============  ==============
    Mode    Corner  Setup (ns)  Hold (ns)  Without the      Of them setup,  Outputs
                                           file, failing    hold            without a
                                           timing points                    limit
    ======  ======  ==========  =========  ===============  ==============  ==============
-   func    slow    +0.533      +0.405     217              216, 133        74
-   func    typ     +3.445      +0.231     217              216, 149        74
-   func    fast    +3.945      +0.127     217              216, 163        74
-   shift   slow    +23.176     +0.405     133              0, 133          74
-   shift   typ     +25.396     +0.209     149              0, 149          74
-   shift   fast    +26.646     +0.013     163              0, 163          74
+   func    slow    +0.500      +0.409     217              216, 147        74
+   func    typ     +3.450      +0.216     217              216, 151        74
+   func    fast    +3.945      +0.118     217              216, 170        74
+   shift   slow    +22.966     +0.409     147              0, 147          74
+   shift   typ     +25.284     +0.216     151              0, 151          74
+   shift   fast    +26.506     +0.026     170              0, 170          74
    ======  ======  ==========  =========  ===============  ==============  ==============
 
 Without the file every failing point is a capture point of the crossings,
@@ -873,7 +874,10 @@ of section 9. It fails on a figure that differs at the digits quoted, on a
 table or sentence that it cannot find, and on a title that names another
 run. It is seen to fail on a copy of these notes whose worked budget takes
 the latency of an older layout (``make check-note-cases``). A views run is
-named by ``VIEWS_RUN``, and its name in these notes is changed with it.
+named by ``VIEWS_RUN``. The figures that the check compares, and the run's
+name in those titles, are written into these notes from a run's figures file
+by ``scripts/renew_note_figures.py`` (``make renew-notes``), as they are for
+run V12. The prose around them is kept by hand.
 
 9.3 Hand-off folder
 -------------------
@@ -966,7 +970,7 @@ sign-off pending list. Those that touch the top are:
   the block (section 8.1).
 - Verification: mutants 27 and 105 of the sign-off survive, reached by no
   input that keeps the blanking rule. A shift-mode capture that pulses
-  ``pix_clk`` and ``reg_clk`` on the same edge misses hold at 164 capture
+  ``pix_clk`` and ``reg_clk`` on the same edge misses hold at 170 capture
   points, so the test patterns must keep to the rule of section 7.1. The Mayapple-CAC verification document lists these
   and the bench's other known weaknesses.
 - The memories are not scanned, and their wrappers tie the macros' own test
@@ -990,4 +994,4 @@ sign-off pending list. Those that touch the top are:
   gives. Sign-off's extraction reads the strips, which are supply wires, but
   not the fill, so the signed-off slack leaves the fill out. The hand-off
   parasitics and models hold the fill, from the router's extraction, and the
-  block's worst slack on them is given in section 2 (run V11).
+  block's worst slack on them is given in section 2 (run V12).

@@ -302,7 +302,7 @@ CAPTURE_ENV     = CAPTURE_LEFS="$(LAYOUT_LEFS)" CAPTURE_LIBS="$(SLOW_LIBS)" CAPT
                   CAPTURE_SPEF=$(VIEWS_OUT)/$(TOP)_fast_1p32V_m40C.spef CAPTURE_OUT=$(VIEWS_OUT)
 # The run that the integration notes take their figures from, which the
 # figures file names
-VIEWS_RUN ?= V11
+VIEWS_RUN ?= V12
 
 .PHONY: views check-models check-model-cases
 # Revision A's views, then revision B's from its own layout into folders of
@@ -546,12 +546,16 @@ check-chip-cases:
 # the worked budget of the slow corner taken from an older latency.
 NOTES := doc/integration.rst
 
-.PHONY: figures check-notes check-note-cases
+.PHONY: figures check-notes check-note-cases renew-notes
 figures:
 	python3 scripts/views_figures.py $(VIEWS_OUT) $(VIEWS_RUN) $(VIEWS_OUT)/$(TOP)_figures.txt
 
 check-notes:
 	python3 scripts/check_note_figures.py $(NOTES) $(VIEWS_OUT)/$(TOP)_figures.txt
+
+# The notes' quoted figures written anew from a views run's figures file
+renew-notes:
+	python3 scripts/renew_note_figures.py $(NOTES) $(VIEWS_OUT)/$(TOP)_figures.txt
 
 check-note-cases:
 	mkdir -p $(VIEWS_OUT)/cases

@@ -130,6 +130,8 @@ standard-cell area without macros.
                                                                                               13, record renewed
    F24     d7f2582   sign-off     +0.731    0         +0.131    0         0      916,836      revision A: SIGNOFF PASS with the record
                                                                                               renewed
+   V12     c446021   views                                                                    views of revisions A and B pass; notes
+                                                                                              renewed from the run's figures
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
