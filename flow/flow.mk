@@ -302,16 +302,16 @@ CAPTURE_ENV     = CAPTURE_LEFS="$(LAYOUT_LEFS)" CAPTURE_LIBS="$(SLOW_LIBS)" CAPT
                   CAPTURE_SPEF=$(VIEWS_OUT)/$(TOP)_fast_1p32V_m40C.spef CAPTURE_OUT=$(VIEWS_OUT)
 # The run that the integration notes take their figures from, which the
 # figures file names
-VIEWS_RUN ?= V12
+VIEWS_RUN ?= V13
 
 .PHONY: views check-models check-model-cases
 # Revision A's views, then revision B's from its own layout into folders of
-# its own. The integration notes quote revision A's run, so revision B's
-# views are not checked against them.
+# its own. Each is checked against the integration notes' figures of its own
+# revision.
 views:
 	$(MAKE) --no-print-directory views-revision
 	$(MAKE) --no-print-directory views-revision VIEWS_LAYOUT=$(ECO_OUT) VIEWS_OUT=$(BUILD)/eco/views \
-	    HANDOFF_OUT=$(BUILD)/eco/handoff VIEWS_REVISION=B VIEWS_NOTES_CHECK=
+	    HANDOFF_OUT=$(BUILD)/eco/handoff VIEWS_REVISION=B
 
 VIEWS_NOTES_CHECK ?= check-notes check-note-cases
 
@@ -541,8 +541,9 @@ check-chip-cases:
 	VIEWS_OUT=$(VIEWS_OUT) KIT_LIB_DIR=$(KIT_LIB_DIR) STA=$(STA) tests/cases/run_chip_cases.sh 2>&1 \
 	    | tee $(VIEWS_OUT)/chip_cases.log
 
-# The figures that the views measured, and the integration notes' figures
-# compared with them. The comparison must fail on a copy of the notes with
+# The figures that the views measured, and the integration notes' figures of
+# the revision compared with them. The comparison must fail on figures whose
+# slow setup is 0.4 ns lower, and for revision A on a copy of the notes with
 # the worked budget of the slow corner taken from an older latency.
 NOTES := doc/integration.rst
 
@@ -551,21 +552,35 @@ figures:
 	python3 scripts/views_figures.py $(VIEWS_OUT) $(VIEWS_RUN) $(VIEWS_OUT)/$(TOP)_figures.txt
 
 check-notes:
-	python3 scripts/check_note_figures.py $(NOTES) $(VIEWS_OUT)/$(TOP)_figures.txt
+	python3 scripts/check_note_figures.py --revision $(VIEWS_REVISION) $(NOTES) $(VIEWS_OUT)/$(TOP)_figures.txt
 
-# The notes' quoted figures written anew from a views run's figures file
+# The notes' quoted figures of both revisions written anew from their views
+# runs' figures files
 renew-notes:
-	python3 scripts/renew_note_figures.py $(NOTES) $(VIEWS_OUT)/$(TOP)_figures.txt
+	python3 scripts/renew_note_figures.py --revision A $(NOTES) $(BUILD)/views/$(TOP)_figures.txt
+	python3 scripts/renew_note_figures.py --revision B $(NOTES) $(BUILD)/eco/views/$(TOP)_figures.txt
 
 check-note-cases:
 	mkdir -p $(VIEWS_OUT)/cases
-	sed -E 's/3\.5 \+ [0-9.]+ = [0-9.]+ ns/3.5 + 2.360 = 5.860 ns/' $(NOTES) >$(VIEWS_OUT)/cases/integration_old_latency.rst
-	! cmp -s $(NOTES) $(VIEWS_OUT)/cases/integration_old_latency.rst
-	if python3 scripts/check_note_figures.py $(VIEWS_OUT)/cases/integration_old_latency.rst \
-	        $(VIEWS_OUT)/$(TOP)_figures.txt >$(VIEWS_OUT)/cases/notes_old_latency.log 2>&1; then \
-	    echo "case notes_old_latency: NOT caught"; exit 1; \
+	awk '$$1 == "fill.func.slow.setup" { printf "%s %+.3f\n", $$1, $$2 - 0.4; next } { print }' \
+	    $(VIEWS_OUT)/$(TOP)_figures.txt >$(VIEWS_OUT)/cases/figures_lower_setup.txt
+	! cmp -s $(VIEWS_OUT)/$(TOP)_figures.txt $(VIEWS_OUT)/cases/figures_lower_setup.txt
+	if python3 scripts/check_note_figures.py --revision $(VIEWS_REVISION) $(NOTES) \
+	        $(VIEWS_OUT)/cases/figures_lower_setup.txt >$(VIEWS_OUT)/cases/notes_lower_setup.log 2>&1; then \
+	    echo "case notes_lower_setup: NOT caught"; exit 1; \
 	fi; \
-	echo "case notes_old_latency: failed as expected: $$(grep -c MISMATCH $(VIEWS_OUT)/cases/notes_old_latency.log) figures differ"
+	echo "case notes_lower_setup: failed as expected: $$(grep -c MISMATCH $(VIEWS_OUT)/cases/notes_lower_setup.log) figures differ"
+	if [ "$(VIEWS_REVISION)" = A ]; then \
+	    sed -E 's/3\.5 \+ [0-9.]+ = [0-9.]+ ns/3.5 + 2.360 = 5.860 ns/' $(NOTES) >$(VIEWS_OUT)/cases/integration_old_latency.rst; \
+	    if cmp -s $(NOTES) $(VIEWS_OUT)/cases/integration_old_latency.rst; then \
+	        echo "case notes_old_latency: the copy equals the notes"; exit 1; \
+	    fi; \
+	    if python3 scripts/check_note_figures.py $(VIEWS_OUT)/cases/integration_old_latency.rst \
+	            $(VIEWS_OUT)/$(TOP)_figures.txt >$(VIEWS_OUT)/cases/notes_old_latency.log 2>&1; then \
+	        echo "case notes_old_latency: NOT caught"; exit 1; \
+	    fi; \
+	    echo "case notes_old_latency: failed as expected: $$(grep -c MISMATCH $(VIEWS_OUT)/cases/notes_old_latency.log) figures differ"; \
+	fi
 
 # The chip's router takes a net to every pin and one across the block on a
 # reserved Metal5 track. The open tools' global router widens a block's

@@ -4,13 +4,14 @@
 # Integration notes' figures against a views run
 # ==============================================================================
 
-"""Usage: check_note_figures.py NOTES FIGURES
+"""Usage: check_note_figures.py [--revision A|B] NOTES FIGURES
 
 Compares every figure that the integration notes quote from the views run
-with the figures file that the run wrote. Each table below must be found
-under its title, which names the run, and each sentence below must be found
-with its figures. A figure quoted with fewer digits than the file has is
-compared at the digits quoted."""
+of one revision (A unless given) with the figures file that the run wrote
+for it. Each table of that revision must be found under its title, which
+names the run, and each of its sentences must be found with its figures. A
+figure quoted with fewer digits than the file has is compared at the digits
+quoted."""
 
 import re
 import sys
@@ -45,6 +46,14 @@ TABLES = [
       "chip.bare.{mode}.{corner}.setup", "chip.bare.{mode}.{corner}.hold", "chip.bare.{mode}.{corner}.loads"]),
 ]
 
+# Revision B's own timing, from its views, in the section on revision B
+TABLES_B = [
+    ("Timing of revision B with the fill", ("mode", "corner"),
+     ["fill.{mode}.{corner}.setup", "fill.{mode}.{corner}.hold"]),
+    ("Clock latency of revision B", ("corner",),
+     ["latency.{corner}.pix_clk.mean", "latency.{corner}.reg_clk.mean"]),
+]
+
 # Rows whose label is not the figure's own name
 LABELS = {"clock": {"``pix_clk``": "pix_clk", "``reg_clk``": "reg_clk",
                     "reg_clk to pix_clk": "reg_clk", "pix_clk to reg_clk": "pix_clk"}}
@@ -63,6 +72,8 @@ SENTENCES = [
     (r"reserved track at y = ([\d.]+) um in the block", ["route.track_y"]),
     (r"asynchronous groups left all (\d+) capture points", ["chip.groups.untimed"]),
 ]
+
+SENTENCES_B = []
 
 TOKEN = re.compile(r"[-+]?\d[\d,]*(?:\.\d+)?|\bpass\b|\bnone\b")
 
@@ -89,11 +100,28 @@ def same(quoted, measured):
     return abs(quoted_value - measured_value) <= 0.5 * 10 ** -digits + 1e-12
 
 
-def main():
-    if len(sys.argv) != 3:
-        print(__doc__)
+def revision_checks(revision):
+    if revision == "A":
+        return TABLES, SENTENCES
+    if revision == "B":
+        return TABLES_B, SENTENCES_B
+    sys.exit(f"notes: revision '{revision}' is not A or B")
+
+
+def arguments(argv, usage=__doc__):
+    revision = "A"
+    if len(argv) == 5 and argv[1] == "--revision":
+        revision = argv[2]
+        argv = argv[:1] + argv[3:]
+    if len(argv) != 3:
+        print(usage)
         sys.exit(2)
-    notes, figures_file = sys.argv[1:]
+    return revision, argv[1], argv[2]
+
+
+def main():
+    revision, notes, figures_file = arguments(sys.argv)
+    tables_checked, sentences_checked = revision_checks(revision)
     figures = read_figures(figures_file)
     run = figures.get("run")
     with open(notes) as handle:
@@ -117,7 +145,7 @@ def main():
         titles = [node.astext() for node in table.findall(docutils.nodes.title)]
         if titles:
             tables.setdefault(titles[0], table)
-    for title, labels, templates in TABLES:
+    for title, labels, templates in tables_checked:
         found = [name for name in tables if name.startswith(title + " (run")]
         if len(found) != 1:
             problems.append(f"table '{title} (run {run})' is not in the notes")
@@ -146,7 +174,7 @@ def main():
             problems.append(f"'{title}' has no row")
 
     flat = re.sub(r"\s+", " ", source)
-    for pattern, names in SENTENCES:
+    for pattern, names in sentences_checked:
         match = re.search(pattern, flat)
         if not match:
             problems.append(f"no sentence like '{pattern}' in the notes")
@@ -157,9 +185,12 @@ def main():
     for problem in problems:
         print(f"notes: {problem}")
     if problems:
-        print(f"notes: {len(problems)} problems in {compared} figures compared with run {run} FAIL")
+        print(f"notes: {len(problems)} problems in {compared} figures of revision {revision} compared with run {run} FAIL")
         sys.exit(1)
-    print(f"notes: {compared} figures of {notes} agree with run {run} PASS")
+    if not compared:
+        print(f"notes: no figure of revision {revision} compared with run {run} FAIL")
+        sys.exit(1)
+    print(f"notes: {compared} figures of revision {revision} in {notes} agree with run {run} PASS")
 
 
 if __name__ == "__main__":

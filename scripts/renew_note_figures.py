@@ -4,12 +4,13 @@
 # Integration notes' figures rewritten from a views run
 # ==============================================================================
 
-"""Usage: renew_note_figures.py NOTES FIGURES
+"""Usage: renew_note_figures.py [--revision A|B] NOTES FIGURES
 
-Rewrites in place every figure that scripts/check_note_figures.py compares,
-in the same tables and sentences, with the figures file of a views run, at
-the digits that the notes quote, and names that run in the tables' titles.
-A figure that no longer fits its table column stops the rewrite."""
+Rewrites in place every figure of one revision (A unless given) that
+scripts/check_note_figures.py compares, in the same tables and sentences,
+with the figures file of that revision's views run, at the digits that the
+notes quote, and names that run in the tables' titles. A figure that no
+longer fits its table column stops the rewrite."""
 
 import os
 import re
@@ -35,8 +36,8 @@ def formatted(quoted, measured):
     return text
 
 
-def renew_tables(lines, figures, run):
-    for title, labels, templates in check.TABLES:
+def renew_tables(lines, figures, run, tables):
+    for title, labels, templates in tables:
         heads = [i for i, line in enumerate(lines) if re.match(rf"\.\. table:: {re.escape(title)} \(run \w+\)$", line)]
         if len(heads) != 1:
             sys.exit(f"renew: table '{title}' found {len(heads)} times")
@@ -75,8 +76,8 @@ def renew_tables(lines, figures, run):
             lines[index] = line.rstrip()
 
 
-def renew_sentences(source, figures):
-    for pattern, names in check.SENTENCES:
+def renew_sentences(source, figures, sentences):
+    for pattern, names in sentences:
         loose = pattern.replace(" +", r"\s+").replace(" ", r"\s+")
         match = re.search(loose, source)
         if not match:
@@ -91,21 +92,19 @@ def renew_sentences(source, figures):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print(__doc__)
-        sys.exit(2)
-    notes, figures_file = sys.argv[1:]
+    revision, notes, figures_file = check.arguments(sys.argv, __doc__)
+    tables, sentences = check.revision_checks(revision)
     figures = check.read_figures(figures_file)
     run = figures.get("run")
     if not run:
         sys.exit(f"renew: {figures_file} names no run")
     with open(notes) as handle:
         lines = handle.read().split("\n")
-    renew_tables(lines, figures, run)
-    source = renew_sentences("\n".join(lines), figures)
+    renew_tables(lines, figures, run, tables)
+    source = renew_sentences("\n".join(lines), figures, sentences)
     with open(notes, "w") as handle:
         handle.write(source)
-    print(f"renew: {notes} takes the figures of run {run}")
+    print(f"renew: {notes} takes revision {revision}'s figures of run {run}")
 
 
 if __name__ == "__main__":
