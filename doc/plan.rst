@@ -901,7 +901,9 @@ The routes follow three rules. Every net whose pins changed is routed again
 on Metal2 and Metal3. Every other net is held as fixed metal, because the
 router otherwise moves nets out of its way and may take a moved one onto
 Metal4. Nets with lower wires alone within 2 um of a changed cell are routed
-again as well, since held wires can shut in a spare's pins. A changed net
+again as well, since held wires can shut in a spare's pins. Clock nets are
+held even there, so that the tree keeps the wires that it was balanced with.
+A changed net
 that has wires on Metal4 or above and lost one pin keeps every wire but the
 lower ones that led to that pin alone, and its new pins are routed to the end
 of that cut. A new wire that breaks an antenna rule takes a spare diode.

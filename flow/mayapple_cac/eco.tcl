@@ -96,7 +96,8 @@ use [flow_eco_gate sg13g2_mux2_1 [dict create A0 tie_high A1 [[$data_1 getNet] g
 # lower layers alone. The router moves other nets out of its way, and once
 # moved one that had only lower wires took Metal4, so every other net is
 # held as fixed metal. Held wires then shut in a spare's pins, so the nets
-# with lower wires alone near the changed cells are routed again as well.
+# with lower wires alone near the changed cells are routed again as well,
+# except clock nets, whose wires stay as the tree was balanced.
 set layers [lmap layer [[ord::get_db_tech] getLayers] {expr {[$layer getType] eq "ROUTING" ? [$layer getName] : [continue]}}]
 set upper [lsort [split [exec python3 $flow_root/scripts/route_layers.py $flow_out/final.def [join $layers ,] \
     {*}$eco_held_layers 2>@ stderr] \n]]
@@ -117,7 +118,7 @@ proc eco_route {changed cells report} {
             continue
         }
         set near 0
-        if {[lsearch -sorted $::upper [$net getName]] < 0} {
+        if {[$net getSigType] ne "CLOCK" && [lsearch -sorted $::upper [$net getName]] < 0} {
             set box [[$net getWire] getBBox]
             foreach window $windows {
                 lassign $window x1 y1 x2 y2
