@@ -903,6 +903,10 @@ router otherwise moves nets out of its way and may take a moved one onto
 Metal4. Nets with lower wires alone within 2 um of a changed cell are routed
 again as well, since held wires can shut in a spare's pins. Clock nets are
 held even there, so that the tree keeps the wires that it was balanced with.
+``make check-eco`` compares every clock net's connections and wires with
+revision A's (``scripts/check_clock_wires.py``), and the comparison fails on
+a copy of revision A's layout with one clock wire moved by a track
+(``make clock-wire-cases``).
 A changed net
 that has wires on Metal4 or above and lost one pin keeps every wire but the
 lower ones that led to that pin alone, and its new pins are routed to the end

@@ -168,6 +168,25 @@ check-eco: $(ECO_OUT)/final.odb $(ECO_OUT)/final.gds
 	    -r scripts/check_chip_layers.py 2>&1 | tee $(ECO_OUT)/check_chip_layers.log
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_OUT)/final.v SCAN_REPORT=$(FLOW_OUT)/place.log \
 	    SCAN_DIR=$(BUILD)/scan/eco_final
+	python3 scripts/check_clock_wires.py $(FLOW_OUT)/final.def $(ECO_OUT)/final.def 2>&1 \
+	    | tee $(ECO_OUT)/check_clock_wires.log
+	$(MAKE) --no-print-directory clock-wire-cases
+
+# The clock-wire check must fail on a copy of revision A's layout in which
+# one Metal3 wire of a clock net is moved by one track
+.PHONY: clock-wire-cases
+clock-wire-cases: $(FLOW_OUT)/final.def
+	mkdir -p $(BUILD)/eco/cases
+	python3 -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    start = text.index("+ USE CLOCK"); match = re.compile(r"NEW Metal3 \( (\d+) ").search(text, start); \
+	    value = str(int(match.group(1)) + 480); \
+	    open(sys.argv[2], "w").write(text[:match.start(1)] + value + text[match.end(1):])' \
+	    $(FLOW_OUT)/final.def $(BUILD)/eco/cases/clock_wire_moved.def
+	if python3 scripts/check_clock_wires.py $(FLOW_OUT)/final.def $(BUILD)/eco/cases/clock_wire_moved.def \
+	        >$(BUILD)/eco/cases/clock_wire_moved.log 2>&1; then \
+	    echo "case clock_wire_moved: NOT caught"; exit 1; \
+	fi; \
+	echo "case clock_wire_moved: failed as expected: $$(tail -n 1 $(BUILD)/eco/cases/clock_wire_moved.log)"
 
 place-picture: $(FLOW_OUT)/place.png
 
