@@ -83,8 +83,11 @@ A reading of the implemented scripts after the first sign-off found the
 faults in the following table. Each was shown by the check or run in the
 last column, and each is fixed at its cause except where the row says
 otherwise. IR-8 to IR-14 come from a reading of the repository after run F12,
-IR-15 from run F14, and IR-16 to IR-21 from a reading of release 1.0 and
-its hand-off (runs F16 and V8).
+IR-15 from run F14, IR-16 to IR-21 from a reading of release 1.0 and its
+hand-off (runs F16 and V8), IR-22 to IR-30 from a reading of release 1.1 and
+the work on spares and revision B, and IR-31 to IR-38 from the work and runs
+of release 1.2. IR-38 was found in the revision B of commit ``7945ba9``,
+the first candidate for release 1.2, and is fixed in release 1.2.
 
 .. table:: Implementation findings
 
@@ -213,6 +216,36 @@ its hand-off (runs F16 and V8).
    IR-30  moderate  Release 1.1's commit held release 1.0's       Release 1.1 named as ``1d50c84``; from 1.2 on   runs F20 and F21
                     record, against which it moves power by       the release commit holds its renewed record.
                     8.5%, beyond the record bar.
+   IR-31  serious   The spares move placement and add 2.8% of     Revision A built again with its spares and      runs F22 and F24, and the clean-checkout
+                    area and 3.1% of power, so release 1.1's      signed off, with its record renewed from run    runs F25 and F27 against the committed
+                    sign-off no longer held for revision A.       F24 and committed before the release run.       record
+   IR-32  moderate  ``CONTROL.MODE`` 3 was a second code for      Revision B section of the interface document:   bench run ``hold`` on revision B, which
+                    bypass, and a hold mode left open what the    mode 3 keeps the active model and the bypass    fails on revision A (7,381 errors); runs F23
+                    block does at a start of frame after reset,   state at each start of frame, with the event    and F26
+                    after a mode change in mid-frame and at a     rows for those accesses.
+                    ``CONTROL`` write in the start-of-frame
+                    cycle.
+   IR-33  moderate  A change made in the frozen RTL, bench or     The change of the RTL, the model and the bench  ``ci-eco-function`` in CI, ``eco-cases`` (a
+                    scripts would stop make rebuilding revision   as patches in ``eco/`` that make applies to a   patch that does not apply stops make),
+                    A.                                            copy, with revision B's own mutant run.         mutants 29 of 30 and 19 of 20 (run F26)
+   IR-34  serious   Revision B had no sign-off of its own, so a   Its own configuration with the same limits,     runs F23, F26 and F28: SIGNOFF PASS, frozen
+                    changed base layer, a moved cell or a         revision B's RTL and netlist, a ``[frozen]``    13 of 13, goals 10 of 10
+                    changed upper mask would not be seen.         table against revision A's final layout and
+                                                                  goals on cells and rerouted nets.
+   IR-35  moderate  The integration notes quoted revision A's     Revision B's views in folders of their own      ``check-notes`` and ``check-note-cases`` for
+                    views alone, so revision B's timing reached   with a manifest naming the revision, and its    both revisions, run V14
+                    the chip unchecked.                           timing in section 10 of the notes, checked
+                                                                  against its own figures file.
+   IR-36  moderate  The notes gave sign-off's slack and clock     Both taken from run F24 on this layout, which   runs F24 and F25
+                    latency of run E2, from release 1.1's         run F25 repeats.
+                    layout.
+   IR-37  moderate  A release whose record is renewed in its own  The release commit holds the renewed record,    runs F30 to F32 and V14 on one clean
+                    run compares that run with itself.            and its clean-checkout runs compare against it  checkout of the release commit
+                                                                  without ``--record``.
+   IR-38  moderate  The ECO routed again every net within 2 um    Clock nets held as fixed metal in the ECO, and  ``check-eco`` with ``clock-wire-cases``,
+                    of a used spare, three clock leaf nets among  a check that every clock net keeps its          which fails on revision B of run F26; run
+                    them, and two of those took other Metal2 and  connections and wires.                          F29
+                    Metal3 wires in revision B (run F26).
    =====  ========  ============================================  ==============================================  ============================================
 
 3. Open points

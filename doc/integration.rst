@@ -25,8 +25,9 @@ that made them; the runs are listed in the runs table.
 ``make views`` builds the views from the final database into
 ``build/views``. None of them is committed, and each is rebuilt from the
 repository. The figures that these notes give from a views run are those of
-run V12, on revision A's layout of run C3, whose final DEF runs F22 to F24
-rebuild byte for byte. The run writes every figure that it
+run V14, release 1.2's views run, on revision A's layout of run C3, whose
+final DEF runs F22 to F25 rebuild byte for byte, and on revision B's layout
+of the ECO stage that holds clock nets (run F29). The run writes every figure that it
 measures into ``mayapple_cac_figures.txt`` in the views folder, and ends by
 comparing each figure that these notes quote from it with that file (section
 9.2). The views and the check that each has had are listed in the following
@@ -88,7 +89,7 @@ nets, is given in the following table.
    Extraction               Fill read   Total
    =======================  ==========  ======
    Sign-off's (run F24)     no          380.61
-   The router's (run V13)   yes         424.63
+   The router's (run V14)   yes         424.63
    =======================  ==========  ======
 
 Sign-off's extraction writes the same SPEF file with the fill and without it.
@@ -99,7 +100,7 @@ counts. Resistance is the same at every corner. The block's
 worst slack on the views' parasitics, timed with its own constraints of each
 mode (``make fill-slack``), is given in the following table.
 
-.. table:: Worst slack with the fill (run V13)
+.. table:: Worst slack with the fill (run V14)
 
    ======  ======  ==========  =========
    Mode    Corner  Setup (ns)  Hold (ns)
@@ -257,7 +258,7 @@ stripes cross them, and connects the block's pins to its nets by name. The
 trial top of section 9 lays TopMetal2 stripes 10 um wide at a 40 um pitch,
 alternating ``VDD`` and ``VSS``, across the placed block. This gave 2365 vias
 on ``VDD`` and 2464 on ``VSS``, with every one of the 111 stripes joined, in
-both R0 and MY (run V13).
+both R0 and MY (run V14).
 
 The sign-off command feeds each rail at the points where a chip TopMetal2
 grid of 10 um straps at an 80 um pitch for each net (``VDD`` at y = 40 + 80k
@@ -292,7 +293,7 @@ rising-edge flops that clock nothing, as sign-off takes it. The earliest and
 latest arrivals are without derates, over every register and macro, and are
 the models' clock tree paths.
 
-.. table:: Clock latency after the clock pin (run V13)
+.. table:: Clock latency after the clock pin (run V14)
 
    ======  ============  ==================  ============  ==================
    Corner  ``pix_clk``   ``pix_clk``         ``reg_clk``   ``reg_clk``
@@ -318,7 +319,7 @@ clock arrival at its registers, not from its clock pin. Referred to the clock
 pin, an input delay is the budget plus the mean latency of the corner
 (section 5.1), and an output delay is the budget minus it. At the slow
 corner the latest input delay of ``vin_*`` is thus 3.5 + 2.286 = 5.786 ns
-after the edge at ``pix_clk``, and the earliest 2.286 ns (run V13). The hand-off
+after the edge at ``pix_clk``, and the earliest 2.286 ns (run V14). The hand-off
 constraints of section 5.3 give the budgets in this form. The budgets of the
 functional mode are listed in the following table.
 
@@ -415,7 +416,7 @@ The shift constraints bound the paths between the registers of the two
 clocks by one tester period and take them out of hold (section 7.1). A model
 holds no such path, so the model files leave these exceptions out, but a
 session that times the routed netlist with the model file sees their hold:
--1.471 ns at the slow corner (run V13). The netlist files therefore add them,
+-1.471 ns at the slow corner (run V14). The netlist files therefore add them,
 with the launch registers as cells and the capture points as pins of the
 routed netlist, and only at the capture points whose hold fails without them,
 or comes within 10 ps of it, at some corner (section 7.1). The names are
@@ -432,7 +433,7 @@ bounds through the resets' port buffers, so that they hold whatever the chip
 names its clocks and ports. The points of each file are given in the
 following table.
 
-.. table:: Crossings of the instance-context files (run V13)
+.. table:: Crossings of the instance-context files (run V14)
 
    ======  =====================  ================  ==============
    Mode    Crossing               Launch registers  Capture points
@@ -556,10 +557,10 @@ exceptions are made, which are listed in the following table.
                                                      sign-off's timer, with 27 ns of slack left
    ===========================  ===================  ==================================================
 
-The results of run V13 are listed in the following table, as the model's
+The results of run V14 are listed in the following table, as the model's
 slack less the block's, worst at any port and point.
 
-.. table:: Model check (run V13)
+.. table:: Model check (run V14)
 
    ======  ======  =============  ==========  ==========  ==========  ======
    Mode    Corner  Figures timed  Setup (ns)  Hold (ns)   Latency     Result
@@ -573,7 +574,7 @@ slack less the block's, worst at any port and point.
    shift   fast    1242           -0.0017     -0.0016     +0.0004     pass
    ======  ======  =============  ==========  ==========  ==========  ======
 
-Every figure of run V13 is within 10 ps, the setup of ``scan_out[0]`` to
+Every figure of run V14 is within 10 ps, the setup of ``scan_out[0]`` to
 ``scan_out[6]`` in shift mode included, which in run V1 had needed its
 exception (62 ps at the slow corner). The latency column is the worst of the
 clock tree paths and the mean latency. The check fails at each of the four
@@ -635,7 +636,7 @@ registers. The capture points and those that miss hold are given by clock in
 the following table. The pixel-clock points of the slow and typical corners
 are among those of the fast corner.
 
-.. table:: Capture points of the shift crossings (run V13)
+.. table:: Capture points of the shift crossings (run V14)
 
    ============  ========  ==========  ==========  ==========  ===========  ==========  ======
    Captured by   Capture   Miss hold,  Miss hold,  Miss hold,  Within       Kept in     Masked
@@ -649,7 +650,7 @@ The shift exceptions between the clocks, a bound of one tester period and
 no hold check, are kept at the capture points that miss hold at some corner,
 and at those whose hold slack comes within 10 ps of it. The 10 ps is the
 tolerance to which the model check holds two timers together (section 5.4),
-so a chip's timer may read such a point on the other side. In run V13 no
+so a chip's timer may read such a point on the other side. In run V14 no
 point comes that close, so none is kept for this reason alone. The other
 capture points are timed as any path between the two
 clocks, which both carry the tester clock in shift, and meet setup and hold.
@@ -687,7 +688,7 @@ points. Without them the routed netlist misses hold at kept points and at no
 other endpoint, as the following table gives for each corner (``make
 check-crossing-cases``).
 
-.. table:: Hold of the shift netlist without the crossing exceptions (run V13)
+.. table:: Hold of the shift netlist without the crossing exceptions (run V14)
 
    ======  ==============================  ===============  ================
    Corner  Capture points that miss hold   Worst hold (ns)  Other endpoints
@@ -784,7 +785,7 @@ which the block's own constraints take out of hold. The worst of them is
 +0.012 ns at the fast corner, just outside the 10 ps margin. The worst slack
 of these sessions is given in the following table.
 
-.. table:: Routed netlist in the trial (run V13)
+.. table:: Routed netlist in the trial (run V14)
 
    ======  ======  ===========================================  ==========  =========
    Mode    Corner  Constraints                                  Setup (ns)  Hold (ns)
@@ -830,7 +831,7 @@ The results are given in the following table, with the points at which the
 same session fails without the instance-context file (``make
 check-chip-cases``).
 
-.. table:: Chip trial (run V13)
+.. table:: Chip trial (run V14)
 
    ======  ======  ==========  =========  ===============  ==============  ==============
    Mode    Corner  Setup (ns)  Hold (ns)  Without the      Of them setup,  Outputs
@@ -917,8 +918,8 @@ with the number of changed paths.
 ==============
 
 Revision B is a metal-only change of revision A. Its base layers, cells,
-placement, clock tree, pins, pin order, outline and abstract are those of
-revision A, and only the masks below Metal4 differ. The changes at the
+placement, clock tree with its wires, pins, pin order, outline and
+abstract are those of revision A, and only the masks below Metal4 differ. The changes at the
 ports and registers are listed in the following table (Mayapple-CAC
 interface, revision B).
 
@@ -961,7 +962,7 @@ parasitics, timed with the block's constraints of each mode as in section 2,
 is given in the following table, and its figures are compared with revision
 B's own figures file (section 9.2).
 
-.. table:: Timing of revision B with the fill (run V13)
+.. table:: Timing of revision B with the fill (run V14)
 
    ======  ======  ==========  =========
    Mode    Corner  Setup (ns)  Hold (ns)
@@ -979,7 +980,7 @@ equals revision A's at the digits given. Its clock trees are revision A's
 wire for wire, and its mean register latency after the clock pin, taken as in
 section 5.1, is given in the following table.
 
-.. table:: Clock latency of revision B (run V13)
+.. table:: Clock latency of revision B (run V14)
 
    ======  ============  ============
    Corner  ``pix_clk``   ``reg_clk``
@@ -1029,4 +1030,4 @@ sign-off pending list. Those that touch the top are:
   gives. Sign-off's extraction reads the strips, which are supply wires, but
   not the fill, so the signed-off slack leaves the fill out. The hand-off
   parasitics and models hold the fill, from the router's extraction, and the
-  block's worst slack on them is given in section 2 (run V13).
+  block's worst slack on them is given in section 2 (run V14).

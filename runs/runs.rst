@@ -132,6 +132,20 @@ standard-cell area without macros.
                                                                                               renewed
    V12     c446021   views                                                                    views of revisions A and B pass; notes
                                                                                               renewed from the run's figures
+   F25     7945ba9   sign-off     +0.731    0         +0.131    0         0      916,836      release 1.2, revision A from a clean
+                                                                                              checkout: SIGNOFF PASS, record 18 of 18
+   F26     7945ba9   sign-off     +0.731    0         +0.131    0         0      916,836      release 1.2, revision B on that build:
+                                                                                              SIGNOFF PASS, frozen 13 of 13; two clock
+                                                                                              leaf nets rerouted
+   F27     7945ba9   release      +0.731    0         +0.131    0         0      916,836      revision A: every release bar passes
+   F28     7945ba9   release      +0.731    0         +0.131    0         0      916,836      revision B: every release bar passes
+   V13     7945ba9   views                                                                    views of both revisions on the build of
+                                                                                              F25 to F28; cut off by the machine's
+                                                                                              shutdown before it ended, build lost
+   M2      3b07746   ECO                                                  0                   clock nets held: 61 nets routed again,
+                                                                                              every clock net's wires kept
+   F29     3b07746   sign-off     +0.731    0         +0.131    0         0      916,836      revision B with clock nets held: SIGNOFF
+                                                                                              PASS, 44 nets rerouted
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
