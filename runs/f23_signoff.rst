@@ -28,21 +28,23 @@ ECO's netlist with revision B's RTL, and the sign-off of
    scan shift: PASS (8 chains, 1 s)
    bench sim: PASS (12 runs)
    fourstate: PASS (6147 output checks, 0 s)
-   eqcheck: equivalent
    PASS  frozen       13 of 13 items passed, 215 s
    PASS  goals        10 of 10 items passed, 0 s
    SIGNOFF PASS mayapple_cac_eco: 30 passed; not applicable: rebuilt, levels, faults, record
    OPEN  drc          3 of 4 items passed, 2580 s        (density run, TM2.c)
 
-Revision B ends SIGNOFF PASS. The frozen check finds placement, base layers,
-clock tree, ports, pins, pin order, outline and every shape on Via3 to
-TopMetal1 unchanged from revision A's final DEF, with no cell added,
-removed, moved or resized and 45 nets rerouted, as the goals hold. The
-density run is open on TM2.c alone, as revision A's. The record was renewed
-for revision B (``--record``), which is why the record check is not
-applicable in this run. The lock check counts one item for revision B,
-the copy of the locked limits, since no limits file is locked under
-revision B's own name and its configuration includes revision A's.
+Revision B ends SIGNOFF PASS, and the equivalence check found the ECO's
+netlist equivalent to revision B's RTL (its log line is left out here, since
+it names the tool; ``tools/`` holds the tools' own messages). The frozen
+check finds placement, base layers, clock tree, ports, pins, pin order,
+outline and every shape on Via3 to TopMetal1 unchanged from revision A's
+final DEF, with no cell added, removed, moved or resized and 45 nets
+rerouted, as the goals hold. The density run is open on TM2.c alone, as
+revision A's. The record was renewed for revision B (``--record``), which is
+why the record check is not applicable in this run. The lock check counts
+one item for revision B, the copy of the locked limits, since no limits file
+is locked under revision B's own name and its configuration includes
+revision A's.
 
 .. table:: Run F23 (revision B) against run F22 (revision A)
 

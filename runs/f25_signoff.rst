@@ -47,7 +47,6 @@ committed record without ``--record``. The lines of the log are these.
    spares: pass  used      4 spares in use as listed, the rest free
    bench sim: PASS (12 runs)
    fourstate: PASS (6147 output checks, 1 s)
-   eqcheck: equivalent
    PASS  frozen       13 of 13 items passed, 354 s
    PASS  goals        10 of 10 items passed, 0 s
    PASS  record       18 of 18 items passed, 0 s
@@ -80,8 +79,10 @@ following table.
    Density run                     TM2.c open      TM2.c open      TM2.c open
    ==============================  ==============  ==============  ==============
 
-The committed record holds run F24's figures for revision A and run F23's
-for revision B, which agree at the digits shown. Sign-off's RTL comparison of revision A rested 270 of 22,529
+The equivalence check found the ECO's netlist equivalent to revision B's
+RTL. The committed record holds run F24's figures for revision A and run
+F23's for revision B, which agree at the digits shown. Sign-off's RTL
+comparison of revision A rested 270 of 22,529
 compare points on random cycles here, against 220 in run F24, as its note
 says (the coordinate generator's blue x stage). The report excerpts are
 ``runs/f25_report.txt`` and ``runs/f26_report.txt``. The pictures of

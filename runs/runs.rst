@@ -132,9 +132,9 @@ standard-cell area without macros.
                                                                                               renewed
    V12     c446021   views                                                                    views of revisions A and B pass; notes
                                                                                               renewed from the run's figures
-   F25     7945ba9   sign-off     +0.731    0         +0.131    0         0      916,836      release 1.2, revision A from a clean
+   F25     7945ba9   sign-off     +0.731    0         +0.131    0         0      916,836      first candidate, revision A from a clean
                                                                                               checkout: SIGNOFF PASS, record 18 of 18
-   F26     7945ba9   sign-off     +0.731    0         +0.131    0         0      916,836      release 1.2, revision B on that build:
+   F26     7945ba9   sign-off     +0.731    0         +0.131    0         0      916,836      first candidate, revision B on that build:
                                                                                               SIGNOFF PASS, frozen 13 of 13; two clock
                                                                                               leaf nets rerouted
    F27     7945ba9   release      +0.731    0         +0.131    0         0      916,836      revision A: every release bar passes
@@ -146,6 +146,14 @@ standard-cell area without macros.
                                                                                               every clock net's wires kept
    F29     3b07746   sign-off     +0.731    0         +0.131    0         0      916,836      revision B with clock nets held: SIGNOFF
                                                                                               PASS, 44 nets rerouted
+   D1      ae22348   views                                                                    development views of both revisions: every
+                                                                                              notes figure equal, only the run's name
+                                                                                              differs
+   F30     0e8fea6   sign-off     +0.731    0         +0.131    0         0      916,836      release 1.2, revision A from a clean
+                                                                                              checkout: SIGNOFF PASS, record 18 of 18
+   F31     0e8fea6   sign-off     +0.731    0         +0.131    0         0      916,836      release 1.2, revision B on that build:
+                                                                                              SIGNOFF PASS, 44 nets rerouted, every
+                                                                                              clock net's wires kept
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
