@@ -154,6 +154,10 @@ standard-cell area without macros.
    F31     0e8fea6   sign-off     +0.731    0         +0.131    0         0      916,836      release 1.2, revision B on that build:
                                                                                               SIGNOFF PASS, 44 nets rerouted, every
                                                                                               clock net's wires kept
+   F32     0e8fea6   release      +0.731    0         +0.131    0         0      916,836      release 1.2, revision A: every release bar
+                                                                                              passes
+   F33     0e8fea6   release      +0.731    0         +0.131    0         0      916,836      release 1.2, revision B: every release bar
+                                                                                              passes
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
