@@ -239,7 +239,7 @@ the first candidate for release 1.2, and is fixed in release 1.2.
    IR-36  moderate  The notes gave sign-off's slack and clock     Both taken from run F24 on this layout, which   runs F24 and F25
                     latency of run E2, from release 1.1's         run F25 repeats.
                     layout.
-   IR-37  moderate  A release whose record is renewed in its own  The release commit holds the renewed record,    runs F30 to F32 and V14 on one clean
+   IR-37  moderate  A release whose record is renewed in its own  The release commit holds the renewed record,    runs F30 to F33 and V14 on one clean
                     run compares that run with itself.            and its clean-checkout runs compare against it  checkout of the release commit
                                                                   without ``--record``.
    IR-38  moderate  The ECO routed again every net within 2 um    Clock nets held as fixed metal in the ECO, and  ``check-eco`` with ``clock-wire-cases``,

@@ -158,6 +158,8 @@ standard-cell area without macros.
                                                                                               passes
    F33     0e8fea6   release      +0.731    0         +0.131    0         0      916,836      release 1.2, revision B: every release bar
                                                                                               passes
+   V14     0e8fea6   views                                                                    release 1.2's views of both revisions on
+                                                                                              that build; notes' figures agree for each
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
