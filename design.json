@@ -66,7 +66,8 @@
       "+test=tall",
       "+test=regmap",
       "+test=reset_pix",
-      "+test=reset_reg"
+      "+test=reset_reg",
+      "+test=hold"
     ]
   },
   "spec": "doc/plan.rst",

@@ -26,12 +26,12 @@ package cac_bench_pkg;
   localparam int REG_FRAME_COUNT     = 8'h1C;
   localparam int REG_STATUS          = 8'h1D;
 
-  localparam int unsigned ID_VALUE   = 32'h4341_4301;
+  localparam int unsigned ID_VALUE   = 32'h4341_4303;
 
   localparam int MODE_BYPASS    = 0;
   localparam int MODE_AUTOMATIC = 1;
   localparam int MODE_MANUAL    = 2;
-  localparam int MODE_BYPASS_3  = 3;
+  localparam int MODE_HOLD      = 3;
 
   // STATUS bits
   localparam int LINE_LENGTH_ERROR = 0;

@@ -21,7 +21,7 @@ module fourstate_tb;
   localparam logic [7:0]  ADDR_LINE_PERIOD = 8'h03;
   localparam logic [7:0]  ADDR_FRAME_COUNT = 8'h1C;
   localparam logic [7:0]  ADDR_STATUS      = 8'h1D;
-  localparam logic [31:0] ID_VALUE         = 32'h4341_4301;
+  localparam logic [31:0] ID_VALUE         = 32'h4341_4303;
   localparam logic [31:0] FRAME_SIZE       = ((HEIGHT - 1) << 16) | (WIDTH - 1);
 
   // ==========================================================================
