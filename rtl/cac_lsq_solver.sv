@@ -69,6 +69,11 @@ module cac_lsq_solver (
   // quantity are formed together, from the top multiplier bit down, with the
   // added product in the first cycle of a bit and the subtracted one in the
   // second.
+  //
+  // A start in any state begins the sequence again. A frame with too little
+  // blanking starts the next frame's solve while its own still runs, and its
+  // sums are already being cleared for that frame, so its own solve is given
+  // up and the next frame is solved from its own sums alone.
   state_t     state;
   logic       color;
   logic [1:0] pair;
@@ -87,16 +92,15 @@ module cac_lsq_solver (
       pair   <= DETERMINANT;
       second <= 1'b0;
       step   <= '0;
+    end else if (start) begin
+      state  <= MULTIPLY;
+      color  <= 1'b0;
+      pair   <= DETERMINANT;
+      second <= 1'b0;
+      step   <= 6'(TOP_BIT);
     end else begin
       unique case (state)
-        IDLE:
-          if (start) begin
-            state  <= MULTIPLY;
-            color  <= 1'b0;
-            pair   <= DETERMINANT;
-            second <= 1'b0;
-            step   <= 6'(TOP_BIT);
-          end
+        IDLE: ;
         MULTIPLY: begin
           second <= !second;
           if (second)
@@ -230,7 +234,7 @@ module cac_lsq_solver (
 
   cac_clock_gate u_datapath_gate (
     .clk         (clk),
-    .enable      (state != IDLE),
+    .enable      (start || state != IDLE),
     .test_enable (scan_en),
     .gated_clk   (datapath_clk)
   );
@@ -242,15 +246,17 @@ module cac_lsq_solver (
     .gated_clk   (determinant_clk)
   );
 
-  // The accumulator is left at zero by ROUND and by det, so every quantity
-  // starts from zero. The division needs no range check first: with
-  // |N| >= det, which includes det = 0, the first quotient bit is set and the
-  // fit fails on it.
+  // The accumulator is cleared by a start and left at zero by ROUND and by
+  // det, so every quantity starts from zero. The division needs no range
+  // check first: with |N| >= det, which includes det = 0, the first quotient
+  // bit is set and the fit fails on it.
   always_ff @(posedge datapath_clk or negedge rst_n) begin
     if (!rst_n) begin
       accumulator <= '0;
       quotient    <= '0;
       negative    <= 1'b0;
+    end else if (start) begin
+      accumulator <= '0;
     end else begin
       unique case (state)
         MULTIPLY:
