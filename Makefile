@@ -82,7 +82,6 @@ FORCE:
 # ------------------------------------------------------------------------------
 
 include flow/flow.mk
-include eco/eco.mk
 
 # ------------------------------------------------------------------------------
 # Timing exceptions
@@ -222,16 +221,16 @@ pairing-cases:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-# The bench on the RTL with its mutants, then the flow through placement with
+# The bench on the RTL with its coverage and mutants, then the flow through placement with
 # its checks, and the checks' own bad cases
 CI_FUNCTION_DIR := $(BUILD)/signoff/$(TOP).ci-function
 
 .PHONY: ci ci-function ci-exceptions
-ci: ci-function ci-eco-function bench-sim bench-sim-faults ci-flow check-cases fourstate fourstate-faults scan-shift \
+ci: ci-function bench-sim bench-sim-faults ci-flow check-cases fourstate fourstate-faults scan-shift \
     scan-shift-cases feed-cases check-chip-layer-cases pairing-cases ci-exceptions
 
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_FUNCTION_DIR)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_FUNCTION_DIR)
 
 # The exception cover and its bad cases on the placed netlist
 ci-exceptions: $(FLOW_OUT)/place.v
@@ -264,31 +263,7 @@ signoff: gds check-layout check-clock check-final check-feed check-chip-layers f
 	status=0; signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR) || status=$$?; \
 	wait $$density || { echo "signoff: the density run failed ($(DENSITY_DIR).log)"; status=1; }; \
 	tail -n 12 $(DENSITY_DIR).log; \
-	$(MAKE) --no-print-directory signoff-eco || { echo "signoff: revision B failed"; status=1; }; \
 	exit $$status
-
-# Revision B after revision A: its layout by the metal-only change, its own
-# checks, its bench and four-state runs, equivalence of its netlist with its
-# RTL, and its sign-off with the density rules beside it
-ECO_SIGNOFF_DIR    := $(BUILD)/signoff/$(TOP)_eco
-ECO_DENSITY_CONFIG := signoff/$(TOP)_eco_density.toml
-ECO_DENSITY_DIR    := $(BUILD)/signoff/$(TOP)_eco_density
-
-.PHONY: signoff-eco eco-fourstate
-signoff-eco: check-eco eco-synth eco-bench-sim eco-fourstate
-	$(MAKE) equiv EQUIV_NETLIST=$(ECO_OUT)/final.v EQUIV_SOURCES="$(ECO_SOURCES)" \
-	    EQUIV_HINTS=$(ECO_SYNTH_DIR)/hints EQUIV_DIR=$(BUILD)/equiv/eco_final
-	mkdir -p $(dir $(ECO_DENSITY_DIR))
-	signoff run $(ECO_DENSITY_CONFIG) --only drc $(DENSITY_ARGS) --out $(ECO_DENSITY_DIR) >$(ECO_DENSITY_DIR).log 2>&1 & \
-	density=$$!; \
-	status=0; signoff run $(ECO_CONFIG) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR) || status=$$?; \
-	wait $$density || { echo "signoff: revision B's density run failed ($(ECO_DENSITY_DIR).log)"; status=1; }; \
-	tail -n 12 $(ECO_DENSITY_DIR).log; \
-	exit $$status
-
-eco-fourstate: $(ECO_DESIGN)
-	FOURSTATE_BENCH=$(ECO_DIR)/tests/fourstate/fourstate_tb.sv $(FOURSTATE_RUN) $(ECO_DIR)/fourstate \
-	    $$(python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 
 density-drc: $(FLOW_OUT)/final.gds
 	signoff run $(DENSITY_CONFIG) --only drc $(DENSITY_ARGS) --out $(DENSITY_DIR)
