@@ -227,7 +227,7 @@ ci-flow: check-layout early-place
 # against the routed block.
 VIEWS_OUT      ?= $(BUILD)/views
 VIEWS_LAYOUT   ?= $(FLOW_OUT)
-VIEWS_REVISION ?= A
+VIEWS_REVISION ?= C
 VIEWS_CORNERS  := slow typ fast
 VIEWS_MODES    := func shift
 VIEWS_ENV       = $(FLOW_ENV) FLOW_OUT=$(VIEWS_LAYOUT) VIEWS_OUT=$(VIEWS_OUT)
@@ -246,16 +246,10 @@ CAPTURE_ENV     = CAPTURE_LEFS="$(LAYOUT_LEFS)" CAPTURE_LIBS="$(SLOW_LIBS)" CAPT
                   CAPTURE_SPEF=$(VIEWS_OUT)/$(TOP)_fast_1p32V_m40C.spef CAPTURE_OUT=$(VIEWS_OUT)
 # The run that the integration notes take their figures from, which the
 # figures file names
-VIEWS_RUN ?= V14
+VIEWS_RUN ?= V15
 
 .PHONY: views check-models check-model-cases
-# Revision A's views, then revision B's from its own layout into folders of
-# its own. Each is checked against the integration notes' figures of its own
-# revision.
-views:
-	$(MAKE) --no-print-directory views-revision
-	$(MAKE) --no-print-directory views-revision VIEWS_LAYOUT=$(ECO_OUT) VIEWS_OUT=$(BUILD)/eco/views \
-	    HANDOFF_OUT=$(BUILD)/eco/handoff VIEWS_REVISION=B
+views: views-revision
 
 VIEWS_NOTES_CHECK ?= check-notes check-note-cases
 
@@ -486,9 +480,8 @@ check-chip-cases:
 	    | tee $(VIEWS_OUT)/chip_cases.log
 
 # The figures that the views measured, and the integration notes' figures of
-# the revision compared with them. The comparison must fail on figures whose
-# slow setup is 0.4 ns lower, and for revision A on a copy of the notes with
-# the worked budget of the slow corner taken from an older latency.
+# compared with them. The comparison must fail on figures whose slow setup is
+# 0.4 ns lower, and on a copy of the notes with the worked budget of the slow corner taken from an older latency.
 NOTES := doc/integration.rst
 
 .PHONY: figures check-notes check-note-cases renew-notes
@@ -496,35 +489,31 @@ figures:
 	python3 scripts/views_figures.py $(VIEWS_OUT) $(VIEWS_RUN) $(VIEWS_OUT)/$(TOP)_figures.txt
 
 check-notes:
-	python3 scripts/check_note_figures.py --revision $(VIEWS_REVISION) $(NOTES) $(VIEWS_OUT)/$(TOP)_figures.txt
+	python3 scripts/check_note_figures.py $(NOTES) $(VIEWS_OUT)/$(TOP)_figures.txt
 
-# The notes' quoted figures of both revisions written anew from their views
-# runs' figures files
+# The notes' quoted figures written anew from the views run's figures file
 renew-notes:
-	python3 scripts/renew_note_figures.py --revision A $(NOTES) $(BUILD)/views/$(TOP)_figures.txt
-	python3 scripts/renew_note_figures.py --revision B $(NOTES) $(BUILD)/eco/views/$(TOP)_figures.txt
+	python3 scripts/renew_note_figures.py $(NOTES) $(VIEWS_OUT)/$(TOP)_figures.txt
 
 check-note-cases:
 	mkdir -p $(VIEWS_OUT)/cases
 	awk '$$1 == "fill.func.slow.setup" { printf "%s %+.3f\n", $$1, $$2 - 0.4; next } { print }' \
 	    $(VIEWS_OUT)/$(TOP)_figures.txt >$(VIEWS_OUT)/cases/figures_lower_setup.txt
 	! cmp -s $(VIEWS_OUT)/$(TOP)_figures.txt $(VIEWS_OUT)/cases/figures_lower_setup.txt
-	if python3 scripts/check_note_figures.py --revision $(VIEWS_REVISION) $(NOTES) \
+	if python3 scripts/check_note_figures.py $(NOTES) \
 	        $(VIEWS_OUT)/cases/figures_lower_setup.txt >$(VIEWS_OUT)/cases/notes_lower_setup.log 2>&1; then \
 	    echo "case notes_lower_setup: NOT caught"; exit 1; \
 	fi; \
 	echo "case notes_lower_setup: failed as expected: $$(grep -c MISMATCH $(VIEWS_OUT)/cases/notes_lower_setup.log) figures differ"
-	if [ "$(VIEWS_REVISION)" = A ]; then \
-	    sed -E 's/3\.5 \+ [0-9.]+ = [0-9.]+ ns/3.5 + 2.360 = 5.860 ns/' $(NOTES) >$(VIEWS_OUT)/cases/integration_old_latency.rst; \
-	    if cmp -s $(NOTES) $(VIEWS_OUT)/cases/integration_old_latency.rst; then \
-	        echo "case notes_old_latency: the copy equals the notes"; exit 1; \
-	    fi; \
-	    if python3 scripts/check_note_figures.py $(VIEWS_OUT)/cases/integration_old_latency.rst \
-	            $(VIEWS_OUT)/$(TOP)_figures.txt >$(VIEWS_OUT)/cases/notes_old_latency.log 2>&1; then \
-	        echo "case notes_old_latency: NOT caught"; exit 1; \
-	    fi; \
-	    echo "case notes_old_latency: failed as expected: $$(grep -c MISMATCH $(VIEWS_OUT)/cases/notes_old_latency.log) figures differ"; \
-	fi
+	sed -E 's/3\.5 \+ [0-9.]+ = [0-9.]+ ns/3.5 + 2.360 = 5.860 ns/' $(NOTES) >$(VIEWS_OUT)/cases/integration_old_latency.rst; \
+	if cmp -s $(NOTES) $(VIEWS_OUT)/cases/integration_old_latency.rst; then \
+	    echo "case notes_old_latency: the copy equals the notes"; exit 1; \
+	fi; \
+	if python3 scripts/check_note_figures.py $(VIEWS_OUT)/cases/integration_old_latency.rst \
+	        $(VIEWS_OUT)/$(TOP)_figures.txt >$(VIEWS_OUT)/cases/notes_old_latency.log 2>&1; then \
+	    echo "case notes_old_latency: NOT caught"; exit 1; \
+	fi; \
+	echo "case notes_old_latency: failed as expected: $$(grep -c MISMATCH $(VIEWS_OUT)/cases/notes_old_latency.log) figures differ"
 
 # The chip's router takes a net to every pin and one across the block on a
 # reserved Metal5 track. The open tools' global router widens a block's
@@ -535,13 +524,25 @@ top-route-trial:
 	$(TRIAL_ENV) TRIAL_OUT=$(VIEWS_OUT)/trial/route $(PNR_RUN) scripts/top_route_trial.tcl 2>&1 \
 	    | tee $(VIEWS_OUT)/trial_route.log
 
+HANDOFF_FILES = $(addprefix $(VIEWS_OUT)/$(TOP),.gds .lef .v _pg.v) \
+    $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_block_$(mode)_$(corner).sdc)) \
+    $(foreach mode,$(NETLIST_SDC_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_block_$(mode)_netlist_$(corner).sdc)) \
+    $(foreach mode,$(TRIAL_MODES),$(VIEWS_OUT)/$(TOP)_instance_$(mode).sdc) \
+    $(VIEWS_OUT)/$(TOP)_capture_points.txt $(VIEWS_OUT)/$(TOP)_figures.txt \
+    $(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).spef) \
+    $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(mode)_$(corner).lib)) \
+    $(PINS_FILE) scripts/derive_rules.tcl $(RULES_DIR)/rules.tcl $(RULES_DIR)/rules.rst doc/integration.rst
+
+.PHONY: handoff handoff-cases
 handoff:
-	HANDOFF_REVISION=$(VIEWS_REVISION) scripts/gather_handoff.sh $(HANDOFF_OUT) \
-	    $(addprefix $(VIEWS_OUT)/$(TOP),.gds .lef .v _pg.v) \
-	    $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_block_$(mode)_$(corner).sdc)) \
-	    $(foreach mode,$(NETLIST_SDC_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_block_$(mode)_netlist_$(corner).sdc)) \
-	    $(foreach mode,$(TRIAL_MODES),$(VIEWS_OUT)/$(TOP)_instance_$(mode).sdc) \
-	    $(VIEWS_OUT)/$(TOP)_capture_points.txt $(VIEWS_OUT)/$(TOP)_figures.txt \
-	    $(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(corner).spef) \
-	    $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(VIEWS_OUT)/$(TOP)_$(mode)_$(corner).lib)) \
-	    $(PINS_FILE) $(RULES_DIR)/rules.tcl $(RULES_DIR)/rules.rst doc/integration.rst
+	HANDOFF_REVISION=$(VIEWS_REVISION) scripts/gather_handoff.sh $(HANDOFF_OUT) $(HANDOFF_FILES)
+	$(MAKE) --no-print-directory handoff-cases
+
+# The gathering must refuse the same files without the rule script
+handoff-cases:
+	mkdir -p $(VIEWS_OUT)/cases
+	if HANDOFF_REVISION=$(VIEWS_REVISION) scripts/gather_handoff.sh $(VIEWS_OUT)/cases/handoff \
+	        $(filter-out scripts/derive_rules.tcl,$(HANDOFF_FILES)) >$(VIEWS_OUT)/cases/handoff_no_script.log 2>&1; then \
+	    echo "case handoff_no_script: NOT caught"; exit 1; \
+	fi; \
+	echo "case handoff_no_script: failed as expected: $$(tail -n 1 $(VIEWS_OUT)/cases/handoff_no_script.log)"

@@ -4,12 +4,12 @@
 # Integration notes' figures against a views run
 # ==============================================================================
 
-"""Usage: check_note_figures.py [--revision A|B] NOTES FIGURES
+"""Usage: check_note_figures.py NOTES FIGURES
 
 Compares every figure that the integration notes quote from the views run
-of one revision (A unless given) with the figures file that the run wrote
-for it. Each table of that revision must be found under its title, which
-names the run, and each of its sentences must be found with its figures. A
+with the figures file that the run wrote. Each table must be found under
+its title, which names the run, and each sentence must be found with its
+figures. A
 figure quoted with fewer digits than the file has is compared at the digits
 quoted."""
 
@@ -46,14 +46,6 @@ TABLES = [
       "chip.bare.{mode}.{corner}.setup", "chip.bare.{mode}.{corner}.hold", "chip.bare.{mode}.{corner}.loads"]),
 ]
 
-# Revision B's own timing, from its views, in the section on revision B
-TABLES_B = [
-    ("Timing of revision B with the fill", ("mode", "corner"),
-     ["fill.{mode}.{corner}.setup", "fill.{mode}.{corner}.hold"]),
-    ("Clock latency of revision B", ("corner",),
-     ["latency.{corner}.pix_clk.mean", "latency.{corner}.reg_clk.mean"]),
-]
-
 # Rows whose label is not the figure's own name
 LABELS = {"clock": {"``pix_clk``": "pix_clk", "``reg_clk``": "reg_clk",
                     "reg_clk to pix_clk": "reg_clk", "pix_clk to reg_clk": "pix_clk"}}
@@ -72,8 +64,6 @@ SENTENCES = [
     (r"reserved track at y = ([\d.]+) um in the block", ["route.track_y"]),
     (r"asynchronous groups left all (\d+) capture points", ["chip.groups.untimed"]),
 ]
-
-SENTENCES_B = []
 
 TOKEN = re.compile(r"[-+]?\d[\d,]*(?:\.\d+)?|\bpass\b|\bnone\b")
 
@@ -100,28 +90,16 @@ def same(quoted, measured):
     return abs(quoted_value - measured_value) <= 0.5 * 10 ** -digits + 1e-12
 
 
-def revision_checks(revision):
-    if revision == "A":
-        return TABLES, SENTENCES
-    if revision == "B":
-        return TABLES_B, SENTENCES_B
-    sys.exit(f"notes: revision '{revision}' is not A or B")
-
-
 def arguments(argv, usage=__doc__):
-    revision = "A"
-    if len(argv) == 5 and argv[1] == "--revision":
-        revision = argv[2]
-        argv = argv[:1] + argv[3:]
     if len(argv) != 3:
         print(usage)
         sys.exit(2)
-    return revision, argv[1], argv[2]
+    return argv[1], argv[2]
 
 
 def main():
-    revision, notes, figures_file = arguments(sys.argv)
-    tables_checked, sentences_checked = revision_checks(revision)
+    notes, figures_file = arguments(sys.argv)
+    tables_checked, sentences_checked = TABLES, SENTENCES
     figures = read_figures(figures_file)
     run = figures.get("run")
     with open(notes) as handle:
@@ -185,12 +163,12 @@ def main():
     for problem in problems:
         print(f"notes: {problem}")
     if problems:
-        print(f"notes: {len(problems)} problems in {compared} figures of revision {revision} compared with run {run} FAIL")
+        print(f"notes: {len(problems)} problems in {compared} figures compared with run {run} FAIL")
         sys.exit(1)
     if not compared:
-        print(f"notes: no figure of revision {revision} compared with run {run} FAIL")
+        print(f"notes: no figure compared with run {run} FAIL")
         sys.exit(1)
-    print(f"notes: {compared} figures of revision {revision} in {notes} agree with run {run} PASS")
+    print(f"notes: {compared} figures in {notes} agree with run {run} PASS")
 
 
 if __name__ == "__main__":

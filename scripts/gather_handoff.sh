@@ -22,9 +22,11 @@ fi
 # Every kind of view must be there, the parasitics for each corner, the
 # models and their constraints for each mode and corner, the shift netlist
 # constraints for each corner, the instance-context constraints for each
-# mode, the capture points and the measured figures
+# mode, the capture points, the measured figures, and the rule script with
+# the rules that it wrote
 for kind in .gds:1 .lef:1 .v:1 _pg.v:1 .spef:3 .lib:6 .sdc:11 _netlist_*.sdc:3 _instance_*.sdc:2 \
-            capture_points.txt:1 figures.txt:1 .pins:1 rules.tcl:1 integration.rst:1; do
+            capture_points.txt:1 figures.txt:1 .pins:1 derive_rules.tcl:1 /rules.tcl:1 rules.rst:1 \
+            integration.rst:1; do
     ending=${kind%:*}
     wanted=${kind##*:}
     found=0

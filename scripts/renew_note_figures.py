@@ -4,13 +4,12 @@
 # Integration notes' figures rewritten from a views run
 # ==============================================================================
 
-"""Usage: renew_note_figures.py [--revision A|B] NOTES FIGURES
+"""Usage: renew_note_figures.py NOTES FIGURES
 
-Rewrites in place every figure of one revision (A unless given) that
-scripts/check_note_figures.py compares, in the same tables and sentences,
-with the figures file of that revision's views run, at the digits that the
-notes quote, and names that run in the tables' titles. A figure that no
-longer fits its table column stops the rewrite."""
+Rewrites in place every figure that scripts/check_note_figures.py compares,
+in the same tables and sentences, with the figures file of the views run,
+at the digits that the notes quote, and names that run in the tables'
+titles. A figure that no longer fits its table column stops the rewrite."""
 
 import os
 import re
@@ -92,8 +91,8 @@ def renew_sentences(source, figures, sentences):
 
 
 def main():
-    revision, notes, figures_file = check.arguments(sys.argv, __doc__)
-    tables, sentences = check.revision_checks(revision)
+    notes, figures_file = check.arguments(sys.argv, __doc__)
+    tables, sentences = check.TABLES, check.SENTENCES
     figures = check.read_figures(figures_file)
     run = figures.get("run")
     if not run:
@@ -104,7 +103,7 @@ def main():
     source = renew_sentences("\n".join(lines), figures, sentences)
     with open(notes, "w") as handle:
         handle.write(source)
-    print(f"renew: {notes} takes revision {revision}'s figures of run {run}")
+    print(f"renew: {notes} takes the figures of run {run}")
 
 
 if __name__ == "__main__":
