@@ -235,9 +235,13 @@ each reset during an access is given in the following table.
    either reset ends
    =================================  ================================================
 
-No port accepts a transfer while the logic behind it is in reset: the video
+No port accepts a transfer while the logic behind it is in reset. The video
 input is ignored while ``pix_rst_n`` is asserted, and no request is started or
-acknowledged while either reset is asserted.
+acknowledged while ``reg_rst_n`` is asserted. From the third ``reg_clk`` edge
+after ``pix_rst_n`` is asserted, no request is started or acknowledged. At
+the first two, an access executed before the reset may still be acknowledged
+with its data, and a request may start, which then waits in ``WAIT`` and is
+executed after the reset.
 
 5. Revision B
 =============

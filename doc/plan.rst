@@ -85,8 +85,9 @@ whenever ``vout_valid`` is low.
 A frame begins at a cycle with ``vin_valid`` and ``vin_sof`` both high. The
 block then takes pixel ``(x, y)`` from ``vin_data`` at cycle ``t0 + y·P + x``
 for ``x < W`` and ``y < H``, whatever ``vin_valid`` shows, and runs its output
-timing for ``H`` rows. It checks the input against that timing and sets sticky
-status bits (interface document, ``STATUS``).
+timing for ``H`` rows. A frame lasts from its ``vin_sof`` to the end of row
+slot ``H + 1``. The block checks the input against that timing and sets
+sticky status bits (interface document, ``STATUS``).
 
 .. table:: Input checks
 
@@ -104,6 +105,8 @@ status bits (interface document, ``STATUS``).
    ======================  ===================================================
 
 Outside a frame ``vin_valid`` without ``vin_sof`` is ignored and sets no bit.
+A row slot without a run of ``vin_valid`` sets no bit. A run that began
+before the ``vin_sof`` pixel counts from that pixel.
 The frame size, ``LINE_PERIOD`` and every other setting are taken at the start
 of frame and hold for the whole frame.
 
@@ -261,24 +264,31 @@ nothing to the sums. Note that no pixel can be a candidate when
 
 The measurement is also checked against scenes with a known model, because a
 bias shared by the reference model and the RTL is invisible to a bit-exact
-comparison. For such a scene the solved model's horizontal displacement
-``k1·r + k2·r³`` at the largest radius among the samples of a color must lie
-within 3/32 pixel of the scene's. The scenes are 2048 x 32 pixels: rings
-about a centre in the frame, rings about a centre below it, and straight edges
-at 5 degrees. The bound is derived as follows.
+comparison. The scenes are 2048 x 32 pixels with one-pixel edge ramps: rings
+about a centre in the frame, on the pixel grid or off it, rings about a
+centre below it, and straight edges at 5 degrees. For such a scene the solved
+model's horizontal displacement ``k1·r + k2·r³`` at the largest radius among
+the samples of a color lies within 0.42 pixel of the scene's at
+``CORR_WIN = 6``. The bound is derived as follows.
 
-* The V fit gives ``u`` in steps of 1/16 pixel. Its error at a given shift,
-  averaged over the sub-pixel phases of the edges, is taken as half a step,
-  1/32 pixel (at most 0.025 pixel measured over known shifts).
+* The V fit's error at one sample is at most 0.163 pixel at ``N = 6``, the
+  worst over true shifts from -1.5 to +1.5 pixels in steps of 0.01 and 64
+  sub-pixel phases of a one-pixel ramp from level 120 to 880, rounding to
+  1/16 pixel included (``scripts/vfit_worst_error.py``). Its mean over the
+  phases is smaller, at most 0.071 pixel at any one shift, but can't be
+  relied on, because the edges of rings near the centre row share their
+  sub-pixel phase along the rows and so err alike. The same worst case is
+  0.143 pixel at ``N = 8`` and 0.108 pixel at ``N = 12``.
+* The oblique-edge error is at most 1/64 of the shift at the accepted angles,
+  0.023 pixel at 1.5 pixels, so one sample errs by at most 0.186 pixel.
 * The solved displacement at the largest radius is a weighted sum of the
   samples' errors. For samples spread evenly in ``dx`` along a strip through
   the centre, as in these scenes, the magnitudes of the weights add up to
-  about 2.25, which gives 2.25/32 pixel.
-* The oblique-edge error is at most 1/64 of the shift at the accepted angles,
-  0.023 pixel at 1.5 pixels.
+  about 2.25.
 
-The sum, 2.25/32 + 1.5/64, is 3/32 pixel. The noise of the scene averages out
-over the many samples of a frame. The largest error measured is 0.042 pixel.
+The product, 2.25 · 0.186, is 0.42 pixel. The noise of the scene averages out
+over the many samples of a frame. Over a whole 2048 x 2048 frame the weights
+add up to about 4.9, so the bound is not derived for such frames.
 
 6. Least squares
 ================
@@ -462,11 +472,16 @@ must be asserted together once, and may be released in either order, before
 video or a register request is presented.
 
 ``pix_rst_n`` alone resets the video path, the register file, the model and
-the line-buffer control. While it is asserted the video input is ignored, the
-video outputs are low, and the register port raises no ``reg_ack``, so a
-request waits until the pixel domain is out of reset. Registers return to
-their reset values. Video output resumes with the first frame whose
-``vin_sof`` comes after the reset.
+the line-buffer control. While it is asserted the video input is ignored and
+the video outputs are low. From the third ``reg_clk`` edge after
+``pix_rst_n`` is asserted, the register port starts and acknowledges no
+request, so a request waits until the pixel domain is out of reset. At the
+first two, an access executed before the reset may still be acknowledged
+with its data, and a request may start, which then waits and is executed
+after the reset. Registers return to their reset values. Video output resumes
+with the first frame whose ``vin_sof`` comes after the reset. A ``vin_sof``
+in the first two ``pix_clk`` cycles after ``pix_rst_n`` is released is
+ignored.
 
 ``reg_rst_n`` alone resets the register-clock front end and abandons the
 request in flight, while video and the register file continue. ``reg_ack``

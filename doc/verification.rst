@@ -31,7 +31,8 @@ netlists there too, and in the project's four-state simulator
    ``dense``       an edge site in every group of a full-width line, both
                    colors valid, no sample lost
    ``rings``       concentric rings and oblique edges with a known model,
-                   solved model held to 3/32 pixel (specification 5.5)
+                   solved model held to 3/32 pixel, inside the bound of
+                   specification 5.5
    ``vfit``        known uniform shifts, mean error of each band held to
                    1/32 pixel
    ``manual``      manual model, the one-pixel check at ``dx = 1024`` and the
@@ -146,10 +147,9 @@ held low.
 
 The following weaknesses are known and are not covered by any test:
 
-- The 3/32 pixel bound of specification 5.5 is an error budget for the
-  bench's scenes (samples along a strip through the centre), not a strict
-  bound: single samples err by up to 0.19 pixel, and over a whole
-  2048 x 2048 frame the amplification of the fit is about 4.9, not 2.25.
+- The bound of specification 5.5 is derived for scenes along a strip
+  through the centre. No run measures the model's error over a whole
+  2048 x 2048 frame, for which that section gives no bound.
 - The ``SATURATED`` bits of the ``STATUS`` register can't be set, so their
   setting is not tested (mutant 27).
 - Mutant 105 is equivalent only for inputs that keep the blanking rule.
