@@ -81,7 +81,7 @@ frame, so a write in mid-frame changes nothing in the frame in progress.
    Addr    Name                   Bits      Reset   Function
    ======  =====================  ========  ======  ===========================================
    0x01    ``CONTROL``            1:0       0       ``MODE``: 0 bypass, 1 automatic model,
-                                                    2 manual model, 3 bypass
+                                                    2 manual model, 3 hold (section 5.1)
    0x02    ``FRAME_SIZE``         10:0      2047    ``WIDTH_M1``: frame width less one
    \                              26:16     2047    ``HEIGHT_M1``: frame height less one
    0x03    ``LINE_PERIOD``        12:0      2200    ``P``, cycles from line start to line start
@@ -107,7 +107,7 @@ The status registers in the following table are read only, except
    ======  =====================  ========  ======  ===========================================
    Addr    Name                   Bits      Reset   Function
    ======  =====================  ========  ======  ===========================================
-   0x00    ``ID``                 31:0      —       0x4341_4301
+   0x00    ``ID``                 31:0      —       0x4341_4303
    0x10    ``ACTIVE_K1_RED``      31:0      0       coefficients in use for the current output
    0x11    ``ACTIVE_K2_RED``                        frame, loaded at the coordinate generator's
    0x12    ``ACTIVE_K1_BLUE``                       start of frame (zero in bypass)
@@ -125,8 +125,8 @@ The status registers in the following table are read only, except
    ======  =====================  ========  ======  ===========================================
 
 Measurement and the solve run in every mode, so ``SOLVED_*``, ``SAMPLES_*``,
-``DROPPED_*``, ``FRAME_COUNT`` and ``STATUS`` update in bypass and manual mode
-as in automatic mode. ``SAMPLES_*`` and ``DROPPED_*`` take the counts of each
+``DROPPED_*``, ``FRAME_COUNT`` and ``STATUS`` update in bypass, manual and hold
+mode as in automatic mode. ``SAMPLES_*`` and ``DROPPED_*`` take the counts of each
 solved frame, a frame whose fit failed included. The updates are given in the
 Mayapple-CAC specification, section 6.5.
 
@@ -243,27 +243,44 @@ the first two, an access executed before the reset may still be acknowledged
 with its data, and a request may start, which then waits in ``WAIT`` and is
 executed after the reset.
 
-5. Revision B
+5. Revision C
 =============
 
-Revision B changes the function of ``CONTROL.MODE`` code 3 and the value of
-``ID``. The ports, the register port protocol, the register map and every other
-field and reset value are those of revision A, given in sections 1 to 4. The
-changes are listed in the following table.
+This document describes revision C. It differs from revision A, the original
+design, in the function of ``CONTROL.MODE`` code 3, the value of ``ID`` and
+the solve of a frame that follows a frame with too little vertical blanking.
+Revision B, a metal-only change of revision A, has the first two of these
+changes. The ports, the register port protocol, the register map and every
+other field and reset value are the same in all three revisions. The
+differences are listed in the following table.
 
-.. table:: Changes in revision B
+.. table:: Revisions
 
-   ======  =====================  ========  ===========================  ===========================
-   Addr    Name                   Bits      Revision A                   Revision B
-   ======  =====================  ========  ===========================  ===========================
-   0x00    ``ID``                 31:0      0x4341_4301                  0x4341_4302
-   0x01    ``CONTROL``            1:0       ``MODE`` 3: bypass           ``MODE`` 3: hold
-   ======  =====================  ========  ===========================  ===========================
+   ====================  ========================  ========================  ========================
+   Item                  Revision A                Revision B                Revision C
+   ====================  ========================  ========================  ========================
+   ``ID``                0x4341_4301               0x4341_4302               0x4341_4303
+   ``CONTROL.MODE`` 3    bypass                    hold                      hold
+   Solve of the frame    none, its start is        none, its start is        from its own sums
+   after a               dropped                   dropped                   alone
+   short-blanking frame
+   ====================  ========================  ========================  ========================
+
+A short-blanking frame is one with less vertical blanking than the
+Mayapple-CAC specification, section 2.2, asks. In revisions A and B the
+solver takes a start only when idle, so the solve start of the next frame
+comes while the short-blanking frame's solve still runs and is dropped, and
+the running solve ends on a mix of its own partial results and the next
+frame's sums. In revision C every solve start begins the solve again, and
+the next frame is solved in the normal time (Mayapple-CAC specification,
+section 6.5).
+The model solved from the short-blanking frame itself is not defined in any
+revision.
 
 5.1 Hold mode
 -------------
 
-The mode is taken at a frame's input start of frame, as in revision A, and the
+The mode is taken at a frame's input start of frame, as in every mode, and the
 active model is chosen at the coordinate generator's start of frame. In hold
 mode the active model and the bypass state keep the values that they have at
 that point. After a frame in automatic or manual mode the model in use stays
@@ -275,7 +292,7 @@ Measurement and the solve run in hold mode as in every other mode, so
 as in section 3. The model that each mode gives a frame is listed in the
 following table.
 
-.. table:: Model of a frame in revision B
+.. table:: Model of a frame
 
    ====  ===================  =================================  ==========================
    Mode  Name                 Active model                       Red and blue
@@ -291,8 +308,8 @@ following table.
 5.2 Accesses and resets in hold mode
 ------------------------------------
 
-The outcomes of section 3.1 and of the resets in section 4 hold in revision B.
-The cases that involve hold mode are given in the following table. The
+The outcomes of section 3.1 and of the resets in section 4 also apply in hold
+mode. The cases that involve hold mode are given in the following table. The
 start-of-frame cycle is the last cycle in which a read of ``FRAME_COUNT``
 returns the count from before the frame.
 
