@@ -359,6 +359,13 @@ fit keeps ``SOLVED_*`` of its color, but ``SAMPLES_*`` and ``DROPPED_*``
 still take the counts of the frame just measured. The sums are cleared at the
 next start of frame.
 
+A solve start begins the solve again in any state of the solver, from the
+sums of the frame that has just ended. After a frame with less vertical
+blanking than section 2.2 asks, the next frame's solve can start while that
+frame's own solve still runs. The running solve is then abandoned and its
+model is not defined (section 2.2), and the next frame is solved from its own
+sums alone, within the same 4,096 cycles.
+
 Measurement and the solve run for every frame in every mode. The mode only
 selects the model that corrects the frame (section 7.1), so in every mode the
 registers are updated as in the following table.
@@ -376,7 +383,7 @@ registers are updated as in the following table.
    ``ACTIVE_*``                                    at the coordinate generator's start of frame,
                                                    with the solved model in automatic mode,
                                                    ``MANUAL_*`` in manual mode and zero in bypass
-                                                   mode
+                                                   mode, and kept in hold mode
    ==============================================  ==================================================
 
 A frame with fewer than 16 samples of a color therefore sets that color's
@@ -401,7 +408,9 @@ The active model of a frame is loaded at the coordinate generator's start of
 frame, which precedes the first output pixel by a fixed number of cycles, and
 is used for every pixel of that frame (DR-2). It is the last solved model in
 automatic mode and the manual coefficients in manual mode, as set at the
-frame's input start of frame. In bypass mode red and blue pass unchanged.
+frame's input start of frame. In bypass mode red and blue pass unchanged. In
+hold mode the frame keeps the active model and the bypass state of the frame
+before (Mayapple-CAC interface document, section 5.1).
 After ``pix_rst_n`` the solved and manual models are zero, which leaves the
 image unchanged.
 
@@ -907,10 +916,11 @@ measures this on the placed and on the final layout.
 A functional change after the layout is frozen is made from the spares in
 the metal masks below Metal4, so that the chip's base layers, the clock
 trunks, the reserved Metal5 tracks and the grid go ahead unchanged. The ECO
-stage works on revision A's final database. It finds the nets of the change
-by query (the RTL's register names, a load multiplexer traced from its
-register's data pin, a decode found by its value over its inputs), takes the
-nearest free spares, and rewires them. No cell is added, removed or moved.
+stage works on the final database of the layout to be changed. It finds the
+nets of the change by query (the RTL's register names, a load multiplexer
+traced from its register's data pin, a decode found by its value over its
+inputs), takes the nearest free spares, and rewires them. No cell is added,
+removed or moved.
 
 The routes follow three rules. Every net whose pins changed is routed again
 on Metal2 and Metal3. Every other net is held as fixed metal, because the
@@ -919,21 +929,20 @@ Metal4. Nets with lower wires alone within 2 um of a changed cell are routed
 again as well, since held wires can shut in a spare's pins. Clock nets are
 held even there, so that the tree keeps the wires that it was balanced with.
 ``make check-eco`` compares every clock net's connections and wires with
-revision A's (``scripts/check_clock_wires.py``), and the comparison fails on
-a copy of revision A's layout with one clock wire moved by a track
-(``make clock-wire-cases``).
-A changed net
-that has wires on Metal4 or above and lost one pin keeps every wire but the
-lower ones that led to that pin alone, and its new pins are routed to the end
-of that cut. A new wire that breaks an antenna rule takes a spare diode.
+those of the layout before the change (``scripts/check_clock_wires.py``), and
+the comparison fails on a copy of that layout with one clock wire moved by a
+track (``make clock-wire-cases``). A changed net that has wires on Metal4 or
+above and lost one pin keeps every wire but the lower ones that led to that
+pin alone, and its new pins are routed to the end of that cut. A new wire that breaks an antenna rule takes a spare diode.
 Fill on Metal1 to Metal3 is drawn again, and the fill of Metal4 and TopMetal1
 stays as it is.
 
-Revision B (Mayapple-CAC interface, revision B) is built so from four spares:
-a NAND and an AND that keep the active set's clock gate closed in mode 3, an
-AND that stops read data bit 0 at the ID address through its load's valid
-input, and a multiplexer that sets read data bit 1 there from its group's
-high tie.
+The stage's scripts and make rules stay in the tree outside the build, and
+run at release 1.2's commit (``0e8fea6``). Revision B of release 1.2 was built
+so from four spares of revision A's layout, which keep the active set's clock
+gate closed in mode 3 and change the read data at the ``ID`` address.
+Revision C is a new layout whose RTL holds that change (Mayapple-CAC
+interface document, section 5), and its spares remain for a later change.
 
 11. Size
 ========
