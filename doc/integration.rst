@@ -22,25 +22,24 @@ that made them; the runs are listed in the runs table.
 2. Views
 ========
 
-``make views`` builds the views from the final database into
+``make views`` builds the views of revision C from the final database into
 ``build/views``. None of them is committed, and each is rebuilt from the
 repository. The figures that these notes give from a views run are those of
-run V14, release 1.2's views run, on revision A's layout of run C3, whose
-final DEF runs F22 to F25 rebuild byte for byte, and on revision B's layout
-of the ECO stage that holds clock nets (run F29). The run writes every figure that it
-measures into ``mayapple_cac_figures.txt`` in the views folder, and ends by
-comparing each figure that these notes quote from it with that file (section
-9.2). The views and the check that each has had are listed in the following
-table, where ``CORNER`` stands for ``slow_1p08V_125C``, ``typ_1p20V_25C`` or
-``fast_1p32V_m40C`` and ``MODE`` for ``func`` or ``shift``.
+the views run named in each table's title, on the block's final layout. The
+run writes every figure that it measures into ``mayapple_cac_figures.txt`` in
+the views folder, and ends by comparing each figure that these notes quote
+from it with that file (section 9.2). The views and the check that each has
+had are listed in the following table, where ``CORNER`` stands for
+``slow_1p08V_125C``, ``typ_1p20V_25C`` or ``fast_1p32V_m40C`` and ``MODE`` for
+``func`` or ``shift``.
 
 .. table:: Hand-off views
 
    ===============================================  ======================================  ==========================================
    File                                             Content                                 Check
    ===============================================  ======================================  ==========================================
-   ``mayapple_cac.gds``                             layout with the kit's cell and SRAM     the final GDS of run C3; LVS, DRC and
-                                                    layouts merged, and fill                the density rules in the release's
+   ``mayapple_cac.gds``                             layout with the kit's cell and SRAM     the final GDS, with LVS, DRC and the
+                                                    layouts merged, and fill                density rules in the release's
                                                                                             sign-off run (section 8.1)
    ``mayapple_cac.lef``                             abstract: pins with antenna areas,      abstract check, routing trial and
                                                     obstructions that leave the reserved    top-level trial (sections 3.2 and 9)
@@ -702,8 +701,16 @@ check-crossing-cases``).
 ==========================
 
 The rule script (``make rules``) writes the three rules from the kit's LEF
-for the top as well as for the block's flow. The top must keep them where it
-meets the block:
+for the top as well as for the block's flow. The script itself,
+``derive_rules.tcl``, is in the hand-off folder beside the ``rules.tcl`` and
+``rules.rst`` that it writes (section 9.3), so that the chip's owner can
+derive the rules again from the kit installed for the chip. It needs only
+``tclsh`` and the kit's technology and cell LEF files::
+
+   tclsh derive_rules.tcl OUT_DIR [TECH_LEF CELL_LEF]
+
+Without the LEF arguments it reads the kit's files under ``PDK_ROOT``, which
+must then be set. The top must keep the rules where it meets the block:
 
 - Clock trunk nets, those that drive only clock buffers and gates, route on
   Metal4 and Metal5 only.
@@ -864,23 +871,23 @@ comparison with the limit.
 9.2 Figures of the notes
 ------------------------
 
-``scripts/views_figures.py`` writes the figures of each revision's views
-run into ``mayapple_cac_figures.txt``, one a line by name, and
+``scripts/views_figures.py`` writes the figures of the views run into
+``mayapple_cac_figures.txt``, one a line by name, and
 ``scripts/check_note_figures.py`` compares every figure of these notes that
-is marked with the views run against it. For revision A these are each table
-of sections 2 to 9 whose title names the run, the worked budget of section
-5.2, the hold of section 5.3, the capture-point count of section 7.1, the
-vias of section 4.1 and the routing of section 9. For revision B they are
-the two tables of section 10, compared with revision B's own figures file.
-The check fails on a figure that differs at the digits quoted, on a table or
-sentence that it cannot find, and on a title that names another run. For
-each revision it is seen to fail on a figures file whose slow setup is made
-0.4 ns lower, and for revision A also on a copy of these notes whose worked
-budget takes the latency of an older layout (``make check-note-cases``). A
-views run is named by ``VIEWS_RUN``. The figures that the check compares,
-and the run's name in those titles, are written into these notes from the
-figures files of both revisions by ``scripts/renew_note_figures.py``
-(``make renew-notes``). The prose around them is kept by hand.
+is marked with the views run against it. These are each table of sections 2
+to 9 whose title names the views run, the router's row of the wire
+capacitance table of section 2, the worked budget of section 5.2, the hold of
+section 5.3, the capture-point and register counts of section 7.1, the vias
+of section 4.1, and the routing and the untimed capture points of sections 9
+and 9.1. The check fails on a figure that differs at the digits quoted, on a
+table or sentence that it cannot find, and on a title that names another
+run. ``make check-note-cases`` requires it to fail on a figures file whose
+slow setup is made 0.4 ns lower and on a copy of these notes whose worked
+budget takes the latency of an older layout. A views run is named by
+``VIEWS_RUN``. The figures that the check compares, and the run's name in
+those titles, are written into these notes from the figures file by
+``scripts/renew_note_figures.py`` (``make renew-notes``). The prose around
+them is kept by hand.
 
 9.3 Hand-off folder
 -------------------
@@ -903,97 +910,43 @@ given in the following table.
    ``mayapple_cac_capture_points.txt``              1      7.1
    ``mayapple_cac_figures.txt``                     1      9.2
    ``mayapple_cac.pins``                            1      3
+   ``derive_rules.tcl``                             1      8
    ``rules.tcl``, ``rules.rst``                     2      8
    ``integration.rst``                              1      these notes
    ``MANIFEST``                                     1      below
    ===============================================  =====  ==============================
 
-The ``MANIFEST`` lists each file with its size and sha256, and the commit
-that the views were built from (``git describe --always --dirty``). A
-hand-off gathered from a tree with uncommitted changes, untracked files
-included, is not a release hand-off, and its manifest says so in its header,
-with the number of changed paths.
+The ``MANIFEST`` names revision C and lists each file with its size and
+sha256, and the commit that the views were built from
+(``git describe --always --dirty``). The gathering checks each kind of file
+by name and count, and ``make handoff-cases`` requires it to refuse a list
+without the rule script. A hand-off gathered from a tree with uncommitted
+changes, untracked files included, is not a release hand-off, and its
+manifest says so in its header, with the number of changed paths.
 
-10. Revision B
-==============
+10. Revisions
+=============
 
-Revision B is a metal-only change of revision A. Its base layers, cells,
-placement, clock tree with its wires, pins, pin order, outline and
-abstract are those of revision A, and only the masks below Metal4 differ. The changes at the
-ports and registers are listed in the following table (Mayapple-CAC
-interface, revision B).
+The block is at revision C. The three revisions differ at the ports and
+registers as listed in the following table, and the Mayapple-CAC interface
+document, section 5, gives the details.
 
-.. table:: Revision B against revision A
+.. table:: Revisions at the ports and registers
 
-   ====================  ==========================================  ==========================================
-   Item                  Revision A                                  Revision B
-   ====================  ==========================================  ==========================================
-   ``ID``                0x4341_4301                                 0x4341_4302
-   ``CONTROL.MODE`` 3    bypass, as 0                                hold: the active model and the bypass
-                                                                     state keep their values at each start of
-                                                                     frame
-   Ports, pins, timing   as in sections 3 and 5                      the same ports and pins; timing from its
-   arcs                                                              own views
-   ====================  ==========================================  ==========================================
+   ==============================  ================  ================  ==========================
+   Item                            Revision A        Revision B        Revision C
+   ==============================  ================  ================  ==========================
+   ``ID``                          0x4341_4301       0x4341_4302       0x4341_4303
+   ``CONTROL.MODE`` 3              bypass, as 0      hold              hold
+   Solve start while a solve runs  dropped           dropped           begins the solve again
+                                                                       from the new frame's sums
+   ==============================  ================  ================  ==========================
 
-The masks are given in the following table, as sign-off's frozen check
-compares revision B's final layout with revision A's (run M1).
-
-.. table:: Masks of revision B
-
-   ========================================  ====================================
-   Layers                                    Revision B against revision A
-   ========================================  ====================================
-   Base layers, cells and their places       unchanged (Activ and GatPoly fill
-                                             copied from revision A's GDS)
-   Metal1, Via1, Metal2, Via2, Metal3        changed: 45 nets' wires and the fill
-                                             of Metal2 and Metal3
-   Via3, Metal4, Via4, Metal5, TopVia1,      unchanged, fill included
-   TopMetal1
-   TopVia2, TopMetal2                        nothing drawn, as in revision A
-   ========================================  ====================================
-
-``make views`` builds revision B's views after revision A's, from revision
-B's final layout, into ``build/eco/views``, and gathers them into
-``build/eco/handoff``, whose manifest names revision B and the commit. The
-same checks and trials run on them as on revision A's. The figures of the
-other sections are revision A's. Revision B's worst slack on its views'
-parasitics, timed with the block's constraints of each mode as in section 2,
-is given in the following table, and its figures are compared with revision
-B's own figures file (section 9.2).
-
-.. table:: Timing of revision B with the fill (run V14)
-
-   ======  ======  ==========  =========
-   Mode    Corner  Setup (ns)  Hold (ns)
-   ======  ======  ==========  =========
-   func    slow    +0.500      +0.409
-   func    typ     +3.450      +0.216
-   func    fast    +3.953      +0.118
-   shift   slow    +22.844     +0.409
-   shift   typ     +25.212     +0.216
-   shift   fast    +26.470     +0.116
-   ======  ======  ==========  =========
-
-The changed nets lie off the paths that bind, so revision B's worst slack
-equals revision A's at the digits given. Its clock trees are revision A's
-wire for wire, and its mean register latency after the clock pin, taken as in
-section 5.1, is given in the following table.
-
-.. table:: Clock latency of revision B (run V14)
-
-   ======  ============  ============
-   Corner  ``pix_clk``   ``reg_clk``
-           mean (ns)     mean (ns)
-   ======  ============  ============
-   slow    2.286         0.358
-   typ     1.469         0.229
-   fast    1.018         0.160
-   ======  ============  ============
-
-A chip that takes revision B replaces every view of revision A, the GDS
-above all, and keeps its floorplan, grid and routing over the block. Its
-clock budgets and port budgets are those of section 5.
+Revision C is a new layout, so every mask differs from revision B's. Its
+ports, pins, pin order and outline are those of revision B, and a chip that
+takes it keeps its floorplan but replaces every view: the GDS, the abstract,
+the timing models, the netlists, the parasitics and the constraints.
+``make views`` builds and gathers revision C's views (section 9.3).
 
 11. Open items
 ==============
@@ -1030,4 +983,4 @@ sign-off pending list. Those that touch the top are:
   gives. Sign-off's extraction reads the strips, which are supply wires, but
   not the fill, so the signed-off slack leaves the fill out. The hand-off
   parasitics and models hold the fill, from the router's extraction, and the
-  block's worst slack on them is given in section 2 (run V14).
+  block's worst slack on them is given in section 2.
