@@ -16,7 +16,7 @@ drives the ports from the Mayapple-CAC specification and the interface
 document, compares every output pixel and every register read with the
 bit-exact reference model, and checks the latency of every pixel. Each run
 prints the figures ``pixel_rate_pct`` and ``latency_excess_cycles`` and fails
-if the latency varies. The eleven runs are listed in the following table.
+if the latency varies. The runs are listed in the following table.
 They run in the sign-off command's simulator, on the synthesized and final
 netlists there too, and in the project's four-state simulator
 (``make bench-sim``), where the design's own assertions are judged.
@@ -48,6 +48,12 @@ netlists there too, and in the project's four-state simulator
                    pixel reset in scan mode through the synchronizer's bypass
    ``reset_reg``   register-clock reset at every phase of an access, video
                    running
+   ``hold``        ``ID``, hold straight after reset, after manual mode and
+                   after automatic mode with later solves, changes into and
+                   out of hold in mid-frame, ``CONTROL`` writes into and out
+                   of hold at the start-of-frame cycle and one cycle to either
+                   side, and each reset alone in mid-frame in hold with an
+                   access in the first cycle after it
    ==============  ============================================================
 
 The review findings and the run that covers each are listed in the
@@ -56,8 +62,12 @@ Mayapple-CAC design review.
 2. Coverage and mutants
 =======================
 
-The figures of the sign-off command's coverage and mutation checks are given
-in the following table (run F5, and the same in run F12).
+``make ci`` runs the bench in the sign-off command with its coverage and
+mutation checks (``signoff run --only lock,design,bench,coverage,mutants``),
+so every CI run measures them on the RTL as it stands. The figures recorded
+are given in the following table (run F5, and the same in run F12). They were
+measured before hold mode, the ``hold`` run and the solver's restart were
+added to the RTL and the bench.
 
 .. table:: Coverage and mutants
 
@@ -84,8 +94,9 @@ Two mutants survive, and no input reaches either of them:
   site come exactly five cycles apart. Closes fall at least eight cycles
   apart within a line and sixteen across lines, and a frame's last row has no
   candidates, so with the blanking of specification 2.2 that never happens.
-  A probe over all eleven runs (86,279 samples) found no closes nearer than
-  eight cycles. Inputs that break the blanking rule were not explored.
+  A probe over the eleven runs other than ``hold`` (86,279 samples) found no
+  closes nearer than eight cycles. Inputs that break the blanking rule were
+  not explored.
 
 The branches not covered are the saturation flags of mutant 27 (both colors),
 the correlator's zero-depth case of the sub-pixel divider, and the default
@@ -161,8 +172,7 @@ The following weaknesses are known and are not covered by any test:
   pair such registers the wrong way round. ``div_zero`` and ``slope_neg``
   of the correlator are declared ``[1:0]`` for that reason, and
   ``pairing-cases`` shows the numbering. The other one-bit arrays are
-  still declared ``[2]``, because the RTL is frozen, and the comparison
-  pairs them all the same.
+  still declared ``[2]``, and the comparison pairs them all the same.
 
 5. Rules that are not checked
 =============================
@@ -177,66 +187,24 @@ bench or sign-off run of the project:
   7.1, list. The patterns are generated at the chip, and nothing here reads
   them.
 
-6. Revision B
-=============
+6. Hold mode
+============
 
-Revision B is built from revision A's frozen tree by three patches, one each
-for the register file, the reference model and the testbench, which
-``make eco-sources`` applies to a copy in ``build/eco``. The copy fails if a hunk does
-not apply line for line, and ``make eco-cases`` shows it failing on a patch
-whose hunk lands three lines off and on one whose context has changed. The
-reference model holds the active model and the bypass state across frames in
-mode 3, so the bit-exact check of every pixel and of ``ACTIVE_*`` covers hold
-mode. The bench's ``ID`` value is 0x4341_4302, which every read of ``ID`` in
-``regmap`` and ``reset_reg`` checks.
+Hold mode is part of the RTL, and the reference model holds the active model
+and the bypass state across frames in mode 3, so the bit-exact check of every
+pixel and of ``ACTIVE_*`` covers it. The bench's ``ID`` value is
+0x4341_4303, which every read of ``ID`` checks. In release 1.2 the ``hold``
+run was seen to fail on revision A's register file, where mode 3 is bypass,
+with 7,381 errors on ``ID`` and on the frames and ``ACTIVE_*`` reads of hold
+mode.
 
-The eleven runs of section 1 run unchanged on revision B, and one run is
-added, as listed in the following table.
+The ``hold`` run finds the start-of-frame cycle itself. It reads
+``FRAME_COUNT`` at seven placements of the request against the frame's first
+pixel and takes the last one that still returns the count from before the
+frame. The ``CONTROL`` writes are then placed at that cycle and one cycle to
+either side. The request is raised only on a ``reg_clk`` edge that lies at
+least 0.5 ns from a pixel-clock edge, so that the placement is exact.
 
-.. table:: Added testbench run of revision B
-
-   ==============  ============================================================
-   Run             Content
-   ==============  ============================================================
-   ``hold``        ``ID``, hold straight after reset, after manual mode and
-                   after automatic mode with later solves, changes into and
-                   out of hold in mid-frame, ``CONTROL`` writes into and out
-                   of hold at the start-of-frame cycle and one cycle to either
-                   side, and each reset alone in mid-frame in hold with an
-                   access in the first cycle after it
-   ==============  ============================================================
-
-The start-of-frame cycle is found by the run itself. It reads ``FRAME_COUNT``
-at seven placements of the request against the frame's first pixel and takes
-the last one that still returns the count from before the frame. The
-``CONTROL`` writes are then placed at that cycle and one cycle to either
-side. The request is raised only on a ``reg_clk`` edge that lies at least
-0.5 ns from a pixel-clock edge, so that the placement is exact.
-
-All twelve runs pass on revision B in the sign-off command's simulator and in
-the four-state simulator, where the design's assertions are judged as well.
-On revision A's register file, where mode 3 is bypass, the ``hold`` run fails
-with 7,381 errors and a pixel rate of 61.5%, on ``ID`` and on the frames and
-``ACTIVE_*`` reads of hold mode.
-
-The mutant figures of revision B are given in the following table.
-
-.. table:: Mutants of revision B
-
-   ===============================  ==========  ==========
-   Figure                           Measured    Bar
-   ===============================  ==========  ==========
-   Mutants caught, all              29 of 30    85%
-   Mutants caught, control          19 of 20    70%
-   ===============================  ==========  ==========
-
-The two survivors are mutants 27 and 105 of section 2, with the same changes,
-and no input reaches either of them. The draw placed no mutant in the enable
-of the active set, which the failing run on revision A's register file stands
-in for.
-
-The runs of revision B are judged by the sign-off command under
-``signoff/mayapple_cac_eco.toml``, which ``make ci-eco-function`` runs in
-``make ci`` and ``make eco-mutants`` runs with the mutants. ``make
-eco-bench-sim`` runs them in the four-state simulator. The layout checks of
-that configuration belong to the ECO of the layout.
+Revision B's mutant figures and its sign-off under its own configuration
+(``signoff/mayapple_cac_eco.toml``) belong to release 1.2, where they ran on
+patched copies of revision A's sources, and are no longer run.
