@@ -933,9 +933,9 @@ those of the layout before the change (``scripts/check_clock_wires.py``), and
 the comparison fails on a copy of that layout with one clock wire moved by a
 track (``make clock-wire-cases``). A changed net that has wires on Metal4 or
 above and lost one pin keeps every wire but the lower ones that led to that
-pin alone, and its new pins are routed to the end of that cut. A new wire that breaks an antenna rule takes a spare diode.
-Fill on Metal1 to Metal3 is drawn again, and the fill of Metal4 and TopMetal1
-stays as it is.
+pin alone, and its new pins are routed to the end of that cut. A new wire
+that breaks an antenna rule takes a spare diode. Fill on Metal1 to Metal3 is
+drawn again, and the fill of Metal4 and TopMetal1 stays as it is.
 
 The stage's scripts and make rules stay in the tree outside the build, and
 run at release 1.2's commit (``0e8fea6``). Revision B of release 1.2 was built
