@@ -16,38 +16,47 @@ drives the ports from the Mayapple-CAC specification and the interface
 document, compares every output pixel and every register read with the
 bit-exact reference model, and checks the latency of every pixel. Each run
 prints the figures ``pixel_rate_pct`` and ``latency_excess_cycles`` and fails
-if the latency varies. The eleven runs are listed in the following table.
+if the latency varies. The eleven runs, with the ``short_blanking`` case that
+``regmap`` also runs, are listed in the following table.
 They run in the sign-off command's simulator, on the synthesized and final
 netlists there too, and in the project's four-state simulator
 (``make bench-sim``), where the design's own assertions are judged.
 
 .. table:: Testbench runs
 
-   ==============  ============================================================
-   Run             Content
-   ==============  ============================================================
-   ``workload``    sustained full-width 2048-pixel lines at one pixel per
-                   cycle, automatic mode, a model changing from frame to frame
-   ``dense``       an edge site in every group of a full-width line, both
-                   colors valid, no sample lost
-   ``rings``       concentric rings and oblique edges with a known model,
-                   solved model held to 3/32 pixel (specification 5.5)
-   ``vfit``        known uniform shifts, mean error of each band held to
-                   1/32 pixel
-   ``manual``      manual model, the one-pixel check at ``dx = 1024`` and the
-                   clamp on all four sides
-   ``range``       coefficients above 2, displacements past 1.5 pixels dropped
-                   and counted, failed fits
-   ``shapes``      widths 1025, 1031, 7, 9, 13 and 15, heights 1 and 2, input
-                   that breaks ``LINE_PERIOD``, short lines and a missing or
-                   early ``vin_eol``
-   ``tall``        a frame of 2048 rows
-   ``regmap``      register map, bypass, mid-frame writes, least blanking
-   ``reset_pix``   pixel reset at every phase of a register access, and the
-                   pixel reset in scan mode through the synchronizer's bypass
-   ``reset_reg``   register-clock reset at every phase of an access, video
-                   running
-   ==============  ============================================================
+   ==================  ============================================================
+   Run                 Content
+   ==================  ============================================================
+   ``workload``        sustained full-width 2048-pixel lines at one pixel per
+                       cycle, automatic mode, a model changing from frame to frame
+   ``dense``           an edge site in every group of a full-width line, both
+                       colors valid, no sample lost
+   ``rings``           concentric rings and oblique edges with a known model,
+                       solved model held to 3/32 pixel (specification 5.5)
+   ``vfit``            known uniform shifts, mean error of each band held to
+                       1/32 pixel
+   ``manual``          manual model, the one-pixel check at ``dx = 1024`` and the
+                       clamp on all four sides
+   ``range``           coefficients above 2, displacements past 1.5 pixels dropped
+                       and counted, failed fits
+   ``shapes``          widths 1025, 1031, 7, 9, 13 and 15, heights 1 and 2, input
+                       that breaks ``LINE_PERIOD``, short lines and a missing or
+                       early ``vin_eol``
+   ``tall``            a frame of 2048 rows
+   ``regmap``          register map, bypass, mid-frame writes, least blanking,
+                       then ``short_blanking``
+   ``short_blanking``  a 43 x 7 frame with two lines of vertical blanking, then a
+                       43 x 6 frame sized by a ``FRAME_SIZE`` write during the
+                       first, and every result register of the second solve read at
+                       its deadline against the model of that frame alone
+   ``reset_pix``       pixel reset at every phase of a register access, and the
+                       pixel reset in scan mode through the synchronizer's bypass
+   ``reset_reg``       register-clock reset at every phase of an access, video
+                       running
+   ==================  ============================================================
+
+The sign-off command takes twelve runs at most, so ``short_blanking`` runs at
+the end of ``regmap`` and is selected alone by ``+test=short_blanking``.
 
 The review findings and the run that covers each are listed in the
 Mayapple-CAC design review.

@@ -1466,7 +1466,7 @@ module mayapple_cac_tb;
     note($sformatf("2048 rows: %0d samples red, %0d blue", model.samples[RED], model.samples[BLUE]));
   endtask
 
-  // Register map, bypass, mid-frame writes and the least blanking
+  // Register map, bypass, mid-frame writes, the least blanking and too little
   task automatic test_regmap();
     int unsigned patterns [3] = '{32'hFFFF_FFFF, 32'hA5A5_5A5A, 32'h0000_0000};
     settings_t cfg;
@@ -1580,6 +1580,152 @@ module mayapple_cac_tb;
       scenes.push_back(scene);
     end
     run_back_to_back(cfg, scenes, records);
+
+    // Too little blanking. It runs here, and alone as its own test, because
+    // the sign-off command takes twelve runs at most.
+    test_short_blanking();
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Short vertical blanking
+  // --------------------------------------------------------------------------
+
+  // Bars on a 43-pixel line with the centre far off the frame, an edge in
+  // every group
+  function automatic cac_scene narrow_bars(settings_t cfg, int seed, real k1_red, real k2_red,
+                                           real k1_blue, real k2_blue);
+    cac_scene scene;
+    scene = scene_for(SCENE_BARS, cfg);
+    scene.period = 8 * SUB;
+    scene.ramp = 2 * SUB;
+    scene.pattern_x = 5 * SUB;
+    scene.noise = 2;
+    scene.seed = seed;
+    set_aberration(scene, k1_red, k2_red, k1_blue, k2_blue);
+    return scene;
+  endfunction
+
+  // A frame with two lines of vertical blanking, then a frame with long
+  // blanking. The first frame's solve is not defined and is not checked, and
+  // the second frame's results must come from its own samples alone.
+  task automatic test_short_blanking();
+    int addresses [9] = '{REG_SOLVED_K1_RED, REG_SOLVED_K1_RED + 1, REG_SOLVED_K1_RED + 2, REG_SOLVED_K1_RED + 3,
+                          REG_SAMPLES_RED, REG_SAMPLES_BLUE, REG_DROPPED_RED, REG_DROPPED_BLUE, REG_STATUS};
+    string names [9] = '{"SOLVED_K1_RED", "SOLVED_K2_RED", "SOLVED_K1_BLUE", "SOLVED_K2_BLUE",
+                         "SAMPLES_RED", "SAMPLES_BLUE", "DROPPED_RED", "DROPPED_BLUE", "STATUS"};
+    int unsigned expected [9];
+    int unsigned earlier [9];
+    int unsigned value;
+    settings_t cfg;
+    cac_scene scene;
+    frame_record rec;
+    frame_record short_rec;
+    frame_record next_rec;
+    video_plan short_plan;
+    video_plan next_plan;
+    results_t prior;
+    results_t fresh;
+    longint first_read;
+
+    // Preamble with dropped sites, so that every result register is set
+    cfg = make_settings(43, 12, 59, MODE_BYPASS);
+    cfg.cx = 1550;
+    cfg.cy = 1354;
+    cfg.threshold = 326;
+    scene = narrow_bars(cfg, 700, 0.2, 0.0, -0.2, 0.0);
+    scene.band_rows = 1;
+    for (int y = 0; y < cfg.height; y++) begin
+      scene.shift_red.push_back((y == 4) ? -7 * SUB / 4 : 0);
+      scene.shift_blue.push_back((y == 7) ? 7 * SUB / 4 : 0);
+    end
+    run_scene(cfg, scene, rec);
+    reg_write(REG_STATUS, 32'h3F);
+    prior = snapshot();
+
+    // Short frame
+    cfg.height = 7;
+    configure(cfg);
+    scene = narrow_bars(cfg, 701, 0.5, -0.06, -0.4, 0.05);
+    scene.render();
+    short_plan = plan_from(scene.image, cfg);
+    start_plan(short_plan);
+    short_rec = short_plan.record;
+    if (short_rec == null)
+      return;
+
+    // The next frame's size is written during the short frame
+    cfg.height = 6;
+    reg_write(REG_FRAME_SIZE, ((cfg.height - 1) << 16) | (cfg.width - 1));
+    if (cycle >= short_rec.end_cycle)
+      fail("bench: the FRAME_SIZE write ended after the short frame");
+
+    // Next frame exactly at the end of row slot H + 1
+    scene = narrow_bars(cfg, 702, -0.8, 0.1, 0.6, -0.065);
+    scene.render();
+    next_plan = plan_from(scene.image, cfg);
+    next_plan.start = short_rec.end_cycle;
+    plans.push_back(next_plan);
+    while (next_plan.started < 0 || cycle <= next_plan.started + 1)
+      @(negedge pix_clk);
+    next_rec = next_plan.record;
+    if (next_rec == null || next_plan.started != short_rec.end_cycle) begin
+      fail($sformatf("bench: the next frame started at %0d, not %0d", next_plan.started, short_rec.end_cycle));
+      return;
+    end
+    for (int c = 0; c < 2; c++)
+      if (short_rec.post_solve.samples[c] < MIN_SAMPLES || model.fit_result[c] != FIT_OK)
+        fail($sformatf("bench: the short frame's %s fit has %0d samples and result %0d",
+                       c == 0 ? "red" : "blue", short_rec.post_solve.samples[c], model.fit_result[c]));
+
+    // Model of the next frame alone
+    while (!next_rec.ended)
+      @(negedge pix_clk);
+    fresh = next_rec.post_solve;
+    for (int c = 0; c < 2; c++)
+      if (fresh.samples[c] < MIN_SAMPLES || model.fit_result[c] != FIT_OK)
+        fail($sformatf("bench: the next frame's %s fit has %0d samples and result %0d",
+                       c == 0 ? "red" : "blue", fresh.samples[c], model.fit_result[c]));
+    note($sformatf("next frame: red k1 %0d k2 %0d, blue k1 %0d k2 %0d, samples %0d %0d, dropped %0d %0d",
+                   fresh.solved[K1_RED], fresh.solved[K2_RED], fresh.solved[K1_BLUE], fresh.solved[K2_BLUE],
+                   fresh.samples[RED], fresh.samples[BLUE], fresh.dropped[RED], fresh.dropped[BLUE]));
+    note($sformatf("before the short frame: red k1 %0d k2 %0d, blue k1 %0d k2 %0d, samples %0d %0d, dropped %0d %0d",
+                   prior.solved[K1_RED], prior.solved[K2_RED], prior.solved[K1_BLUE], prior.solved[K2_BLUE],
+                   prior.samples[RED], prior.samples[BLUE], prior.dropped[RED], prior.dropped[BLUE]));
+
+    // Expected values against those held before the short frame
+    for (int i = 0; i < 4; i++) begin
+      expected[i] = fresh.solved[i];
+      earlier[i]  = prior.solved[i];
+    end
+    for (int c = 0; c < 2; c++) begin
+      expected[4 + c] = fresh.samples[c];
+      earlier[4 + c]  = prior.samples[c];
+      expected[6 + c] = fresh.dropped[c];
+      earlier[6 + c]  = prior.dropped[c];
+    end
+    expected[8] = fresh.status;
+    for (int i = 0; i < 8; i++)
+      if (expected[i] == earlier[i])
+        fail($sformatf("bench: %s of the next frame equals the value before the short frame", names[i]));
+    for (int i = 0; i < 4; i++)
+      if (fresh.solved[i] == short_rec.post_solve.solved[i])
+        fail($sformatf("bench: %s of the next frame equals the short frame's", names[i]));
+    for (int c = 0; c < 2; c++)
+      if (fresh.samples[c] == short_rec.post_solve.samples[c])
+        fail($sformatf("bench: %s of the next frame equals the short frame's", names[4 + c]));
+    if (fresh.status[FIT_FAIL_RED] || fresh.status[FIT_FAIL_BLUE])
+      fail("bench: a FIT_FAIL bit is expected set");
+
+    // Every result register, read from the deadline on
+    wait_cycle(next_rec.deadline);
+    first_read = cycle;
+    foreach (addresses[i]) begin
+      reg_read(addresses[i], value);
+      if (value != expected[i])
+        fail($sformatf("%s reads %h after the short frame, the next frame alone gives %h",
+                       names[i], value, expected[i]));
+    end
+    note($sformatf("results read from cycle %0d to %0d, deadline %0d", first_read, cycle, next_rec.deadline));
   endtask
 
   // --------------------------------------------------------------------------
@@ -2170,19 +2316,20 @@ module mayapple_cac_tb;
     repeat (8) @(negedge reg_clk);
 
     case (test)
-      "workload":  begin watchdog_cycles = 600_000;   test_workload();  end
-      "dense":     begin watchdog_cycles = 200_000;   test_dense();     end
-      "rings":     begin watchdog_cycles = 500_000;   test_rings();     end
-      "vfit":      begin watchdog_cycles = 200_000;   test_vfit();      end
-      "manual":    begin watchdog_cycles = 200_000;   test_manual();    end
-      "range":     begin watchdog_cycles = 400_000;   test_range();     end
-      "shapes":    begin watchdog_cycles = 400_000;   test_shapes();    end
-      "tall":      begin watchdog_cycles = 200_000;   test_tall();      end
-      "regmap":    begin watchdog_cycles = 400_000;   test_regmap();    end
-      "reset_pix": begin watchdog_cycles = 400_000;   test_reset_pix(); end
-      "reset_reg": begin watchdog_cycles = 400_000;   test_reset_reg(); end
-      "hold":      begin watchdog_cycles = 400_000;   test_hold();      end
-      default:     fail($sformatf("unknown test %s", test));
+      "workload":       begin watchdog_cycles = 600_000;  test_workload();       end
+      "dense":          begin watchdog_cycles = 200_000;  test_dense();          end
+      "rings":          begin watchdog_cycles = 500_000;  test_rings();          end
+      "vfit":           begin watchdog_cycles = 200_000;  test_vfit();           end
+      "manual":         begin watchdog_cycles = 200_000;  test_manual();         end
+      "range":          begin watchdog_cycles = 400_000;  test_range();          end
+      "shapes":         begin watchdog_cycles = 400_000;  test_shapes();         end
+      "tall":           begin watchdog_cycles = 200_000;  test_tall();           end
+      "regmap":         begin watchdog_cycles = 400_000;  test_regmap();         end
+      "reset_pix":      begin watchdog_cycles = 400_000;  test_reset_pix();      end
+      "reset_reg":      begin watchdog_cycles = 400_000;  test_reset_reg();      end
+      "hold":           begin watchdog_cycles = 400_000;  test_hold();           end
+      "short_blanking": begin watchdog_cycles = 40_000;   test_short_blanking(); end
+      default:          fail($sformatf("unknown test %s", test));
     endcase
 
     wait_cycle(cycle + 64);
