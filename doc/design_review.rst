@@ -85,9 +85,10 @@ last column, and each is fixed at its cause except where the row says
 otherwise. IR-8 to IR-14 come from a reading of the repository after run F12,
 IR-15 from run F14, IR-16 to IR-21 from a reading of release 1.0 and its
 hand-off (runs F16 and V8), IR-22 to IR-30 from a reading of release 1.1 and
-the work on spares and revision B, and IR-31 to IR-38 from the work and runs
-of release 1.2. IR-38 was found in the revision B of commit ``7945ba9``,
-the first candidate for release 1.2, and is fixed in release 1.2.
+the work on spares and revision B, IR-31 to IR-38 from the work and runs of
+release 1.2, and IR-39 to IR-44 from a reading of release 1.2 and its
+documents. IR-38 was found in the revision B of commit ``7945ba9``, the
+first candidate for release 1.2, and is fixed in release 1.2.
 
 .. table:: Implementation findings
 
@@ -246,6 +247,34 @@ the first candidate for release 1.2, and is fixed in release 1.2.
                     of a used spare, three clock leaf nets among  a check that every clock net keeps its          which fails on revision B of run F26; run
                     them, and two of those took other Metal2 and  connections and wires.                          F29
                     Metal3 wires in revision B (run F26).
+   IR-39  serious   After a frame with two lines of vertical      A solve start in any state begins the solve     bench case ``short_blanking`` in ``regmap``,
+                    blanking, the next frame's solve start came   again with the accumulator cleared (revision    which fails on the previous solver with 5
+                    while the first solve (656 cycles) ran and    C, ID 0x4341_4303), laid out anew rather than   errors, and runs F34, F35 and F36
+                    was dropped. The running solve ended on a     by a metal-only change.
+                    mix of both frames' sums, so the solved
+                    registers were wrong (specification 2.2 lets
+                    only the short frame's model be undefined).
+   IR-40  moderate  CI's bench run measured no coverage, and      CI's sign-off run adds the coverage group to    ``make ci`` on a fresh clone with an empty
+                    revision B's CI run no mutants, so a change   the bench and mutants. Revision C is the one    HOME
+                    that lowered either landed with a green CI.   design, so no second CI run remains.
+   IR-41  moderate  The hand-off folder held the rules but not    ``scripts/derive_rules.tcl`` gathered with its  ``handoff-cases`` (a list without the script
+                    the rule script, so the chip's owner could    rules, asked for by name, and listed in the     is refused), and runs V15 and V16
+                    not derive them again from the kit installed  notes, section 9.3.
+                    for the chip.
+   IR-42  moderate  The accuracy bound of 3/32 pixel assumed      The bound derived from the worst error of one   ``scripts/vfit_worst_error.py``. No run
+                    that the V fit's error averages to half a     sample, 0.42 pixel at ``CORR_WIN = 6``          measures a scene at the bound
+                    step over edge phases, which fails for rings  (specification 5.5).
+                    near the centre row, whose edges share one
+                    phase.
+   IR-43  minor     Specification 8.2 and the interface, section  Both documents give the first two ``reg_clk``   document correction. Bench run ``reset_pix``
+                    4, said that no request is started or         edges, at which an access executed before the   asserts the reset at every phase of an
+                    acknowledged while ``pix_rst_n`` is           reset may still be acknowledged.                access
+                    asserted, while the front end sees that
+                    reset through two ``reg_clk`` flops.
+   IR-44  minor     The input checks left open where a frame      Specification 2.4 and 8.2 state what the block  document correction. No run drives the last
+                    ends, a row slot without a run, a run begun   does in each case.                              three cases
+                    before ``vin_sof``, and a ``vin_sof``
+                    straight after a pixel reset.
    =====  ========  ============================================  ==============================================  ============================================
 
 3. Open points
