@@ -46,6 +46,17 @@ foreach bterm [$block getBTerms] {
         puts "repair: buffer at input [$bterm getName]"
     }
 }
+
+# Repair may otherwise move a critical load onto a port's own net, ahead of
+# its buffer, which leaves logic at the port with no buffer between. Each
+# port net now reaches only its buffer, so it is held as it stands.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getName] in {pix_clk reg_clk} || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+    }
+    $net setDoNotTouch 1
+}
 flow_global_connect $pdn_supply_pins
 flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
 
