@@ -73,10 +73,9 @@ Mayapple-CAC design review.
 
 ``make ci`` runs the bench in the sign-off command with its coverage and
 mutation checks (``signoff run --only lock,design,bench,coverage,mutants``),
-so every CI run measures them on the RTL as it stands. The figures recorded
-are given in the following table (run F5, and the same in run F12). They were
-measured before hold mode, the ``hold`` run and the solver's restart were
-added to the RTL and the bench.
+so every CI run measures them on the RTL as it stands. The figures of the
+RTL with hold mode, the ``hold`` run, the ``short_blanking`` case and the
+solver's restart are given in the following table (run F34).
 
 .. table:: Coverage and mutants
 
@@ -86,10 +85,10 @@ added to the RTL and the bench.
    Lines covered                    99.6%       90%
    Branches covered                 99.1%       90%
    Mutants caught, all              29 of 30    85%
-   Mutants caught, control          19 of 20    70%
+   Mutants caught, control          18 of 20    70%
    ===============================  ==========  ==========
 
-Two mutants survive, and no input reaches either of them:
+Three mutants survive, and no input reaches any of them:
 
 - Mutant 27 inverts the sample condition of the red saturation flag
   (``full_red``). Both forms need ``count_red`` at all ones, 524,287 samples in
@@ -106,6 +105,10 @@ Two mutants survive, and no input reaches either of them:
   A probe over the eleven runs other than ``hold`` (86,279 samples) found no
   closes nearer than eight cycles. Inputs that break the blanking rule were
   not explored.
+- Mutant 108 inverts the solver's ``negative`` flag at a solve start, where
+  the design keeps it. The flag is read only in the ``ROUND`` state, and the
+  ``MAGNITUDE`` state writes it before every ``ROUND`` of the sequence that
+  a start begins, so no input can tell the two apart.
 
 The branches not covered are the saturation flags of mutant 27 (both colors),
 the correlator's zero-depth case of the sub-pixel divider, and the default
@@ -173,6 +176,10 @@ The following weaknesses are known and are not covered by any test:
 - The ``SATURATED`` bits of the ``STATUS`` register can't be set, so their
   setting is not tested (mutant 27).
 - Mutant 105 is equivalent only for inputs that keep the blanking rule.
+- The four-state runs print seven ``unique case`` warnings from the solver's
+  state case in the clock edges before the first reset, where the state is
+  unknown. The four-state script does not judge warnings, so such a warning
+  after reset would pass unseen.
 - The sign-off command's own RTL comparison rests a few hundred compare points
   of the coordinate generator on random cycles. The equivalence checker's
   proof covers them.
