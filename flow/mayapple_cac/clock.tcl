@@ -382,10 +382,12 @@ set leaf_target [tcl::mathfunc::max {*}[dict values $highs]]
 puts [format "clock: %d leaf groups, latest %.3f ns, earliest %.3f ns" [dict size $highs] $leaf_target \
     [tcl::mathfunc::min {*}[dict values $highs]]]
 
-# One pad on the earliest group measures a pad's delay on the estimates
+# One pad on the earliest group measures a pad's delay on the estimates. The
+# target lies one and a half steps above the group, since at exactly one step
+# the rounding of the gap can leave the count at zero.
 set earliest [lindex [lsort -real -stride 2 -index 1 $highs] 0]
 set before [dict get $highs $earliest]
-flow_clock_pad_leaves [dict create $earliest $before] [expr {$before + 1.0}] 1.0 $clock_leaf_round 1 $leaf_pad_master
+flow_clock_pad_leaves [dict create $earliest $before] [expr {$before + 1.5}] 1.0 $clock_leaf_round 1 $leaf_pad_master
 flow_global_connect $pdn_supply_pins
 flow_legalize [flow_insts_under [flow_rtl_instances $place_top_rtl $place_sparse_modules]] $place_sparse_sites
 estimate_parasitics -placement

@@ -74,10 +74,11 @@ set target [tcl::mathfunc::max {*}[dict values $highs]]
 puts [format "route: %d leaf groups from %.3f to %.3f ns at the check's view" [dict size $highs] \
     [tcl::mathfunc::min {*}[dict values $highs]] $target]
 
-# One pad on the earliest group measures a pad's delay at this view
+# One pad on the earliest group measures a pad's delay at this view, with
+# the target one and a half steps above it as in the clock stage
 set earliest [lindex [lsort -real -stride 2 -index 1 $highs] 0]
 set before [dict get $highs $earliest]
-route_pads [dict create $earliest $before] [expr {$before + 1.0}] 1.0
+route_pads [dict create $earliest $before] [expr {$before + 1.5}] 1.0
 route_view
 set highs [flow_clock_group_highs $leaf_groups]
 set step [expr {[dict get $highs $earliest] - $before}]
