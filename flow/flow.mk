@@ -246,7 +246,7 @@ CAPTURE_ENV     = CAPTURE_LEFS="$(LAYOUT_LEFS)" CAPTURE_LIBS="$(SLOW_LIBS)" CAPT
                   CAPTURE_SPEF=$(VIEWS_OUT)/$(TOP)_fast_1p32V_m40C.spef CAPTURE_OUT=$(VIEWS_OUT)
 # The run that the integration notes take their figures from, which the
 # figures file names
-VIEWS_RUN ?= V15
+VIEWS_RUN ?= V16
 
 .PHONY: views check-models check-model-cases
 views: views-revision
