@@ -80,15 +80,16 @@ argument. DR-12 to DR-15 come from a second reading of the plan.
 =================================
 
 A reading of the implemented scripts after the first sign-off found the
-faults in the following table. Each was shown by the check or run in the
-last column, and each is fixed at its cause except where the row says
-otherwise. IR-8 to IR-14 come from a reading of the repository after run F12,
-IR-15 from run F14, IR-16 to IR-21 from a reading of release 1.0 and its
-hand-off (runs F16 and V8), IR-22 to IR-30 from a reading of release 1.1 and
-the work on spares and revision B, IR-31 to IR-38 from the work and runs of
-release 1.2, and IR-39 to IR-44 from a reading of release 1.2 and its
-documents. IR-38 was found in the revision B of commit ``7945ba9``, the
-first candidate for release 1.2, and is fixed in release 1.2.
+faults in the following table. Each was shown by the check or run in the last
+column, and each is fixed at its cause except where the row says otherwise.
+IR-8 to IR-14 come from a reading of the repository after run F12, IR-15 from
+run F14, IR-16 to IR-21 from a reading of release 1.0 and its hand-off (runs
+F16 and V8), IR-22 to IR-30 from a reading of release 1.1 and the work on
+spares and revision B, IR-31 to IR-38 from the work and runs of release 1.2,
+IR-39 to IR-44 from a reading of release 1.2 and its documents, and IR-45 and
+IR-46 from the runs of release 1.3. IR-38 was found in the revision B of
+commit ``7945ba9``, the first candidate for release 1.2, and is fixed in
+release 1.2.
 
 .. table:: Implementation findings
 
@@ -249,7 +250,7 @@ first candidate for release 1.2, and is fixed in release 1.2.
                     Metal3 wires in revision B (run F26).
    IR-39  serious   After a frame with two lines of vertical      A solve start in any state begins the solve     bench case ``short_blanking`` in ``regmap``,
                     blanking, the next frame's solve start came   again with the accumulator cleared (revision    which fails on the previous solver with 5
-                    while the first solve (656 cycles) ran and    C, ID 0x4341_4303), laid out anew rather than   errors, and runs F34, F35 and F36
+                    while the first solve (656 cycles) ran and    C, ID 0x4341_4303), laid out anew rather than   errors, and runs F35, F36 and F37
                     was dropped. The running solve ended on a     by a metal-only change.
                     mix of both frames' sums, so the solved
                     registers were wrong (specification 2.2 lets
@@ -275,6 +276,16 @@ first candidate for release 1.2, and is fixed in release 1.2.
                     ends, a row slot without a run, a run begun   does in each case.                              three cases
                     before ``vin_sof``, and a ``vin_sof``
                     straight after a pixel reset.
+   IR-45  moderate  Setup repair behind the tree moved the front  The repair stage marks every signal port's net  runs F35 and F36, electrical 19 of 19
+                    end's synchronizer input onto the             do-not-touch once it reaches only its buffer.
+                    ``pix_rst_n`` port net, ahead of its buffer,
+                    and sign-off's port-buffer check failed (run
+                    F34).
+   IR-46  moderate  With ``pix_rst_n`` moved 20 um the clock      The measuring pad's target stands one and a     run P6, and the final DEF of runs F35 and
+                    stage stopped: the pad that measures a leaf   half steps above the group in the clock and     F36 compared byte for byte
+                    pad's delay was asked for exactly one step    route stages, and revision C's final DEF is
+                    above its group, and rounding left the count  unchanged by it.
+                    at zero (run P6).
    =====  ========  ============================================  ==============================================  ============================================
 
 3. Open points

@@ -82,13 +82,13 @@ it reads the block's metal fill and sign-off's extraction does not. The wire
 capacitance of the final layout at the rules' capacitance, summed over the
 nets, is given in the following table.
 
-.. table:: Wire capacitance of the final layout of run C3 (pF)
+.. table:: Wire capacitance of the final layout of run F35 (pF)
 
    =======================  ==========  ======
    Extraction               Fill read   Total
    =======================  ==========  ======
-   Sign-off's (run F24)     no          380.61
-   The router's (run V14)   yes         424.63
+   Sign-off's (run F35)     no          378.72
+   The router's (run V16)   yes         422.16
    =======================  ==========  ======
 
 Sign-off's extraction writes the same SPEF file with the fill and without it.
@@ -99,21 +99,21 @@ counts. Resistance is the same at every corner. The block's
 worst slack on the views' parasitics, timed with its own constraints of each
 mode (``make fill-slack``), is given in the following table.
 
-.. table:: Worst slack with the fill (run V14)
+.. table:: Worst slack with the fill (run V16)
 
    ======  ======  ==========  =========
    Mode    Corner  Setup (ns)  Hold (ns)
    ======  ======  ==========  =========
-   func    slow    +0.500      +0.409
-   func    typ     +3.450      +0.216
-   func    fast    +3.953      +0.118
-   shift   slow    +22.844     +0.409
-   shift   typ     +25.212     +0.216
-   shift   fast    +26.471     +0.116
+   func    slow    +0.569      +0.399
+   func    typ     +3.484      +0.229
+   func    fast    +3.986      +0.113
+   shift   slow    +23.299     +0.399
+   shift   typ     +25.245     +0.229
+   shift   fast    +26.459     +0.113
    ======  ======  ==========  =========
 
-Sign-off's figures of this layout (run F24), from its own extraction without
-the fill, are +0.731 ns for setup and +0.131 ns for hold. The difference is
+Sign-off's figures of this layout (run F35), from its own extraction without
+the fill, are +0.797 ns for setup and +0.136 ns for hold. The difference is
 not the fill's alone. On the layout of run F12 the fill took 0.053 ns of
 setup in the router's extraction (0.047 ns in run D1), the router's extraction reads about 0.10 ns more from
 the wires, and OpenROAD's timer, which the table uses, read sign-off's own
@@ -122,7 +122,7 @@ parasitics at +0.751 ns of setup, 0.08 ns below sign-off's timer.
 3. Outline and pins
 ===================
 
-.. table:: Outline (run F24)
+.. table:: Outline (run F35)
 
    ====================  ====================================================
    Item                  Value
@@ -130,7 +130,7 @@ parasitics at +0.751 ns of setup, 0.08 ns below sign-off's timer.
    Die                   2248.32 x 1732.92 um, origin at (0, 0)
    Core                  2228.16 x 1712.34 um, 10.08 um in x and 10.29 um in
                          y inside the die
-   Utilization           0.555 of the core in the final layout (cells and
+   Utilization           0.556 of the core in the final layout (cells and
                          macros, fill cells left out)
    Macros                eight RM_IHPSG13_1P_512x64_c2_bm_bist, in four line
                          buffer pairs along the north and south edges
@@ -257,7 +257,7 @@ stripes cross them, and connects the block's pins to its nets by name. The
 trial top of section 9 lays TopMetal2 stripes 10 um wide at a 40 um pitch,
 alternating ``VDD`` and ``VSS``, across the placed block. This gave 2365 vias
 on ``VDD`` and 2464 on ``VSS``, with every one of the 111 stripes joined, in
-both R0 and MY (run V14).
+both R0 and MY (run V16).
 
 The sign-off command feeds each rail at the points where a chip TopMetal2
 grid of 10 um straps at an 80 um pitch for each net (``VDD`` at y = 40 + 80k
@@ -276,9 +276,9 @@ the feed points, and the block's figure must then be rerun.
 ``pix_clk`` (8.658 ns) and ``reg_clk`` (20 ns) are asynchronous to each
 other. In scan shift both ports carry the tester clock (40 ns). The block's
 trees are built and balanced inside it: the pixel-clock insertion delay is
-2.526 ns and the skew 0.424 ns over every sink, the macros' clock pins
-included, at the slow corner with the fill and the 5% derates (runs C3 and
-F22). With ``pix_rst_n`` moved 20 um they are 2.483 and 0.410 ns (run P5).
+2.510 ns and the skew 0.432 ns over every sink, the macros' clock pins
+included, at the slow corner with the fill and the 5% derates (run F35).
+With ``pix_rst_n`` moved 20 um they are 2.490 and 0.435 ns (run P6).
 
 5.1 Clock latency
 -----------------
@@ -292,19 +292,19 @@ rising-edge flops that clock nothing, as sign-off takes it. The earliest and
 latest arrivals are without derates, over every register and macro, and are
 the models' clock tree paths.
 
-.. table:: Clock latency after the clock pin (run V14)
+.. table:: Clock latency after the clock pin (run V16)
 
    ======  ============  ==================  ============  ==================
    Corner  ``pix_clk``   ``pix_clk``         ``reg_clk``   ``reg_clk``
            mean (ns)     earliest, latest    mean (ns)     earliest, latest
    ======  ============  ==================  ============  ==================
-   slow    2.286         2.183, 2.375        0.358         0.350, 0.364
-   typ     1.469         1.393, 1.539        0.229         0.224, 0.234
-   fast    1.018         0.952, 1.078        0.160         0.155, 0.164
+   slow    2.268         2.158, 2.359        0.358         0.350, 0.365
+   typ     1.458         1.380, 1.531        0.229         0.224, 0.235
+   fast    1.010         0.946, 1.073        0.160         0.155, 0.165
    ======  ============  ==================  ============  ==================
 
 The latency is taken on the views' parasitics, which hold the fill (section
-2). Sign-off's figure of run F24, 2.271 ns for ``pix_clk`` at the slow
+2). Sign-off's figure of run F35, 2.257 ns for ``pix_clk`` at the slow
 corner, counts the ``sg13g2_buf_8`` that the block's constraints put on the
 clock port but reads less wire capacitance. A slower edge at the pin than an
 ideal one adds to the latency, and the models' clock tree paths give it by
@@ -317,8 +317,8 @@ The port budgets of the block's constraints count from the block's mean
 clock arrival at its registers, not from its clock pin. Referred to the clock
 pin, an input delay is the budget plus the mean latency of the corner
 (section 5.1), and an output delay is the budget minus it. At the slow
-corner the latest input delay of ``vin_*`` is thus 3.5 + 2.286 = 5.786 ns
-after the edge at ``pix_clk``, and the earliest 2.286 ns (run V14). The hand-off
+corner the latest input delay of ``vin_*`` is thus 3.5 + 2.268 = 5.768 ns
+after the edge at ``pix_clk``, and the earliest 2.268 ns (run V16). The hand-off
 constraints of section 5.3 give the budgets in this form. The budgets of the
 functional mode are listed in the following table.
 
@@ -415,7 +415,7 @@ The shift constraints bound the paths between the registers of the two
 clocks by one tester period and take them out of hold (section 7.1). A model
 holds no such path, so the model files leave these exceptions out, but a
 session that times the routed netlist with the model file sees their hold:
--1.471 ns at the slow corner (run V14). The netlist files therefore add them,
+-1.435 ns at the slow corner (run V16). The netlist files therefore add them,
 with the launch registers as cells and the capture points as pins of the
 routed netlist, and only at the capture points whose hold fails without them,
 or comes within 10 ps of it, at some corner (section 7.1). The names are
@@ -432,14 +432,14 @@ bounds through the resets' port buffers, so that they hold whatever the chip
 names its clocks and ports. The points of each file are given in the
 following table.
 
-.. table:: Crossings of the instance-context files (run V14)
+.. table:: Crossings of the instance-context files (run V16)
 
    ======  =====================  ================  ==============
    Mode    Crossing               Launch registers  Capture points
    ======  =====================  ================  ==============
    func    reg_clk to pix_clk     37                183
    func    pix_clk to reg_clk     33                33
-   shift   reg_clk to pix_clk     37                170
+   shift   reg_clk to pix_clk     37                166
    shift   pix_clk to reg_clk     0                 0
    ======  =====================  ================  ==============
 
@@ -556,24 +556,24 @@ exceptions are made, which are listed in the following table.
                                                      sign-off's timer, with 27 ns of slack left
    ===========================  ===================  ==================================================
 
-The results of run V14 are listed in the following table, as the model's
+The results of run V16 are listed in the following table, as the model's
 slack less the block's, worst at any port and point.
 
-.. table:: Model check (run V14)
+.. table:: Model check (run V16)
 
    ======  ======  =============  ==========  ==========  ==========  ======
    Mode    Corner  Figures timed  Setup (ns)  Hold (ns)   Latency     Result
                                                           (ns)
    ======  ======  =============  ==========  ==========  ==========  ======
-   func    slow    1114           -0.0033     -0.0085     0.0006      pass
-   func    typ     1114           -0.0028     -0.0040     +0.0003     pass
-   func    fast    1114           -0.0017     -0.0016     +0.0004     pass
-   shift   slow    1242           -0.0069     -0.0085     0.0006      pass
-   shift   typ     1242           -0.0028     -0.0040     +0.0003     pass
-   shift   fast    1242           -0.0017     -0.0016     +0.0004     pass
+   func    slow    1114           -0.0035     -0.0068     -0.0006     pass
+   func    typ     1114           -0.0023     -0.0034     -0.0005     pass
+   func    fast    1114           -0.0021     -0.0015     +0.0005     pass
+   shift   slow    1242           -0.0070     -0.0068     -0.0006     pass
+   shift   typ     1242           -0.0023     -0.0034     -0.0005     pass
+   shift   fast    1242           -0.0021     +0.0021     +0.0005     pass
    ======  ======  =============  ==========  ==========  ==========  ======
 
-Every figure of run V14 is within 10 ps, the setup of ``scan_out[0]`` to
+Every figure of run V16 is within 10 ps, the setup of ``scan_out[0]`` to
 ``scan_out[6]`` in shift mode included, which in run V1 had needed its
 exception (62 ps at the slow corner). The latency column is the worst of the
 clock tree paths and the mean latency. The check fails at each of the four
@@ -601,9 +601,8 @@ and video output resumes with the first frame that starts after the release.
 
 Every flip-flop is a scan flop, in eight chains: seven on ``pix_clk``
 (954 or 955 flops each, spare flops included) and one on ``reg_clk`` (76
-flops), run F22. Chain
-``i`` runs from ``scan_in[i]`` to ``scan_out[i]``. In scan mode
-``scan_mode`` is high, which bypasses both reset synchronizers so that the
+flops), run F35. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``.
+In scan mode ``scan_mode`` is high, which bypasses both reset synchronizers so that the
 tester drives the resets, and ``scan_en`` selects shift. The chains cross no
 clock, so the block needs no lockup latch. In shift mode both clock ports
 carry the one tester clock, and the shift constraints time the scan ports
@@ -635,13 +634,13 @@ registers. The capture points and those that miss hold are given by clock in
 the following table. The pixel-clock points of the slow and typical corners
 are among those of the fast corner.
 
-.. table:: Capture points of the shift crossings (run V14)
+.. table:: Capture points of the shift crossings (run V16)
 
    ============  ========  ==========  ==========  ==========  ===========  ==========  ======
    Captured by   Capture   Miss hold,  Miss hold,  Miss hold,  Within       Kept in     Masked
                  points    slow        typ         fast        10 ps, any   exceptions
    ============  ========  ==========  ==========  ==========  ===========  ==========  ======
-   ``pix_clk``   183       147         151         170         0            170         169
+   ``pix_clk``   183       144         152         165         1            166         165
    ``reg_clk``   33        0           0           0           0            0           0
    ============  ========  ==========  ==========  ==========  ===========  ==========  ======
 
@@ -649,8 +648,9 @@ The shift exceptions between the clocks, a bound of one tester period and
 no hold check, are kept at the capture points that miss hold at some corner,
 and at those whose hold slack comes within 10 ps of it. The 10 ps is the
 tolerance to which the model check holds two timers together (section 5.4),
-so a chip's timer may read such a point on the other side. In run V14 no
-point comes that close, so none is kept for this reason alone. The other
+so a chip's timer may read such a point on the other side. In run V16 one
+point comes that close at the typical and fast corners without missing hold,
+and is kept for this reason alone. The other
 capture points are timed as any path between the two
 clocks, which both carry the tester clock in shift, and meet setup and hold.
 Among the kept points is the enable of the clock gate
@@ -661,7 +661,7 @@ and are listed already, so the gate adds no flop to the masks.
 The flops to mask are handed off in ``mayapple_cac_capture_points.txt``,
 which ``scripts/narrow_crossings.py`` writes from the same views run. It
 holds one instance name of the netlist a line, under a header line for the
-clock that captures it, ``[pix_clk]`` (169 names), after comment lines that
+clock that captures it, ``[pix_clk]`` (165 names), after comment lines that
 start with ``#``. Every name is a scan flop. A clock none of whose flops
 needs a mask has a comment line and no header, which is the case of
 ``reg_clk``.
@@ -687,14 +687,14 @@ points. Without them the routed netlist misses hold at kept points and at no
 other endpoint, as the following table gives for each corner (``make
 check-crossing-cases``).
 
-.. table:: Hold of the shift netlist without the crossing exceptions (run V14)
+.. table:: Hold of the shift netlist without the crossing exceptions (run V16)
 
    ======  ==============================  ===============  ================
    Corner  Capture points that miss hold   Worst hold (ns)  Other endpoints
    ======  ==============================  ===============  ================
-   slow    147 of 216                      -1.471           none
-   typ     151 of 216                      -0.969           none
-   fast    170 of 216                      -0.712           none
+   slow    144 of 216                      -1.435           none
+   typ     152 of 216                      -0.953           none
+   fast    165 of 216                      -0.702           none
    ======  ==============================  ===============  ================
 
 8. Manufacturability rules
@@ -747,7 +747,7 @@ fill are the only TopMetal2 over the block. The kit's density rules are run
 on the same GDS by a second sign-off configuration,
 ``signoff/mayapple_cac_density.toml``, which ``make signoff`` runs beside the
 block's sign-off. Every density rule passes there but TM2.c, at 0% on the
-block alone (run D3). Over the block the chip must:
+block alone (run F35). Over the block the chip must:
 
 - bring TopMetal2 to the kit's global density of at least 25%. The grid of
   section 4.1, 10 um straps at 80 um for each net, places 43 straps over the
@@ -792,17 +792,17 @@ which the block's own constraints take out of hold. The worst of them is
 +0.012 ns at the fast corner, just outside the 10 ps margin. The worst slack
 of these sessions is given in the following table.
 
-.. table:: Routed netlist in the trial (run V14)
+.. table:: Routed netlist in the trial (run V16)
 
    ======  ======  ===========================================  ==========  =========
    Mode    Corner  Constraints                                  Setup (ns)  Hold (ns)
    ======  ======  ===========================================  ==========  =========
-   func    slow    ``mayapple_cac_block_func_CORNER.sdc``       +0.500      +0.409
-   func    typ     ``mayapple_cac_block_func_CORNER.sdc``       +3.450      +0.216
-   func    fast    ``mayapple_cac_block_func_CORNER.sdc``       +3.938      +0.118
-   shift   slow    ``mayapple_cac_block_shift_netlist_CORNER``  +22.969     +0.409
-   shift   typ     ``mayapple_cac_block_shift_netlist_CORNER``  +25.287     +0.216
-   shift   fast    ``mayapple_cac_block_shift_netlist_CORNER``  +26.509     +0.025
+   func    slow    ``mayapple_cac_block_func_CORNER.sdc``       +0.569      +0.399
+   func    typ     ``mayapple_cac_block_func_CORNER.sdc``       +3.483      +0.229
+   func    fast    ``mayapple_cac_block_func_CORNER.sdc``       +3.917      +0.113
+   shift   slow    ``mayapple_cac_block_shift_netlist_CORNER``  +23.515     +0.399
+   shift   typ     ``mayapple_cac_block_shift_netlist_CORNER``  +25.394     +0.220
+   shift   fast    ``mayapple_cac_block_shift_netlist_CORNER``  +26.566     +0.010
    ======  ======  ===========================================  ==========  =========
 
 A second trial, run by the flow's router, routes a chip net to every signal
@@ -838,19 +838,19 @@ The results are given in the following table, with the points at which the
 same session fails without the instance-context file (``make
 check-chip-cases``).
 
-.. table:: Chip trial (run V14)
+.. table:: Chip trial (run V16)
 
    ======  ======  ==========  =========  ===============  ==============  ==============
    Mode    Corner  Setup (ns)  Hold (ns)  Without the      Of them setup,  Outputs
                                           file, failing    hold            without a
                                           timing points                    limit
    ======  ======  ==========  =========  ===============  ==============  ==============
-   func    slow    +0.500      +0.409     217              216, 147        74
-   func    typ     +3.450      +0.216     217              216, 151        74
-   func    fast    +3.945      +0.118     217              216, 170        74
-   shift   slow    +22.966     +0.409     147              0, 147          74
-   shift   typ     +25.284     +0.216     151              0, 151          74
-   shift   fast    +26.506     +0.026     170              0, 170          74
+   func    slow    +0.569      +0.399     217              216, 144        74
+   func    typ     +3.483      +0.229     217              216, 151        74
+   func    fast    +3.924      +0.113     217              216, 165        74
+   shift   slow    +23.513     +0.399     144              0, 144          74
+   shift   typ     +25.393     +0.221     151              0, 151          74
+   shift   fast    +26.565     +0.011     165              0, 165          74
    ======  ======  ==========  =========  ===============  ==============  ==============
 
 Without the file every failing point is a capture point of the crossings,

@@ -900,9 +900,8 @@ takes the place of the cell's register nearest to it instead, and one within
 40 um of a trunk column or the spine moves off it, so that the trunk's
 buffers and wires keep their places. Groups are fixed on the site grid in
 rows of at most 20 um, and padded masters keep their padding inside the
-group. At the frozen outline this gives 77 groups of 24 cells, 1,848 cells
-and 20,258 um2 (about 2.3% of the cell area), with the register file's
-corner holding three groups to a cell.
+group. At the frozen outline revision C's placement gives 79 groups of 24
+cells, 1,896 cells and 20,784 um2 (about 2.3% of the cell area, run F35).
 
 The placement must give every spare kind within 150 um, in a straight line
 between cell centres, of every register outside the capture channels, whose
