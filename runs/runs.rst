@@ -160,6 +160,15 @@ standard-cell area without macros.
                                                                                               passes
    V14     0e8fea6   views                                                                    release 1.2's views of both revisions on
                                                                                               that build; notes' figures agree for each
+   F34     698757c   sign-off     +0.70     0         +0.13     0         0                   revision C's first layout: port-buffer check
+                                                                                              fails at pix_rst_n; stopped in DRC
+   P6      1b0dc26   clock tree                                                               pix_rst_n moved 20 um: the clock stage's pad
+                                                                                              measure asks for zero pads; with the fix
+                                                                                              2.490 ns, 0.435 ns
+   F35     1b0dc26   sign-off     +0.797    0         +0.136    0         0      919,821      revision C's record renewed: SIGNOFF PASS,
+                                                                                              29 checks
+   V15     1b0dc26   views                                                                    revision C's development views, every check
+                                                                                              passes; the notes take its figures
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
