@@ -169,6 +169,11 @@ standard-cell area without macros.
                                                                                               29 checks
    V15     1b0dc26   views                                                                    revision C's development views, every check
                                                                                               passes; the notes take its figures
+   F36     6b6abab   sign-off     +0.797    0         +0.136    0         0      919,821      release 1.3 from a clean checkout: SIGNOFF
+                                                                                              PASS, record 18 of 18
+   V16     6b6abab   views                                                                    release 1.3's views on that build; notes'
+                                                                                              157 figures agree, manifest names 6b6abab
+   F37     6b6abab   release      +0.797    0         +0.136    0         0      919,821      release 1.3: every release bar passes
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their

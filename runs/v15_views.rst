@@ -16,7 +16,7 @@ check was left out, because the notes still held release 1.2's figures, and
 ``make renew-notes`` then wrote the 157 checked figures of this run into the
 integration notes, which the release's views run V16 compares again. It took
 17 minutes, and make's exit status was 0. Every model check, trial, chip
-trial and bad case passed, 29 bad cases failing as expected, the new
+trial and bad case passed, 28 bad cases failing as expected, the new
 ``handoff_no_script`` among them. The lines of the log are these.
 
 .. code-block:: text
