@@ -75,7 +75,7 @@ Mayapple-CAC design review.
 mutation checks (``signoff run --only lock,design,bench,coverage,mutants``),
 so every CI run measures them on the RTL as it stands. The figures of the
 RTL with hold mode, the ``hold`` run, the ``short_blanking`` case and the
-solver's restart are given in the following table (run F34).
+solver's restart are given in the following table (runs F35 and F36).
 
 .. table:: Coverage and mutants
 
