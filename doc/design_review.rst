@@ -86,8 +86,9 @@ IR-8 to IR-14 come from a reading of the repository after run F12, IR-15 from
 run F14, IR-16 to IR-21 from a reading of release 1.0 and its hand-off (runs
 F16 and V8), IR-22 to IR-30 from a reading of release 1.1 and the work on
 spares and revision B, IR-31 to IR-38 from the work and runs of release 1.2,
-IR-39 to IR-44 from a reading of release 1.2 and its documents, and IR-45 and
-IR-46 from the runs of release 1.3. IR-38 was found in the revision B of
+IR-39 to IR-44 from a reading of release 1.2 and its documents, IR-45 and
+IR-46 from the runs of release 1.3, and IR-47 and IR-48 from a reading of
+release 1.3's integration notes. IR-38 was found in the revision B of
 commit ``7945ba9``, the first candidate for release 1.2, and is fixed in
 release 1.2.
 
@@ -286,6 +287,14 @@ release 1.2.
                     pad's delay was asked for exactly one step    route stages, and revision C's final DEF is
                     above its group, and rounding left the count  unchanged by it.
                     at zero (run P6).
+   IR-47  minor     The integration notes, section 6, said that   The notes give the third ``pix_clk`` cycle      document correction; the notes' figures
+                    video resumes with the first frame after a    after the release and point to the              checked against run V16. No run drives a
+                    pixel reset's release, while the block        specification, section 8.2.                     ``vin_sof`` that near the release (IR-44)
+                    ignores a ``vin_sof`` in the first two
+                    cycles after it.
+   IR-48  minor     The integration notes, section 11, named two  The notes point to the verification document,   document correction
+                    surviving mutants, while the sign-off of      section 2, where each survivor is given once
+                    release 1.3 leaves three.                     with its reason.
    =====  ========  ============================================  ==============================================  ============================================
 
 3. Open points

@@ -594,7 +594,10 @@ before the first reset the block's state is unknown. The reset of one domain
 alone is allowed, and its outcome during a register access is given in the
 interface document, section 4. After ``pix_rst_n`` is released the register
 port waits seven ``pix_clk`` cycles (60.6 ns) before it executes a request,
-and video output resumes with the first frame that starts after the release.
+and video output resumes with the first frame whose ``vin_sof`` comes from the
+third ``pix_clk`` cycle after the release. A ``vin_sof`` in the first two
+cycles after the release starts no frame (Mayapple-CAC specification,
+section 8.2).
 
 7. Scan
 =======
@@ -957,11 +960,13 @@ sign-off pending list. Those that touch the top are:
 
 - TopMetal2 density: TM2.c is met at the chip only, by its grid and fill over
   the block (section 8.1).
-- Verification: mutants 27 and 105 of the sign-off survive, reached by no
-  input that keeps the blanking rule. A shift-mode capture that pulses
-  ``pix_clk`` and ``reg_clk`` on the same edge misses hold at 170 capture
-  points, so the test patterns must keep to the rule of section 7.1. The Mayapple-CAC verification document lists these
-  and the bench's other known weaknesses.
+- Verification: the mutants that survive the sign-off, each with the reason
+  that no input reaches it, are listed in the Mayapple-CAC verification
+  document, section 2, and the bench's other known weaknesses in its
+  section 4.
+- Scan patterns: a shift-mode capture that pulses ``pix_clk`` and
+  ``reg_clk`` on the same edge misses hold at 170 capture points, so the test
+  patterns must keep to the rule of section 7.1.
 - The memories are not scanned, and their wrappers tie the macros' own test
   inputs low, so the memories can't be tested through the block's ports.
 - The IR-drop figure assumes the chip's TopMetal2 grid of section 4.1. A
