@@ -174,6 +174,9 @@ standard-cell area without macros.
    V16     6b6abab   views                                                                    release 1.3's views on that build; notes'
                                                                                               157 figures agree, manifest names 6b6abab
    F37     6b6abab   release      +0.797    0         +0.136    0         0      919,821      release 1.3: every release bar passes
+   H1      a3ea4ab   hand-off                                                                 release 1.3.1's notes against run V16, 157
+                                                                                              figures agree; hand-off names a3ea4ab
+   F38     a3ea4ab   release      +0.797    0         +0.136    0         0      919,821      release 1.3.1: every release bar passes
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
