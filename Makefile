@@ -148,12 +148,13 @@ fourstate-faults:
 # The testbench in the four-state simulator
 # ------------------------------------------------------------------------------
 
-# Each run of the bench, with the design's assertions judged; the bad case is a
-# copy of the RTL whose resampler asserts a false pixel order
+# Each run of the bench, with the design's assertions judged; the bad cases are
+# copies of the RTL whose resampler asserts a false pixel order, and whose
+# solver lets a positive coefficient past its range
 BENCH_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_RUNS       := $(shell python3 -c 'import json; print(" ".join(a.split("=")[1] for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_SIM_DIR    := $(BUILD)/bench_sim
-BENCH_SIM_FAULTS := tests/faults/resample_false_assertion.patch
+BENCH_SIM_FAULTS := tests/faults/resample_false_assertion.patch tests/faults/solver_positive_range.patch
 
 .PHONY: bench-sim bench-sim-faults
 bench-sim:

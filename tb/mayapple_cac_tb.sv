@@ -1299,8 +1299,17 @@ module mayapple_cac_tb;
     if (model.fit_result[RED] != FIT_RANGE || model.fit_result[BLUE] != FIT_RANGE)
       fail($sformatf("bench: the range frame failed as %0d, %0d", model.fit_result[RED], model.fit_result[BLUE]));
 
-    // An exact fit of -8.0 is in range and +8.0 is not
-    for (int sign = 0; sign < 2; sign++) begin
+    // An exact fit of +8.0 is out of range and -8.0 is in range. The +8.0
+    // frame comes first, with the FIT_FAIL bits cleared and SOLVED_K1_* other
+    // than -8.0, the value that +8.0 takes in 18 bits: its failure must show
+    // in STATUS, in SOLVED_* kept, and in the next frame's ACTIVE_* and pixels.
+    reg_write(REG_STATUS, (1 << FIT_FAIL_RED) | (1 << FIT_FAIL_BLUE));
+    reg_check(REG_STATUS, "STATUS before the +8.0 frame");
+    if (model.status[FIT_FAIL_RED] || model.status[FIT_FAIL_BLUE])
+      fail("bench: a FIT_FAIL bit is set before the +8.0 frame");
+    if (model.solved[K1_RED] == -131072 || model.solved[K1_BLUE] == -131072)
+      fail("bench: SOLVED_K1 is already -8.0 before the +8.0 frame");
+    for (int sign = 1; sign >= 0; sign--) begin
       bit [29:0] image [];
       cfg = make_settings(300, 10, 316, MODE_AUTOMATIC);
       cfg.cx = 140;
@@ -1310,8 +1319,12 @@ module mayapple_cac_tb;
       if (sign == 0 && (model.fit_result[RED] != FIT_OK || model.solved[K1_RED] != -131072
                         || model.solved[K2_RED] != 0 || model.solved[K1_BLUE] != -131072))
         fail($sformatf("bench: the boundary frame solved %0d, %0d", model.solved[K1_RED], model.solved[K2_RED]));
+      if (sign == 0 && (rec.frame.active[K1_RED] == -131072 || rec.frame.active[K1_BLUE] == -131072))
+        fail("bench: the frame after the +8.0 frame uses -8.0");
       if (sign == 1 && (model.fit_result[RED] != FIT_RANGE || model.fit_result[BLUE] != FIT_RANGE))
         fail("bench: the fit of +8.0 did not fail for its range");
+      if (sign == 1 && (!model.status[FIT_FAIL_RED] || !model.status[FIT_FAIL_BLUE]))
+        fail("bench: the +8.0 frame did not set both FIT_FAIL bits");
     end
     reg_write(REG_STATUS, 32'h3F);
     for (int i = 0; i < 4; i++)

@@ -7,7 +7,8 @@
 # Usage: tests/faults/run_bench_faults.sh PATCH...
 # with BENCH_SIM_RUN, BENCH_FILES, DESIGN_FILES (the RTL as rtl/NAME.sv) and
 # FAULTS_OUT set. Each patch is applied to its own copy of rtl/, and one run
-# of the bench (regmap) is simulated on it.
+# of the bench is simulated on it: the run that a line "bench run: NAME" in the
+# patch's header names, or regmap where the header names none.
 set -u
 failures=0
 
@@ -35,18 +36,30 @@ for patch in "$@"; do
         continue
     fi
 
-    # Simulation of the copy, which must fail with a run's FAIL line
+    # The run, from the header (the lines before the diff)
+    named=$(sed -n '/^--- /q; s/^bench run: *//p' "$patch")
+    if [[ -z $named ]]; then
+        run=regmap
+    elif [[ $named =~ ^[a-z_]+$ ]]; then
+        run=$named
+    else
+        echo "fault $name: NOT run, the header's bench run '$named' is not one run name"
+        failures=$((failures + 1))
+        continue
+    fi
+
+    # Simulation of the copy, which must fail with that run's FAIL line
     files=()
     for file in $DESIGN_FILES; do
         files+=("$copy/$file")
     done
-    $BENCH_SIM_RUN "$copy/sim" regmap $BENCH_FILES "${files[@]}" >"$copy/run.log" 2>&1
+    $BENCH_SIM_RUN "$copy/sim" "$run" $BENCH_FILES "${files[@]}" >"$copy/run.log" 2>&1
     status=$?
-    if [[ $status -ne 0 ]] && grep -q '^run regmap: FAIL' "$copy/run.log"; then
-        echo "fault $name: failed as expected (exit $status)"
-        grep -m 1 '^run regmap: FAIL' "$copy/run.log" | sed 's/^/    /'
+    if [[ $status -ne 0 ]] && grep -q "^run $run: FAIL" "$copy/run.log"; then
+        echo "fault $name: run $run failed as expected (exit $status)"
+        grep -m 1 "^run $run: FAIL" "$copy/run.log" | sed 's/^/    /'
     else
-        echo "fault $name: NOT caught (exit $status), see $copy/run.log"
+        echo "fault $name: NOT caught by run $run (exit $status), see $copy/run.log"
         failures=$((failures + 1))
     fi
 done
