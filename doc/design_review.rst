@@ -87,8 +87,9 @@ run F14, IR-16 to IR-21 from a reading of release 1.0 and its hand-off (runs
 F16 and V8), IR-22 to IR-30 from a reading of release 1.1 and the work on
 spares and revision B, IR-31 to IR-38 from the work and runs of release 1.2,
 IR-39 to IR-44 from a reading of release 1.2 and its documents, IR-45 and
-IR-46 from the runs of release 1.3, and IR-47 and IR-48 from a reading of
-release 1.3's integration notes. IR-38 was found in the revision B of
+IR-46 from the runs of release 1.3, IR-47 and IR-48 from a reading of
+release 1.3's integration notes, and IR-49 from a fault of the solver that
+passed every bench run of release 1.3.1. IR-38 was found in the revision B of
 commit ``7945ba9``, the first candidate for release 1.2, and is fixed in
 release 1.2.
 
@@ -295,6 +296,12 @@ release 1.2.
    IR-48  minor     The integration notes, section 11, named two  The notes point to the verification document,   document correction
                     surviving mutants, while the sign-off of      section 2, where each survivor is given once
                     release 1.3 leaves three.                     with its reason.
+   IR-49  moderate  Run ``range`` fitted +8.0 after -8.0, with    The +8.0 frame comes first, with both           ``range``, and ``bench-sim-faults`` in CI
+                    both ``FIT_FAIL`` bits still set. A solver    ``FIT_FAIL`` bits cleared and ``SOLVED_K1_*``   with that solver as its case
+                    that lets a positive coefficient past         other than -8.0, and the frame after it checks  ``solver_positive_range``: ``range`` fails
+                    0x1FFFF stores +8.0 as 0x20000, which is      the model in use. Test change only, the RTL is  on ``STATUS``, ``SOLVED_*``, ``ACTIVE_*``
+                    -8.0 in 18 bits, so no register changed and   unchanged.                                      and pixels (run B1)
+                    the fault passed.
    =====  ========  ============================================  ==============================================  ============================================
 
 3. Open points

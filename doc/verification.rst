@@ -39,7 +39,11 @@ netlists there too, and in the project's four-state simulator
    ``manual``          manual model, the one-pixel check at ``dx = 1024`` and the
                        clamp on all four sides
    ``range``           coefficients above 2, displacements past 1.5 pixels dropped
-                       and counted, failed fits
+                       and counted, failed fits; an exact fit of +8.0, out of
+                       range, with both ``FIT_FAIL`` bits cleared before it and
+                       ``SOLVED_*`` other than -8.0 (the value that +8.0 takes in
+                       18 bits), then an exact fit of -8.0, in range, whose frame
+                       runs on the model that the +8.0 frame kept
    ``shapes``          widths 1025, 1031, 7, 9, 13 and 15, heights 1 and 2, input
                        that breaks ``LINE_PERIOD``, short lines and a missing or
                        early ``vin_eol``
@@ -127,7 +131,9 @@ cases are listed in the following table.
    Check                Make target                               Bad cases
    ===================  ========================================  ==============================================
    Bench, four states   ``bench-sim``                             ``bench-sim-faults``: a false assertion in the
-                                                                  resampler
+                                                                  resampler (run ``regmap``), a positive
+                                                                  coefficient past its range let through by the
+                                                                  solver (run ``range``)
    Four-state resets    ``fourstate``                             ``fourstate-faults``: an output register
                                                                   without reset
    Scan shift           ``scan-shift``                            ``scan-shift-cases``: three netlists with a

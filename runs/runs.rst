@@ -177,6 +177,9 @@ standard-cell area without macros.
    H1      a3ea4ab   hand-off                                                                 release 1.3.1's notes against run V16, 157
                                                                                               figures agree; hand-off names a3ea4ab
    F38     a3ea4ab   release      +0.797    0         +0.136    0         0      919,821      release 1.3.1: every release bar passes
+   B1      fa5a00e   bench                                                                    run range fails on the solver's positive
+                                                                                              range fault in both simulators, passes on
+                                                                                              the RTL; CI passes
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
