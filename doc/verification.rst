@@ -79,7 +79,8 @@ Mayapple-CAC design review.
 mutation checks (``signoff run --only lock,design,bench,coverage,mutants``),
 so every CI run measures them on the RTL as it stands. The figures of the
 RTL with hold mode, the ``hold`` run, the ``short_blanking`` case and the
-solver's restart are given in the following table (runs F35 and F36).
+solver's restart are given in the following table (runs F35 and F36); run
+F39, with run ``range`` as review IR-49 changed it, gives the same figures.
 
 .. table:: Coverage and mutants
 

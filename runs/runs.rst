@@ -180,6 +180,10 @@ standard-cell area without macros.
    B1      fa5a00e   bench                                                                    run range fails on the solver's positive
                                                                                               range fault in both simulators, passes on
                                                                                               the RTL; CI passes
+   F39     fa5a00e   sign-off     +0.797    0         +0.136    0         0      919,821      the new bench from a clean checkout:
+                                                                                              SIGNOFF PASS, record 18 of 18, every
+                                                                                              figure of F36
+   F40     fa5a00e   release      +0.797    0         +0.136    0         0      919,821      every release bar passes
    ======  ========  ===========  ========  ========  ========  ========  =====  ===========  ==========================================
 
 P1 and C1 ran on uncommitted work before the first full netlist, and their
